@@ -1,0 +1,546 @@
+Grossular-TAI specification
+===========================
+
+Grossular-TAI follows the TLS records of up to 512 TCP sessions on one 200G
+port and, when the control plane gives a verdict on a session, ends that
+session cleanly. The block cuts the session's next segment at the end of the
+record in flight, drops the session's later traffic, and sends a fatal TLS 1.3
+alert sealed with AES-GCM under the session's own key, followed by a TCP reset.
+The firewall chip carries eight copies, one per port.
+
+The block is one flat level, ``grossular_tai``, built in ASAP7 for 1.0 GHz at
+the SS corner (0.63 V, 100 C). It holds about 50,000 placed instances (an
+estimate until the first synthesis gives the count) and ten SRAM macros. Its
+one parameter, ``GHASH_DIGIT``, sets the width of the GHASH multiplier digit
+(32 bits, with 16 and 64 also supported).
+
+The ports, the register map, the TAP registers and the ordering rules at the
+ports are given in ``interface.rst``. This document gives the behaviour you see
+at those ports and the structure that produces it.
+
+Operation
+---------
+
+Through traffic
+~~~~~~~~~~~~~~~
+
+TCP segments of up to 1,536 bytes (48 beats) enter on ``in_`` and leave on
+``out_``, 256-bit AXI4-Stream ports, each tagged with its session slot in
+``tuser``. Every segment leaves unchanged unless its slot has a verdict. The
+order of segments within one slot is kept. Packets are never interleaved on
+``out_``.
+
+A segment starts at its IPv4 header, with IHL from 5 to 15, followed by the
+TCP header with a data offset from 5 to 15. The payload therefore starts at
+byte IHL*4 + DO*4, which is 40 to 120. The payload length L is the segment's
+byte count, taken from ``tkeep`` and ``tlast``, less both headers. The IP total
+length field is not checked.
+
+A segment is malformed when its IP version is not 4, its protocol is not 6,
+IHL or the data offset is below 5, or its headers are longer than the segment.
+A malformed segment passes untouched and is not tracked. It is never diverted,
+and the slot flags apply to it only in that a closed slot's malformed segment is
+dropped.
+
+Session tracking
+~~~~~~~~~~~~~~~~
+
+Each slot holds the state below. All sequence arithmetic is serial, modulo
+2^32.
+
+====================  ========================================================
+State                 Meaning
+====================  ========================================================
+E                     next expected TCP sequence number
+sync                  the slot's records are still followed
+B                     bytes left in the record in flight
+held bytes            up to 4 bytes of a record header split across segments,
+                      and their count
+N                     record sequence number that the next record to start
+                      will take
+====================  ========================================================
+
+A context install sets E to ``ctx_tcp_seq``, sync to 1, B to 0, the held count
+to 0 and N to ``ctx_rec_seq``, and it makes the slot valid, not pending and not
+closed. Segments of a slot that is not valid, or not in sync, pass untracked.
+
+For a segment of a valid, in-sync slot with sequence number S and payload
+length L, the TCP tracker applies the first rule that matches:
+
+=========================  ===================================================
+Case                       Action
+=========================  ===================================================
+L = 0                      passes, no state changes
+S + L <= E                 retransmission: passes untouched, no state changes
+S <= E < S + L             tracked from payload offset E - S, then E := S + L
+S > E, no held bytes and   gap rule: B := B - g with g = S - E, the whole
+g + L <= B                 payload is walked as record body, then E := S + L
+any other S > E            the slot leaves sync until its next install, and
+                           the segment passes untracked
+=========================  ===================================================
+
+The gap rule follows a session through a lost segment when no record header
+can lie in the gap or in the segment. For example, with a 16,406-byte record
+sent in segments of 1,460 bytes, losing the third segment leaves 13,486 bytes
+of the record after the second, which is more than the gap plus the fourth
+segment (2,920 bytes), so the fourth segment is tracked. The lost bytes come
+back later as a retransmission and pass untouched.
+
+The record tracker walks the tracked bytes. While B is above 0, a byte is
+record body and B falls by one. When B reaches 0, the next 5 bytes are a record
+header (type, version, length), and the header may be split across segments by
+way of the held bytes. When a header completes, B takes the header's length
+(bytes 3 and 4, big-endian, 0 allowed) and N rises by one.
+
+Verdict and cut
+~~~~~~~~~~~~~~~
+
+Each slot has three flags (valid, pending, closed) and an 8-bit alert
+description. A verdict sets pending and stores the description. A verdict on a
+slot that is already pending or closed is accepted and has no effect. A
+verdict on a slot that is not valid sets pending too, and its cut then sends a
+reset only.
+
+Every segment of a pending slot that reaches the cut stage is diverted into an
+inject buffer instead of going straight to egress. The two buffers are used in
+turn and replayed in the order of diversion, so the order within a slot is
+kept. The cut point is the first payload position, within this segment's
+tracked range, at which a record ends (where a header would start). Two cases
+differ:
+
+* A segment that starts tracked at a header position with no held bytes has its
+  cut point at the payload start, so no payload is kept.
+* For a slot that is out of sync or not valid, the cut point is the payload
+  start.
+
+A segment without a cut point (a retransmission, or a record that does not end
+in it) is replayed unchanged, and the slot stays pending. With a cut point, the
+slot is closed and the replay sends, back to back, the cut segment, the alert
+segment (only when the slot was valid and in sync) and the reset segment. Every
+later segment of a closed slot is dropped, and nothing of it leaves at egress.
+
+Segment formats
+~~~~~~~~~~~~~~~
+
+The alert and reset segments copy the cut segment's IP and TCP headers,
+options included, because a receiver may drop a segment that lacks an option
+such as timestamps, and the reset would then miss its window. In the table,
+H is IHL*4 + DO*4, K is the number of payload bytes kept, S_cut is the cut
+segment's sequence number, and "copied" means unchanged from the original
+segment.
+
+======================  ====================  ==================  ====================
+Field                   Cut segment           Alert segment       Reset segment
+======================  ====================  ==================  ====================
+IP total length         H + K                 H + 24              H
+IP header checksum      recomputed            recomputed          recomputed
+TCP sequence number     copied                S_cut + K           S_cut + K, plus 24
+                                                                  when an alert was
+                                                                  sent
+TCP flags               copied, FIN cleared   0x18 (ACK, PSH)     0x14 (RST, ACK)
+TCP urgent pointer      copied                0                   0
+TCP checksum            recomputed            recomputed          recomputed
+Payload                 first K bytes         24-byte alert       none
+``out_tuser[9]``        0                     1                   1
+======================  ====================  ==================  ====================
+
+Every other field is copied: IP type of service, identification, fragment
+field, TTL and addresses, TCP ports, acknowledgement number, data offset and
+window, and the IP and TCP options. A segment replayed unchanged has
+``out_tuser[9]`` clear.
+
+The alert payload is one TLS 1.3 record of 24 bytes::
+
+    17 03 03 00 13 || C (3 bytes) || T (16 bytes)
+
+C and T are the AES-GCM ciphertext and tag ("The Galois/Counter Mode of
+Operation (GCM)") of the plaintext ``02 || description || 15`` with the
+additional data ``17 03 03 00 13``. The nonce is the slot's IV XOR (32 zero
+bits followed by N as a 64-bit number), where N is the record sequence number
+at the cut. The key is the slot's AES-128 or AES-256 key. The hash subkey is
+the H given at install and is not recomputed, so an install whose H is not
+AES_K(0^128) gives alerts with a wrong tag.
+
+Pipeline
+--------
+
+Through traffic passes the stages below. A beat whose ingress handshake is in
+cycle t is on ``out_`` with ``out_tvalid`` high by cycle t + 9 when nothing
+contends for the stages.
+
+=====  ======================  ===================================================
+Stage  Unit                    Work
+=====  ======================  ===================================================
+1      ``tai_ingress``         ingress skid register (``in_tready`` from a flop)
+2      ``tai_ingress``         header capture over up to four beats, state SRAM
+                               read at the first beat
+3      ``tai_session``         SRAM data, forward from later stages and the
+                               write-back buffer, slot compare for the tracker
+                               forward
+4      ``tai_tcp_tracker``     sequence compare, gap rule, payload window
+5      ``tai_record_tracker``  header walk, next-header position, forward from
+                               its own output register
+6      ``tai_cutter``          flag read, cut and drop, diversion, kept-byte sum
+7      ``tai_cutter``          checksum alignment, through register (``thr_*``)
+8      ``tai_egress``          arbitration between through traffic and replay
+9      ``tai_egress``          output register and skid buffer
+=====  ======================  ===================================================
+
+The pipeline moves one beat per cycle. It stalls in these cases only:
+
+* one extra cycle for each extra record header in a beat,
+* one extra cycle for a one-beat segment, because ingress inserts a bubble, so
+  segments start at most every other cycle,
+* one ingress cycle for each context install,
+* while a replay holds the egress port, which the replay takes at a packet
+  boundary,
+* while a pending slot's segment is at the cut stage and both inject buffers
+  are busy,
+* while ``out_tready`` is low.
+
+Stalls travel back one stage per cycle through skid registers, and each
+stage's enable drives the clock gates of its registers.
+
+Record-state loop
+~~~~~~~~~~~~~~~~~
+
+The record and TCP state of each slot live in single-port macros and are read
+at a segment's first beat and written after its last. A following segment of
+the same slot can read before that write lands. When two segments of a slot
+follow each other, the older one's final state exists only when its last beat
+leaves the record tracker, one cycle before the younger one's first payload
+beat enters it. The forward is therefore made at the tracker's input from the
+tracker's own output register, with the slot compare one stage earlier. States
+that have left the tracker but are not yet written, in later stages or in the
+write-back buffer, are forwarded at the same point. A written state stays in
+the forward search until every segment that read the macro before that write
+has passed its forward point. The TCP state is forwarded in the same way at the
+sequence compare.
+
+The critical loop is register, forward select, byte select, 16-bit add and
+register. Two headers in one beat take two cycles.
+
+A write-back that meets a read on the same macro waits in a small write-back
+buffer, which the forward searches like any newer state. A context install
+enters the state pipeline as a transaction of its own at ingress, so it is
+ordered with the segments around it. It waits while a segment of its slot is
+between ingress and the cut stage, and while an inject buffer or the alert
+engine holds its slot.
+
+The pending and closed flags are read at the cut stage, not at ingress, and
+the previous cycle's cut is forwarded by slot compare. A segment right behind a
+cut segment of the same slot is therefore dropped.
+
+Inject buffers and alert engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each inject buffer holds 64 beats. The worst case is a 48-beat cut segment, a
+5-beat alert (120 bytes of headers and 24 of payload) and a 4-beat reset, 57
+beats in all. A buffer is busy from its first diverted beat to the end of its
+replay.
+
+The alert engine (``tai_alert``) starts at the first diverted beat, because the
+slot, key, record sequence number and description are all known then. Only
+the alert's and the reset's TCP sequence numbers and checksums wait for the
+cut. The AES round takes two cycles with a register inside the S-box, and the
+counter blocks E(J0) and E(J0+1) are interleaved, so both are done in 20
+cycles for AES-128 and 28 for AES-256. A GHASH product takes 128 / GHASH_DIGIT
+cycles, and the product of the additional data overlaps the AES. The engine's
+latency is about 50 cycles (an estimate from this count, to be measured), so
+two buffers sustain one alert every 64 cycles at a digit of 32 or 64, and one
+every 96 cycles at 16.
+
+The S-boxes use the composite field GF(((2^2)^2)^2) as in "Fault Detection
+Structures of the S-boxes and the Inverse S-boxes for the Advanced Encryption
+Standard" (Sections 2.1 and 4). Only the forward S-box is built: 16 in the
+round and 4 in the key expansion.
+
+Memories
+~~~~~~~~
+
+=====================  =====  =======================  ==================================
+Macro                  Count  Contents                 Organization
+=====================  =====  =======================  ==================================
+``fakeram_256x128``    2      record state             slot[8] selects the macro,
+                                                       slot[7:0] the word
+``fakeram_256x64``     2      TCP state                as above
+``fakeram7_256x256``   2      keys                     as above, an AES-128 key in
+                                                       [255:128]
+``fakeram7_256x256``   2      IV and H                 as above, [224] key size,
+                                                       [223:128] IV, [127:0] H
+``fakeram7_64x256``    2      inject buffers           one buffer each, used in turn
+=====================  =====  =======================  ==================================
+
+Each macro sits behind a ``tai_sram_WORDSxBITS`` wrapper that holds its BIST
+multiplexer and comparator. The key and IV macros of a slot half are read in
+the same cycle. A key write never falls in a cycle with a key read, and the
+write waits one cycle instead. The flags and descriptions of all 512 slots are
+flops (512 x 11 bits), so a verdict never competes with the pipeline for a
+macro port.
+
+Units
+~~~~~
+
+========================================  ==================================================
+Unit                                      Job
+========================================  ==================================================
+``tai_ingress``                           skid buffer, header capture, state SRAM read
+``tai_session``                           state macros' ports, forward, write-back buffer,
+                                          flag and description array
+``tai_tcp_tracker``                       sequence compare and gap rule
+``tai_record_tracker``                    header walk, record sequence number
+``tai_cutter``                            cut and drop, diversion, kept-byte sum
+``tai_inject``                            inject buffers, cut, alert and reset segments
+                                          (lengths, flags, sequence numbers, checksums),
+                                          replay
+``tai_alert``                             alert engine: key read, nonce, AES-GCM of the
+                                          alert
+``tai_aes``, ``tai_aes_sbox``,            AES-128 and AES-256 encryption, composite-field
+``tai_aes_key``                           S-boxes, key expansion
+``tai_ghash``                             digit-serial GF(2^128) multiplier
+``tai_egress``                            arbiter, output skid buffer
+``tai_context``, ``tai_verdict``          the two north ports, key macros' ports
+``tai_csr``, ``tai_csr_sync``,            registers and counters, the crossing between
+``tai_ring_node``                         ``ring_clk`` and ``clk``, the ring node
+``tai_tap``, ``tai_test_ctrl``,           IEEE 1149.1 TAP, test mode and key clear,
+``tai_mbist``                             March C- controller
+``tai_clock_gate``, ``tai_sync``,         wrappers for the ICG cell and the synchronizers
+``tai_reset_sync``
+``tai_pipeline``                          the first five units above, as one group
+========================================  ==================================================
+
+Clocks and modes
+----------------
+
+==============  =================  =====================  ==================================
+Clock           Period             Period in shift        Logic
+==============  =================  =====================  ==================================
+``clk``         1.0 ns             10 ns                  everything not listed below
+``ring_clk``    5.0 ns             10 ns                  ring node, ring side of the
+                                                          register crossing
+``tap_tck``     20 ns              20 ns                  TAP controller and its registers
+==============  =================  =====================  ==================================
+
+The three clocks are asynchronous to one another. Setup uncertainty is 30 ps
+and hold uncertainty 10 ps on every clock. Every crossing goes through a
+two-stage synchronizer (``tai_sync``) or the four-phase handshake of
+``tai_csr_sync``, whose data is stable while the request is seen. The
+constraints bound each crossing with a maximum delay and drop its hold check.
+
+=======  ===========================  ======================================  ============
+Mode     Constraints                  Case analysis                           Clocks (ns)
+=======  ===========================  ======================================  ============
+func     ``constraints/func.sdc``     test mode 0, ``scan_en`` 0              1.0, 5.0, 20
+shift    ``constraints/shift.sdc``    test mode 1, ``scan_en`` 1              10, 10, 20
+capture  ``constraints/capture.sdc``  test mode 1, ``scan_en`` 0              1.0, 5.0, 20
+bist     ``constraints/bist.sdc``     test mode 1, ``scan_en`` 0, BIST        1.0, 5.0, 20
+                                      select 1
+=======  ===========================  ======================================  ============
+
+The clocks are listed in the order ``clk``, ``ring_clk``, ``tap_tck``.
+Every mode must close setup at SS and hold at SS and FF. The macros have a
+typical-corner Liberty view only, so their timing at SS and FF is derated and
+is an estimate.
+
+Floorplan and power
+-------------------
+
+Sizes
+~~~~~
+
+The core is sized for 56% utilization, counting standard cells and macros over
+the core area. The macro areas follow from the LEF sizes:
+
+=====================  =====  ==============  =============  ============
+Macro                  Count  Size (um)       Area (um2)     Total (um2)
+=====================  =====  ==============  =============  ============
+``fakeram_256x128``    2      16.72 x 84      1,404.5        2,809.0
+``fakeram_256x64``     2      16.72 x 42      702.2          1,404.5
+``fakeram7_256x256``   4      33.25 x 84      2,793.0        11,172.0
+``fakeram7_64x256``    2      33.25 x 46.8    1,556.1        3,112.2
+Total                  10                                    18,497.6
+=====================  =====  ==============  =============  ============
+
+With about 8,000 um2 of standard cells (an estimate, which the first synthesis
+replaces), the core is (8,000 + 18,498) / 0.56 = 47,300 um2. At 1.6:1, long side
+east-west, that is 275 um by 172 um. The floorplan script computes the outline
+from the synthesized cell area in the same way, and a script of the project's
+own measures the utilization after global placement of the scan-inserted
+netlist.
+
+Two 84 um macro rows need 168 um of the 172 um height, which leaves 4 um for
+cells and channels. The north row of 256x256 macros therefore starts east of
+the state macros and never shares an x range with them. Under the north row
+88 um of height is left, and in the east the 46.8 um inject buffers leave about
+41 um above them.
+
+Regions
+~~~~~~~
+
+=====================================  ================================================
+Region                                 Contents
+=====================================  ================================================
+North row, east of the state macros    the four 256x256 macros in two facing pairs,
+                                       pins toward the channel inside each pair, with
+                                       the context register and key write path in
+                                       those channels
+Under the north row                    AES, GHASH and the alert engine
+South-west                             the record and TCP state macros, pins facing
+                                       east toward the trackers
+South-east                             the two inject buffers, a facing pair
+Centre band, west to east              the through pipeline, ingress pins to egress
+                                       pins
+South, centre                          TAP, BIST controller, test control and the ring
+                                       node, near their pins
+East strip                             no macros, for the egress stage and its pins
+=====================================  ================================================
+
+The crypto arrays and the 256-bit stream are kept in separate regions so that
+they do not compete for the same tracks. Halos and channel widths are set from
+the first congestion map, and soft blockages keep logic out of narrow channels.
+Signals route on M1 to M7.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps under the
+bumps. The bumps sit on one 50 um grid shared by both rails, with VDD and VSS
+alternating along each row and column, so each rail has one bump per
+5,000 um2. The 47,300 um2 core holds about 19 bump sites, 9 or 10 a rail. Each
+bump lands on a 16 um pad over wide M9 straps, and the drop analysis feeds the
+rail only at points on the straps under its own bumps' pads.
+
+The drop limit is 3% per rail at 1.25 times peak load. Static drop scales with
+current, so the limit at the peak workload's own power is 3% / 1.25 = 2.4%.
+The peak workload is full-rate 64-byte segments with an alert every 64 cycles.
+The macros add 6 mW (256x256), 4 mW (256x128) and 3 mW (256x64 and 64x256)
+each, 44 mW in all and 14 mW for the four state macros. The state macros are
+spread so that no 50 um bump cell carries more than about 5 mW of macro power.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop is a scan flop except those listed below. The chain script stitches
+16 chains after global placement, balanced to within 1% of one another and
+ordered by placement. A ``DLLx1`` lockup latch is inserted wherever a chain
+passes from one clock to another, and no chain ends on a synchronizer's first
+stage. Clock gates are ``tai_clock_gate`` instances whose test enable is the
+qualified ``scan_en``. In the RTL, ``scan_out[i]`` is ``scan_in[i]`` gated by
+the qualification, and the chain script inserts the flops between them.
+
+These flops are not on any chain, and the chain script refuses them by name:
+
+* every stage of every reset synchronizer,
+* the test-mode, BIST select and BIST start synchronizers in ``tai_test_ctrl``,
+* the key-clear sequencer, the key-clear flag and the reset-hold counter,
+* the TAP's own registers.
+
+The key-clear flag gates ``scan_en``. Every flop that can set or reset the flag
+is in this list, because on a chain it would load a 0 during shift, the
+qualified ``scan_en`` would fall and the shift would turn into a capture.
+
+Key clear and test mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+You enter test mode by setting bit 0 of the TAP's TEST_CTRL register. The
+synchronized rise in the ``clk`` domain starts the key clear, which clears in a
+few cycles every flop that holds key material: the context input register, the
+AES key, round key and state registers, H, the GHASH accumulator, the nonce and
+the tag mask. It then sets the key-clear flag, which you read as BIST_STATUS
+bit 14. ``scan_en`` and ``scan_out`` have no effect until the synchronized test
+mode and the flag are both set, so the first shift can only unload zeros.
+
+While test mode is set, ``ctx_ready`` is low, the context data is forced to
+zero ahead of the input register, and the key macros' read data is forced to
+zero ahead of any flop, so a capture cannot load a live key either. BIST
+compares inside the wrapper, ahead of that gate.
+
+A fall of the synchronized test mode or BIST select holds the core in reset for
+32 ``clk`` cycles, the minimum core reset. That reset clears the flag, so the
+core never runs functionally from a scanned-in state, and the next entry runs
+the key clear again.
+
+A test session runs as follows:
+
+#. Load TEST_CTRL with test mode set.
+#. Read BIST_STATUS until bit 14 is set.
+#. Shift with ``scan_en`` high and ``clk`` and ``ring_clk`` at 100 MHz, and
+   capture at speed with ``scan_en`` low.
+#. Clear TEST_CTRL. The core is reset and returns to functional mode.
+
+BIST
+~~~~
+
+The March C- controller (``tai_mbist``) tests one macro at a time at 1.0 GHz,
+in the order of the macro numbers in ``interface.rst``. It runs on a
+synchronized rise of BIST start, and only while test mode, BIST select and the
+key-clear flag are all set. Its first element writes every word, so it never
+reads a live key. It stops at the first failure, and BIST_STATUS then gives the
+failing macro and its first failing address. At the end it sets done, and pass
+when no macro failed. March C- takes 10 operations per word, so the ten macros
+take 8 x 2,560 + 2 x 640 = 21,760 operations, about 22,000 cycles.
+
+You run BIST by loading TEST_CTRL with test mode and BIST select set, reading
+BIST_STATUS until bit 14 is set, setting BIST start, and reading BIST_STATUS
+until done is set. To run it again, clear BIST start and set it once more. Do
+not clear BIST select in between, because its fall resets the core.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Every other flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 58
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Reason for the length
+   * - ``rst_n``
+     - ``clk``
+     - 32 ``clk`` cycles
+     - The ring side must see the core reset through its own synchronizer,
+       which takes up to 3 ``ring_clk`` cycles (15 ns), and the crossing
+       handshake must return to idle.
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 ``ring_clk`` cycles
+     - The ring register and the ring side of the handshake must clear. The
+       ``clk`` side sees the request fall within 3 ``clk`` cycles and drops its
+       acknowledge, which reaches the ring side before it can send a new
+       request.
+   * - ``tap_trst_n``
+     - ``tap_tck``
+     - 2 ``tap_tck`` cycles
+     - The TAP moves to Test-Logic-Reset at once, and the release needs two
+       ``tap_tck`` edges through its synchronizer.
+
+While a domain is in reset, none of its ports accepts a transfer:
+``in_tready``, ``ctx_ready`` and ``vrd_ready`` are low and ``out_tvalid`` is low
+during a core reset, and ``ring_out_valid`` is low during a ring reset. During
+a core reset the ring node still passes flits and answers requests for its
+node with an error.
+
+A reset of one domain alone does the following:
+
+* Core reset. Every segment, install and verdict in flight is lost, and a
+  packet partly sent on ``out_`` ends without ``tlast``. Every slot becomes not
+  valid, not pending and not closed, the counters and SCRATCH clear, and the
+  key-clear flag clears. After the reset, the first beat accepted on ``in_``
+  starts a segment. The ring side answers requests as ``interface.rst`` states.
+* Ring reset. The core keeps running. An outstanding ring request is lost,
+  with no response, and the ``clk`` side finishes any access it has started.
+* TAP reset. TEST_CTRL clears and the instruction becomes IDCODE. If test mode
+  or BIST select was set, its fall holds the core in reset for 32 ``clk``
+  cycles. Otherwise the core is not affected.
+
+A core reset while test mode stays set clears the key-clear flag, so scan
+stays blocked until a key clear has run again. To run it, clear test mode and
+set it again.
