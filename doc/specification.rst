@@ -15,8 +15,7 @@ one parameter, ``GHASH_DIGIT``, sets the width of the GHASH multiplier digit
 (32 bits, with 16 and 64 also supported).
 
 The ports, the register map, the TAP registers and the ordering rules at the
-ports are given in ``interface.rst``. This document gives the behaviour you see
-at those ports and the structure that produces it.
+ports are given in ``interface.rst``.
 
 Operation
 ---------
