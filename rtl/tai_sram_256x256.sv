@@ -1,0 +1,62 @@
+// 256x256 SRAM wrapper
+
+module tai_sram_256x256 (
+  input  logic           clk,
+  input  logic           rst,
+
+  input  logic           ce,
+  input  logic           we,
+  input  logic [7:0]     addr,
+  input  logic [255:0]   wdata,
+  output logic [255:0]   rdata,
+  input  logic           rd_zero,
+
+  input  logic           bist_en,
+  input  logic           bist_we,
+  input  logic           bist_cmp,
+  input  logic [7:0]     bist_addr,
+  input  logic           bist_wdata,
+  input  logic           bist_expect,
+  output logic           bist_fail
+);
+
+  logic           macro_ce;
+  logic           macro_we;
+  logic [7:0]     macro_addr;
+  logic [255:0]   macro_wdata;
+  logic [255:0]   macro_rdata;
+  logic           compare_valid;
+  logic           compare_expect;
+
+  // Select the BIST port
+  assign macro_ce = bist_en ? (bist_we | bist_cmp) : ce;
+  assign macro_we = bist_en ? bist_we : we;
+  assign macro_addr = bist_en ? bist_addr : addr;
+  assign macro_wdata = bist_en ? {256{bist_wdata}} : wdata;
+
+  fakeram7_256x256 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // Gate key material in test mode
+  assign rdata = rd_zero ? '0 : macro_rdata;
+
+  // Compare the word read in the last cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compare_valid <= 1'b0;
+      compare_expect <= 1'b0;
+      bist_fail <= 1'b0;
+    end else begin
+      compare_valid <= bist_en & bist_cmp;
+      compare_expect <= bist_expect;
+      bist_fail <= compare_valid & (macro_rdata != {256{compare_expect}});
+    end
+  end
+
+endmodule
