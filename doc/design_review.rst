@@ -1,0 +1,173 @@
+Grossular-TAI design review
+===========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each row gives a failing case, its severity,
+the fix now in ``specification.rst`` and the run that covers it. Rows 13 to 18
+came from the same review of later changes to the architecture. No
+requirement was eased.
+
+In the last column, ``workload``, ``tracking``, ``cut_alert``, ``ordering``,
+``resets`` and ``ring_tap_bist`` are runs of the top-level testbench,
+``session`` and ``pipeline`` are the Murphi models, floorplan is the flow's
+floorplan stage with its check, and ir is the sign-off drop check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A 2-beat segment of slot 3 at cycle 0, a 3-beat one of slot 300 at
+       cycle 2 and a 2-beat one of slot 7 at cycle 5 put a write-back and a
+       read on macro 0 in cycle 6. At full rate a context install never got a
+       macro cycle.
+     - high
+     - A write-back that meets a read waits in a write-back buffer that the
+       forward searches. Installs enter the state pipeline as transactions of
+       their own.
+     - ``pipeline``, ``ordering``
+   * - 2
+     - Two 64-byte segments of slot 7 back to back. The second passed the
+       bypass in cycle 4, but the first one's final state existed only at the
+       end of cycle 5, so the second was tracked 24 bytes off.
+     - high
+     - Forward at the tracker's input from its own output register, with the
+       slot compare one stage ahead, and the TCP state likewise. The loop is
+       budgeted with the forward select.
+     - ``pipeline``, ``tracking``
+   * - 3
+     - Slot 9 pending. Segment A, whose record ends in its second beat,
+       enters at cycle 0 and B at cycle 2. B read pending at ingress, A was cut
+       at cycle 6, and B reached the cut stage with the old flags, giving a
+       second alert or leaving ahead of A.
+     - high
+     - Read the flags at the cut stage and forward the previous cycle's cut by
+       slot compare.
+     - ``cut_alert``, ``pipeline``
+   * - 4
+     - A rekey of slot 9 with record sequence 0 wrote at cycle 3, and segment A,
+       which had read 812, wrote 812 back at cycle 6. The next alert used the
+       new key with the old number.
+     - high
+     - Installs are ordered with segments in the state pipeline (row 1).
+     - ``ordering``, ``pipeline``
+   * - 5
+     - On a chain the key-clear flag loaded its predecessor's 0 within two
+       shifts of a 0011 flush. The qualified ``scan_en`` fell and every chain
+       captured instead of shifting.
+     - high
+     - The test-mode synchronizer, key-clear sequencer and flag are non-scan,
+       refused by name in the chain script.
+     - scan shift simulation of the final netlist
+   * - 6
+     - A TAP reset dropped test mode and the core ran on from a scanned-in
+       state. On re-entry the flag was still set, so shifts came before the
+       clear. ``scan_out`` opened before the clear, a capture could load a
+       live context, and BIST could run during traffic.
+     - high
+     - A fall of test mode or BIST select resets the core and clears the flag.
+       ``scan_en`` and ``scan_out`` are qualified by test mode and the flag.
+       In test mode ``ctx_ready`` is low and context data is zeroed. BIST runs
+       only after the clear.
+     - ``ring_tap_bist``, ``resets``, key-clear run of the final netlist
+   * - 7
+     - Slot 12 was cut at cycle 0 while the alert engine was busy, a new
+       session was installed in slot 12 at cycle 20, and the engine read the
+       key at cycle 40. The alert failed authentication and its nonce would
+       recur in the new session.
+     - medium
+     - An install waits while an inject buffer or the alert engine holds its
+       slot.
+     - ``ordering``, ``session``
+   * - 8
+     - A 16,406-byte record in 1,460-byte segments lost its third segment.
+       The 13,486 bytes left exceed the gap plus the fourth segment (2,920),
+       so no header can lie there, yet the slot left sync.
+     - medium
+     - The gap rule tracks a gap that ends, with the segment, before the
+       record in flight does.
+     - ``session``, ``tracking``
+   * - 9
+     - A 48-beat cut segment held a buffer for about 150 cycles of writes,
+       alert engine and replay, so two buffers gave one alert per 75 cycles.
+     - medium
+     - The alert engine starts at the diversion, and only the TCP fields wait
+       for the cut, so a buffer is busy for about 100 cycles.
+     - ``workload``, ``cut_alert``
+   * - 10
+     - A cut segment with the timestamp option has 52 bytes of headers. An
+       alert without the option could be dropped, the reset then missed the
+       receiver's window, and the connection stayed open.
+     - medium
+     - The alert and reset copy the cut segment's headers with options. A
+       buffer then holds at most 57 beats.
+     - ``cut_alert``
+   * - 11
+     - The four state macros (14 mW) in about 70 by 84 um are 2.4 W/mm2. With
+       one feed point per bump the drop was estimated at about 4.0%, against
+       2.4%.
+     - medium
+     - Each bump lands on a 16 um pad over wide M9 straps, fed at points under
+       the pad. The state macros are spread to at most about 5 mW per bump
+       cell.
+     - ir
+   * - 12
+     - The north row and the state macros are both 84 um tall in a 172 um
+       core, which leaves 4 um where they share an x range.
+     - low
+     - The north row starts east of the state macros.
+     - floorplan
+   * - 13
+     - Segment A of slot 5, a 2-beat segment of slot 9, then B of slot 5. B
+       read the macro before A's write landed, and at B's forward point A had
+       already left the later stages and the write-back buffer, so the bypass
+       missed it and B was tracked from the old state.
+     - high
+     - A written state stays in the forward search until every segment that
+       read the macro before the write has passed its forward point. The TCP
+       state is treated the same way.
+     - ``pipeline``, ``ordering``
+   * - 14
+     - Verdicts on slots 2 and 40 before either was cut. The flags had no
+       storage for each pending slot's alert description, so one of the two
+       alerts carried the wrong description.
+     - medium
+     - An 8-bit description per slot in flops (512 x 8), written with pending.
+     - ``cut_alert``
+   * - 15
+     - Slot 4 pending, its segment A between ingress and the cut stage, and an
+       install of slot 4 accepted. The hold begins only at the diversion, so
+       the install wrote the new key before the engine read it for A's alert.
+     - high
+     - An install also waits while a segment of its slot is between ingress
+       and the cut stage.
+     - ``ordering``, ``pipeline``
+   * - 16
+     - An install of slot 6 accepted at cycle 0 and a verdict of slot 6 at
+       cycle 1. The verdict set pending before the install reached the flags,
+       and the install's clear erased it, so the new session was never ended.
+     - high
+     - The verdict port holds a verdict until an earlier install of the same
+       slot has cleared the flags.
+     - ``ordering``, ``pipeline``
+   * - 17
+     - The core reset synchronizer and the reset-hold counter can assert the
+       key-clear flag's reset. With either on a chain, a shift pattern could
+       reset the core, clear the flag and turn the shift into a capture.
+     - high
+     - Every flop that can assert the flag's reset is non-scan and refused by
+       the chain script.
+     - scan shift simulation of the final netlist
+   * - 18
+     - VDD and VSS each had a 50 um bump grid, VSS offset by 25 um. That is
+       twice the bumps a 50 um pitch allows, so the drop analysis was fed
+       from bumps that cannot exist.
+     - medium
+     - VDD and VSS alternate on one shared 50 um grid, and only those bumps
+       are drop sources.
+     - ir, floorplan
