@@ -13,13 +13,13 @@ module fakeram7_256x256 (
   logic         fault_enable;
   logic [7:0]   fault_address;
   logic [255:0] stored_word;
+  string        request;
+  string        instance_path;
+  string        instance_name;
+  int           colon;
 
   // Arm a stuck-at-0 on bit 0 of one word from +sram_fault=<instance>:<address>
   initial begin
-    string request;
-    string instance_path;
-    string instance_name;
-    int    colon;
     fault_enable = 1'b0;
     fault_address = '0;
     instance_path = $sformatf("%m");
