@@ -322,9 +322,10 @@ Clock           Period             Period in shift        Logic
 
 The three clocks are asynchronous to one another. Setup uncertainty is 30 ps
 and hold uncertainty 10 ps on every clock. Every crossing goes through a
-two-stage synchronizer (``tai_sync``) or the four-phase handshake of
-``tai_csr_sync``, whose data is stable while the request is seen. The
-constraints bound each crossing with a maximum delay and drop its hold check.
+two-stage synchronizer (``tai_sync``). A value of more than one bit crosses
+only while it is held stable behind a synchronized request or done signal, as
+in the four-phase handshake of ``tai_csr_sync``. The constraints bound each
+crossing with a maximum delay and drop its hold check.
 
 =======  ===========================  ======================================  ============
 Mode     Constraints                  Case analysis                           Clocks (ns)
@@ -531,8 +532,8 @@ A reset of one domain alone does the following:
 
 * Core reset. Every segment, install and verdict in flight is lost, and a
   packet partly sent on ``out_`` ends without ``tlast``. Every slot becomes not
-  valid, not pending and not closed, the counters and SCRATCH clear, and the
-  key-clear flag clears. After the reset, the first beat accepted on ``in_``
+  valid, not pending and not closed, the registers return to their reset
+  values, and the key-clear flag clears. After the reset, the first beat accepted on ``in_``
   starts a segment. The ring side answers requests as ``interface.rst`` states.
 * Ring reset. The core keeps running. An outstanding ring request is lost,
   with no response, and the ``clk`` side finishes any access it has started.
@@ -540,6 +541,6 @@ A reset of one domain alone does the following:
   or BIST select was set, its fall holds the core in reset for 32 ``clk``
   cycles. Otherwise the core is not affected.
 
-A core reset while test mode stays set clears the key-clear flag, so scan
-stays blocked until a key clear has run again. To run it, clear test mode and
-set it again.
+A core reset while test mode stays set clears the key-clear flag. The key
+clear runs again when the reset ends, and scan stays blocked until the flag is
+set again.
