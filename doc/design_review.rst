@@ -39,7 +39,7 @@ floorplan stage with its check, and ir is the sign-off drop check.
      - Forward at the tracker's input from its own output register, with the
        slot compare one stage ahead, and the TCP state likewise. The loop is
        budgeted with the forward select.
-     - ``pipeline``, ``tracking``
+     - ``pipeline``, ``ordering``
    * - 3
      - Slot 9 pending. Segment A, whose record ends in its second beat,
        enters at cycle 0 and B at cycle 2. B read pending at ingress, A was cut
@@ -48,7 +48,7 @@ floorplan stage with its check, and ir is the sign-off drop check.
      - high
      - Read the flags at the cut stage and forward the previous cycle's cut by
        slot compare.
-     - ``cut_alert``, ``pipeline``
+     - ``ordering``, ``pipeline``
    * - 4
      - A rekey of slot 9 with record sequence 0 wrote at cycle 3, and segment A,
        which had read 812, wrote 812 back at cycle 6. The next alert used the
@@ -138,7 +138,7 @@ floorplan stage with its check, and ir is the sign-off drop check.
        alerts carried the wrong description.
      - medium
      - An 8-bit description per slot in flops (512 x 8), written with pending.
-     - ``cut_alert``
+     - ``ordering``, ``cut_alert``
    * - 15
      - Slot 4 pending, its segment A between ingress and the cut stage, and an
        install of slot 4 accepted. The hold begins only at the diversion, so

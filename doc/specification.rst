@@ -110,10 +110,14 @@ differ:
 * A segment that starts tracked at a header position with no held bytes has its
   cut point at the payload start, so no payload is kept.
 * For a slot that is out of sync or not valid, the cut point is the payload
-  start.
+  start. This includes the segment that takes the slot out of sync, and a
+  segment without payload.
 
-A segment without a cut point (a retransmission, or a record that does not end
-in it) is replayed unchanged, and the slot stays pending. With a cut point, the
+In a valid, in-sync slot, a segment without a cut point (a retransmission, a
+segment without payload, or one in which no record ends) is replayed
+unchanged, and the slot stays pending.
+A record that ends on the segment's last payload byte gives no cut point in
+that segment, so the next segment of the slot is cut at its payload start. With a cut point, the
 slot is closed and the replay sends, back to back, the cut segment, the alert
 segment (only when the slot was valid and in sync) and the reset segment. Every
 later segment of a closed slot is dropped, and nothing of it leaves at egress.
