@@ -28,7 +28,7 @@ Port               Direction  Width  Meaning
 ``in_tdata``       in         256    beat data, byte 0 in [7:0]
 ``in_tkeep``       in         32     byte enables, contiguous from byte 0
 ``in_tlast``       in         1      last beat of the segment
-``in_tuser``       in         9      session slot, valid on every beat
+``in_tuser``       in         9      session slot, the same on every beat
 =================  =========  =====  =============================================
 
 A segment is one packet on the stream. Only its last beat may carry fewer than
@@ -196,7 +196,8 @@ TAP
 ---
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads 0001. Test-Logic-Reset selects IDCODE.
+loads 0001. Test-Logic-Reset, entered through ``tap_trst_n`` or by five
+``tap_tck`` cycles with ``tap_tms`` high, selects IDCODE and clears TEST_CTRL.
 
 =============  ===========  =====  ================================================
 Instruction    Code         Bits   Data register

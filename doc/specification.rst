@@ -543,7 +543,8 @@ A reset of one domain alone does the following:
   with no response, and the ``clk`` side finishes any access it has started.
 * TAP reset. TEST_CTRL clears and the instruction becomes IDCODE. If test mode
   or BIST select was set, its fall holds the core in reset for 32 ``clk``
-  cycles. Otherwise the core is not affected.
+  cycles. Otherwise the core is not affected. Test-Logic-Reset entered through
+  ``tap_tms`` has the same effect.
 
 A core reset while test mode stays set clears the key-clear flag. The key
 clear runs again when the reset ends, and scan stays blocked until the flag is
