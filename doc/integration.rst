@@ -31,16 +31,16 @@ M9.
 
 The block is fed from bumps directly above it. They sit on one 50 um grid with
 VDD and VSS alternating, and the chip's bump map must place a bump of the
-right rail on every site the block's LEF shows. The block keeps its own static
-drop within 2.4% at peak load. Drop in the package and in the chip's own grid
-adds to it, so the chip must budget its share on top of the block's.
+right rail on every site the block's LEF shows. The block's own limit for
+static drop is 2.4% at peak load. Drop in the package and in the chip's own
+grid adds to it, so the chip must budget its share on top of the block's.
 
 Node ids and the ring
 ---------------------
 
 Tie ``ring_node_id`` of each copy to a different value on the same ring (for
-example 0 to 7). The id must not change while the ring runs. Each copy adds one ``ring_clk`` cycle to a lap of
-the ring.
+example 0 to 7). The id must not change while the ring runs. Each copy adds
+one ``ring_clk`` cycle to a lap of the ring.
 
 A node answers in the first idle incoming cycle after its access, so the ring
 master must leave idle cycles on the ring. A node takes one request at a time,
@@ -76,7 +76,7 @@ Port budgets
 
 The constraints allow the delay below outside the block, on every input and
 every output of each interface, with a minimum of 0. The chip-level path to or
-from the neighbouring logic must fit in it. Every port was timed with a
+from the neighbouring logic must fit in it. Every port is timed with a
 ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 
 ==================  ========================  ============================  ==================
