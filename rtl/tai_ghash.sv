@@ -19,7 +19,6 @@ module tai_ghash #(
 );
 
     localparam int STEPS = 128 / GHASH_DIGIT;
-    localparam int TERMS = GHASH_DIGIT + 5;
     localparam logic [2:0] LAST_STEP = 3'(STEPS - 1);
 
     function automatic logic [127:0] reflect(input logic [127:0] value);
@@ -31,14 +30,16 @@ module tai_ghash #(
     endfunction
 
     logic [127:0]             key_poly;
-    logic [127:0]             key_top [GHASH_DIGIT];
     logic [127:0]             key_power [GHASH_DIGIT];
     logic [127:0]             operand_q;
     logic [127:0]             accumulator_q;
     logic [127:0]             accumulator_next;
     logic [GHASH_DIGIT-1:0]   digit;
-    logic [GHASH_DIGIT-1:0]   overflow;
-    logic [TERMS-1:0]         terms [128];
+    logic [127:0]             overflow;
+    logic [127:0]             shifted;
+    logic [127:0]             fold_one;
+    logic [127:0]             fold_two;
+    logic [127:0]             fold_seven;
     logic                     stepping_q;
     logic                     done_q;
     logic [2:0]               step_q;
@@ -48,47 +49,31 @@ module tai_ghash #(
     // Form H * x^j mod P for every digit position
     // The fold of the top j bits by x^7 + x^2 + x + 1 stays below x^71, so
     // one fold is enough for a digit of up to 64 bits.
-    always_comb begin
-        key_top[0] = '0;
-        key_power[0] = key_poly;
-        for (int j = 1; j < GHASH_DIGIT; j++) begin
-            key_top[j] = key_poly >> (128 - j);
-            key_power[j] = (key_poly << j) ^ key_top[j] ^ (key_top[j] << 1) ^ (key_top[j] << 2) ^ (key_top[j] << 7);
-        end
+    assign key_power[0] = key_poly;
+
+    for (genvar j = 1; j < GHASH_DIGIT; j++) begin : g_power
+        logic [127:0] top;
+        assign top = key_poly >> (128 - j);
+        assign key_power[j] = (key_poly << j) ^ top ^ (top << 1) ^ (top << 2) ^ (top << 7);
     end
 
-    // Take the top digit of the operand
-    assign digit = operand_q[127 -: GHASH_DIGIT];
-    assign overflow = accumulator_q[127 -: GHASH_DIGIT];
+    // Shift the accumulator by one digit and fold the overflow
+    assign overflow = 128'(accumulator_q[127 -: GHASH_DIGIT]);
+    assign shifted = accumulator_q << GHASH_DIGIT;
+    assign fold_one = overflow << 1;
+    assign fold_two = overflow << 2;
+    assign fold_seven = overflow << 7;
 
-    // Collect the terms of each product bit
+    // Add the digit's multiples of H
     // Each bit is reduced by its own balanced XOR tree to keep the step short.
-    always_comb begin
-        for (int i = 0; i < 128; i++) begin
-            terms[i] = '0;
-            for (int j = 0; j < GHASH_DIGIT; j++) begin
-                terms[i][j] = digit[j] & key_power[j][i];
-            end
-            if (i >= GHASH_DIGIT) begin
-                terms[i][GHASH_DIGIT] = accumulator_q[i-GHASH_DIGIT];
-            end
-            if (i < GHASH_DIGIT) begin
-                terms[i][GHASH_DIGIT+1] = overflow[i];
-            end
-            if (i >= 1 && i < GHASH_DIGIT + 1) begin
-                terms[i][GHASH_DIGIT+2] = overflow[i-1];
-            end
-            if (i >= 2 && i < GHASH_DIGIT + 2) begin
-                terms[i][GHASH_DIGIT+3] = overflow[i-2];
-            end
-            if (i >= 7 && i < GHASH_DIGIT + 7) begin
-                terms[i][GHASH_DIGIT+4] = overflow[i-7];
-            end
-        end
-    end
+    assign digit = operand_q[127 -: GHASH_DIGIT];
 
-    for (genvar i = 0; i < 128; i++) begin : g_reduce
-        assign accumulator_next[i] = ^terms[i];
+    for (genvar i = 0; i < 128; i++) begin : g_bit
+        logic [GHASH_DIGIT-1:0] column;
+        for (genvar j = 0; j < GHASH_DIGIT; j++) begin : g_digit
+            assign column[j] = key_power[j][i];
+        end
+        assign accumulator_next[i] = ^{digit & column, shifted[i], overflow[i], fold_one[i], fold_two[i], fold_seven[i]};
     end
 
     // Load the operand, then step one digit a cycle
