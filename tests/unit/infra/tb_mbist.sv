@@ -148,40 +148,42 @@ module tb_mbist;
     if (!$value$plusargs("expect_address=%d", expect_address)) begin
       expect_address = -1;
     end
-    repeat (4) @(posedge clk);
-    rst <= 1'b0;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
 
-    // Write and read a key word through the functional port
-    @(posedge clk);
-    key_ce <= 1'b1;
-    key_we <= 1'b1;
-    key_addr <= 8'd17;
-    key_wdata <= {8{32'hA5C3_0F96}};
-    @(posedge clk);
-    key_wdata <= {8{32'h1234_5678}};
-    key_addr <= 8'd18;
-    @(posedge clk);
-    key_we <= 1'b0;
-    key_addr <= 8'd17;
-    @(posedge clk);
-    key_ce <= 1'b0;
-    #0.5;
+    // Drive and sample on the falling edge
+
+    // Write a word twice and read it through the functional port
+    @(negedge clk);
+    key_ce = 1'b1;
+    key_we = 1'b1;
+    key_addr = 8'd17;
+    key_wdata = '1;
+    @(negedge clk);
+    key_wdata = {8{32'hA5C3_0F96}};
+    @(negedge clk);
+    key_wdata = {8{32'h1234_5678}};
+    key_addr = 8'd18;
+    @(negedge clk);
+    key_we = 1'b0;
+    key_addr = 8'd17;
+    @(negedge clk);
+    key_ce = 1'b0;
     check(key_rdata == {8{32'hA5C3_0F96}}, "functional write replaces and reads back the word");
-    rd_zero <= 1'b1;
-    @(posedge clk);
-    #0.5;
+    rd_zero = 1'b1;
+    @(negedge clk);
     check(key_rdata == '0, "rd_zero forces the key read data to zero");
-    rd_zero <= 1'b0;
+    rd_zero = 1'b0;
 
     // Run March C- over the ten macros
-    bist_select <= 1'b1;
-    repeat (2) @(posedge clk);
-    bist_go <= 1'b1;
-    @(posedge clk);
-    bist_go <= 1'b0;
+    bist_select = 1'b1;
+    repeat (2) @(negedge clk);
+    bist_go = 1'b1;
+    @(negedge clk);
+    bist_go = 1'b0;
     cycles = 1;
     while (!done && cycles < 30000) begin
-      @(posedge clk);
+      @(negedge clk);
       cycles++;
     end
     $display("BIST finished after %0d cycles: done %0d pass %0d macro %0d address %0d",
@@ -197,7 +199,7 @@ module tb_mbist;
     end
 
     // Check that a result stays until the next start
-    repeat (10) @(posedge clk);
+    repeat (10) @(negedge clk);
     check(done == 1'b1, "done holds after the run");
 
     if (errors == 0) begin
