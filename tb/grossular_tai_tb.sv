@@ -1,0 +1,1646 @@
+// Grossular-TAI top-level testbench
+
+module grossular_tai_tb;
+
+  localparam int SLOTS = 512;
+  localparam int STIM_WIDTH = 672;
+  localparam int STIM_DEPTH = 16384;
+  localparam int EGRESS_WIDTH = 300;
+  localparam int EGRESS_DEPTH = 16384;
+  localparam int REGS_DEPTH = 256;
+  localparam int STAMP_DEPTH = 8192;
+
+  localparam logic [5:0]  NODE_ID = 6'h2D;
+  localparam logic [31:0] REGISTER_ID = 32'h7A11_0001;
+  localparam logic [31:0] IDCODE = 32'h17A1_1001;
+
+  // Stimulus word kinds and wait flags, as written by gen_cases.py
+  localparam logic [3:0] KIND_END = 4'd0;
+  localparam logic [3:0] KIND_BEAT = 4'd1;
+  localparam logic [3:0] KIND_INSTALL = 4'd2;
+  localparam logic [3:0] KIND_VERDICT = 4'd3;
+  localparam logic [3:0] KIND_MARK = 4'd4;
+
+  localparam int WAIT_ACCEPTED = 0;
+  localparam int WAIT_ENTERED = 1;
+  localparam int WAIT_DRAIN = 2;
+  localparam int WAIT_STARTED = 3;
+
+  localparam int MARK_THROUGH_START = 1;
+  localparam int MARK_THROUGH_END = 2;
+  localparam int MARK_ALERT_START = 3;
+  localparam int MARK_ALERT_END = 4;
+  localparam int MARK_POWER_FROM = 5;
+  localparam int MARK_POWER_TO = 6;
+
+  localparam int DRAIN_QUIET_CYCLES = 24;
+
+  // Register addresses
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_SCRATCH = 8'h01;
+  localparam logic [7:0] REG_SEG_IN = 8'h10;
+  localparam logic [7:0] REG_SEG_OUT = 8'h11;
+  localparam logic [7:0] REG_SLOT_SELECT = 8'h20;
+  localparam logic [7:0] REG_SLOT_STATUS = 8'h21;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE = 4'b0010;
+  localparam logic [3:0] IR_TEST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // Ports of the block
+  logic         clk;
+  logic         rst_n;
+  logic         in_tvalid;
+  logic         in_tready;
+  logic [255:0] in_tdata;
+  logic [31:0]  in_tkeep;
+  logic         in_tlast;
+  logic [8:0]   in_tuser;
+  logic         out_tvalid;
+  logic         out_tready;
+  logic [255:0] out_tdata;
+  logic [31:0]  out_tkeep;
+  logic         out_tlast;
+  logic [9:0]   out_tuser;
+  logic         ctx_valid;
+  logic         ctx_ready;
+  logic [8:0]   ctx_slot;
+  logic [255:0] ctx_key;
+  logic         ctx_key256;
+  logic [95:0]  ctx_iv;
+  logic [127:0] ctx_hkey;
+  logic [31:0]  ctx_tcp_seq;
+  logic [63:0]  ctx_rec_seq;
+  logic         vrd_valid;
+  logic         vrd_ready;
+  logic [8:0]   vrd_slot;
+  logic [7:0]   vrd_alert;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_in_valid;
+  logic [63:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [63:0]  ring_out_data;
+  logic [5:0]   ring_node_id;
+  logic         tap_tck;
+  logic         tap_trst_n;
+  logic         tap_tms;
+  logic         tap_tdi;
+  logic         tap_tdo;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  grossular_tai dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_tvalid      (in_tvalid),
+    .in_tready      (in_tready),
+    .in_tdata       (in_tdata),
+    .in_tkeep       (in_tkeep),
+    .in_tlast       (in_tlast),
+    .in_tuser       (in_tuser),
+    .out_tvalid     (out_tvalid),
+    .out_tready     (out_tready),
+    .out_tdata      (out_tdata),
+    .out_tkeep      (out_tkeep),
+    .out_tlast      (out_tlast),
+    .out_tuser      (out_tuser),
+    .ctx_valid      (ctx_valid),
+    .ctx_ready      (ctx_ready),
+    .ctx_slot       (ctx_slot),
+    .ctx_key        (ctx_key),
+    .ctx_key256     (ctx_key256),
+    .ctx_iv         (ctx_iv),
+    .ctx_hkey       (ctx_hkey),
+    .ctx_tcp_seq    (ctx_tcp_seq),
+    .ctx_rec_seq    (ctx_rec_seq),
+    .vrd_valid      (vrd_valid),
+    .vrd_ready      (vrd_ready),
+    .vrd_slot       (vrd_slot),
+    .vrd_alert      (vrd_alert),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_node_id   (ring_node_id),
+    .tap_tck        (tap_tck),
+    .tap_trst_n     (tap_trst_n),
+    .tap_tms        (tap_tms),
+    .tap_tdi        (tap_tdi),
+    .tap_tdo        (tap_tdo),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Bench state
+  real          period_ns;
+  string        test_name;
+  string        case_name;
+  int           errors;
+  int           max_errors;
+  int           ready_pct;
+  longint       cycle;
+
+  logic [STIM_WIDTH-1:0]   stim [STIM_DEPTH];
+  logic [EGRESS_WIDTH-1:0] egress [EGRESS_DEPTH];
+  logic [31:0]             egress_index [SLOTS];
+  logic [79:0]             regs [REGS_DEPTH];
+  bit                      word_done [STIM_DEPTH];
+  bit                      word_started [STIM_DEPTH];
+  int                      fence_list [STIM_DEPTH];
+  int                      stim_count;
+  int                      fence_count;
+  int                      fence_pointer;
+  int                      first_open;
+  int                      expected_packets;
+  int                      exp_next [SLOTS];
+  int                      exp_end [SLOTS];
+
+  bit           checking;
+  bit           stop_traffic;
+  bit           expect_quiet;
+  bit           check_ctx_blocked;
+  bit           check_scan_out;
+  bit           random_scan_en;
+  longint       packets_out;
+  longint       beats_out;
+  int           installs_accepted;
+  int           installs_entered;
+  int           rst_low_cycles;
+
+  // Egress packet tracking
+  bit           out_in_packet;
+  logic [8:0]   packet_slot;
+  bit           packet_injected;
+  logic [8:0]   previous_packet_slot;
+  bit           previous_packet_valid;
+  bit           out_held;
+  logic [298:0] out_held_beat;
+
+  // Workload figures
+  bit           through_window;
+  bit           latency_window;
+  longint       through_valid_cycles;
+  longint       through_beats;
+  longint       stamp [STAMP_DEPTH];
+  int           stamps_in;
+  int           stamps_out;
+  longint       latency_max;
+  bit           alert_window;
+  int           alerts_seen;
+  longint       alert_first_cycle;
+  longint       alert_last_cycle;
+  real          power_from_ns;
+  real          power_to_ns;
+
+  // Ring node observation
+  bit           ring_previous_valid;
+  logic [63:0]  ring_previous_data;
+  int           ring_relax;
+  int           ring_low_cycles;
+  int           ring_responses;
+  int           ring_taken;
+  int           ring_passed;
+  logic [63:0]  ring_last_response;
+  bit           ring_request_sent;
+
+  // Clocks with unrelated phases
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    clk = 1'b0;
+    #0.37;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #1.71;
+    forever begin
+      #2.5;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  initial begin
+    tap_tck = 1'b0;
+    #3.13;
+    forever begin
+      #10.0;
+      tap_tck = ~tap_tck;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+  end
+
+  // Watchdog
+  initial begin
+    longint limit;
+    if (!$value$plusargs("watchdog_cycles=%d", limit)) begin
+      limit = 400000;
+    end
+    #1;
+    while (cycle < limit) begin
+      @(posedge clk);
+    end
+    $display("watchdog: %0d cycles in test %s, case %s: stimulus word %0d of %0d, %0d of %0d packets",
+             cycle, test_name, case_name, first_open, stim_count, packets_out, expected_packets);
+    $display("BENCH FAIL");
+    $error("watchdog expired");
+    $finish;
+  end
+
+  // Reporting
+  task automatic mismatch(string message);
+    errors++;
+    $display("MISMATCH at %0.1f ns, cycle %0d, case %s: %s", $realtime, cycle, case_name, message);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL");
+      $error("%s", message);
+      $finish;
+    end
+  endtask
+
+  // Quiet ports and the first resets
+  task automatic init_ports();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    in_tvalid = 1'b0;
+    in_tdata = '0;
+    in_tkeep = '0;
+    in_tlast = 1'b0;
+    in_tuser = '0;
+    ctx_valid = 1'b0;
+    ctx_slot = '0;
+    ctx_key = '0;
+    ctx_key256 = 1'b0;
+    ctx_iv = '0;
+    ctx_hkey = '0;
+    ctx_tcp_seq = '0;
+    ctx_rec_seq = '0;
+    vrd_valid = 1'b0;
+    vrd_slot = '0;
+    vrd_alert = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_node_id = NODE_ID;
+    tap_tms = 1'b1;
+    tap_tdi = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    out_tready = 1'b1;
+  endtask
+
+  task automatic init_bench();
+    cycle = 0;
+    errors = 0;
+    checking = 1'b0;
+    stop_traffic = 1'b0;
+    expect_quiet = 1'b0;
+    check_ctx_blocked = 1'b0;
+    check_scan_out = 1'b1;
+    random_scan_en = 1'b0;
+    packets_out = 0;
+    beats_out = 0;
+    installs_accepted = 0;
+    installs_entered = 0;
+    rst_low_cycles = 0;
+    out_in_packet = 1'b0;
+    packet_slot = '0;
+    packet_injected = 1'b0;
+    previous_packet_slot = '0;
+    previous_packet_valid = 1'b0;
+    out_held = 1'b0;
+    out_held_beat = '0;
+    through_window = 1'b0;
+    latency_window = 1'b0;
+    through_valid_cycles = 0;
+    through_beats = 0;
+    stamps_in = 0;
+    stamps_out = 0;
+    latency_max = 0;
+    alert_window = 1'b0;
+    alerts_seen = 0;
+    alert_first_cycle = 0;
+    alert_last_cycle = 0;
+    power_from_ns = 0.0;
+    power_to_ns = 0.0;
+    ring_previous_valid = 1'b0;
+    ring_previous_data = '0;
+    ring_relax = 8;
+    ring_low_cycles = 0;
+    ring_responses = 0;
+    ring_taken = 0;
+    ring_passed = 0;
+    ring_last_response = '0;
+    ring_request_sent = 1'b0;
+    stim_count = 0;
+    fence_count = 0;
+    fence_pointer = 0;
+    first_open = 0;
+    expected_packets = 0;
+    case_name = "none";
+  endtask
+
+  // Apply every reset at its minimum length, from any state
+  task automatic reset_all();
+    fork
+      begin
+        #($urandom_range(900) / 100.0);
+        rst_n = 1'b0;
+        repeat (32) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        #($urandom_range(900) / 100.0);
+        ring_rst_n = 1'b0;
+        repeat (4) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        #($urandom_range(900) / 100.0);
+        tap_trst_n = 1'b0;
+        repeat (2) @(posedge tap_tck);
+        @(negedge tap_tck);
+        tap_trst_n = 1'b1;
+      end
+    join
+    @(negedge clk);
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    #(period_ns * $urandom_range(40) / 100.0);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Random scan inputs; they must never reach scan_out in functional mode
+  always @(negedge clk) begin
+    scan_in <= 16'($urandom);
+    if (random_scan_en) begin
+      scan_en <= 1'($urandom);
+    end
+  end
+
+  // Egress back-pressure
+  always @(negedge clk) begin
+    if (ready_pct >= 100 || latency_window) begin
+      out_tready <= 1'b1;
+    end else begin
+      out_tready <= ($urandom_range(99) < ready_pct);
+    end
+  end
+
+  // Case files
+  function automatic bit is_command(int index);
+    logic [3:0] kind;
+    kind = stim[index][3:0];
+    return kind != KIND_BEAT || stim[index][64 + 298];
+  endfunction
+
+  task automatic load_case(string name);
+    string base;
+    base = {"tests/cases/", name};
+    case_name = name;
+    for (int i = 0; i < STIM_DEPTH; i++) begin
+      stim[i] = '0;
+      word_done[i] = 1'b0;
+      word_started[i] = 1'b0;
+    end
+    for (int i = 0; i < EGRESS_DEPTH; i++) begin
+      egress[i] = '0;
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      egress_index[i] = '0;
+    end
+    for (int i = 0; i < REGS_DEPTH; i++) begin
+      regs[i] = '0;
+    end
+    $readmemh({base, ".stim.hex"}, stim);
+    $readmemh({base, ".egress.hex"}, egress);
+    $readmemh({base, ".index.hex"}, egress_index);
+    $readmemh({base, ".regs.hex"}, regs);
+
+    // Find the end word and the fences
+    stim_count = -1;
+    fence_count = 0;
+    for (int i = 0; i < STIM_DEPTH && stim_count < 0; i++) begin
+      if (stim[i][3:0] == KIND_END) begin
+        stim_count = i;
+      end else if (is_command(i) && stim[i][7:4] != 4'd0) begin
+        fence_list[fence_count] = i;
+        fence_count++;
+      end
+    end
+    if (stim_count <= 0) begin
+      mismatch({"case files missing or empty: ", base});
+    end
+    expected_packets = int'(stim[stim_count][47:24]);
+    fence_pointer = 0;
+    first_open = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      exp_next[slot] = int'(egress_index[slot][15:0]);
+      exp_end[slot] = int'(egress_index[slot][15:0]) + int'(egress_index[slot][31:16]);
+    end
+    $display("case %s: %0d stimulus words, %0d packets expected", name, stim_count, expected_packets);
+  endtask
+
+  // Ordering between the three ports
+  function automatic bit may_start(int index);
+    logic [3:0] flags;
+    flags = stim[index][7:4];
+    if (fence_pointer < fence_count && fence_list[fence_pointer] < index) begin
+      return 1'b0;
+    end
+    if (flags[WAIT_ACCEPTED] && first_open < index) begin
+      return 1'b0;
+    end
+    if (flags[WAIT_ENTERED] && installs_entered != installs_accepted) begin
+      return 1'b0;
+    end
+    if (flags[WAIT_DRAIN] && packets_out < longint'(stim[index][47:24])) begin
+      return 1'b0;
+    end
+    if (flags[WAIT_STARTED] && !word_started[int'(stim[index][47:24])]) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic mark_done(int index, int length);
+    for (int i = index; i < index + length; i++) begin
+      word_done[i] = 1'b1;
+    end
+    while (first_open < stim_count && word_done[first_open]) begin
+      first_open++;
+    end
+    while (fence_pointer < fence_count && word_done[fence_list[fence_pointer]]) begin
+      fence_pointer++;
+    end
+  endtask
+
+  // Wait at a falling edge until a command may go, then its delay
+  task automatic wait_turn(int index);
+    longint start;
+    start = cycle;
+    while (!may_start(index) && !stop_traffic) begin
+      @(negedge clk);
+      if (cycle - start == 20000) begin
+        mismatch($sformatf("stimulus word %0d still waiting after 20000 cycles: %0d of %0d packets out",
+                           index, packets_out, expected_packets));
+      end
+    end
+    if (stim[index][4 + WAIT_DRAIN]) begin
+      repeat (DRAIN_QUIET_CYCLES) @(negedge clk);
+    end
+    repeat (int'(stim[index][23:8])) @(negedge clk);
+  endtask
+
+  // Ingress driver
+  task automatic drive_ingress();
+    int index;
+    int beat;
+    index = 0;
+    while (index < stim_count && !stop_traffic) begin
+      if (stim[index][3:0] == KIND_BEAT && stim[index][64 + 298]) begin
+        if (!may_start(index) || stim[index][23:8] != 16'd0) begin
+          in_tvalid = 1'b0;
+        end
+        wait_turn(index);
+        beat = index;
+        forever begin
+          if (beat != index && stim[beat][23:8] != 16'd0) begin
+            in_tvalid = 1'b0;
+            repeat (int'(stim[beat][23:8])) @(negedge clk);
+          end
+          in_tvalid = 1'b1;
+          in_tdata = stim[beat][64 +: 256];
+          in_tkeep = stim[beat][320 +: 32];
+          in_tlast = stim[beat][352];
+          in_tuser = stim[beat][353 +: 9];
+          while (!in_tready && !stop_traffic) begin
+            @(negedge clk);
+          end
+          if (stop_traffic) begin
+            break;
+          end
+          if (beat == index) begin
+            word_started[index] = 1'b1;
+          end
+          @(negedge clk);
+          if (stim[beat][352]) begin
+            break;
+          end
+          beat++;
+        end
+        mark_done(index, beat - index + 1);
+        index = beat + 1;
+      end else if (stim[index][3:0] == KIND_MARK) begin
+        if (!may_start(index)) begin
+          in_tvalid = 1'b0;
+        end
+        wait_turn(index);
+        apply_mark(int'(stim[index][55:48]));
+        mark_done(index, 1);
+        index++;
+      end else begin
+        index++;
+      end
+    end
+    in_tvalid = 1'b0;
+  endtask
+
+  // Context and verdict drivers
+  task automatic drive_context();
+    logic [585:0] fields;
+    for (int index = 0; index < stim_count && !stop_traffic; index++) begin
+      if (stim[index][3:0] == KIND_INSTALL) begin
+        if (!may_start(index) || stim[index][23:8] != 16'd0) begin
+          ctx_valid = 1'b0;
+        end
+        wait_turn(index);
+        fields = stim[index][64 +: 586];
+        ctx_valid = 1'b1;
+        ctx_slot = fields[8:0];
+        ctx_key = fields[9 +: 256];
+        ctx_key256 = fields[265];
+        ctx_iv = fields[266 +: 96];
+        ctx_hkey = fields[362 +: 128];
+        ctx_tcp_seq = fields[490 +: 32];
+        ctx_rec_seq = fields[522 +: 64];
+        while (!ctx_ready && !stop_traffic) begin
+          @(negedge clk);
+        end
+        if (stop_traffic) begin
+          break;
+        end
+        @(negedge clk);
+        installs_accepted++;
+        mark_done(index, 1);
+      end
+    end
+    ctx_valid = 1'b0;
+  endtask
+
+  task automatic drive_verdict();
+    for (int index = 0; index < stim_count && !stop_traffic; index++) begin
+      if (stim[index][3:0] == KIND_VERDICT) begin
+        if (!may_start(index) || stim[index][23:8] != 16'd0) begin
+          vrd_valid = 1'b0;
+        end
+        wait_turn(index);
+        vrd_valid = 1'b1;
+        vrd_slot = stim[index][64 +: 9];
+        vrd_alert = stim[index][73 +: 8];
+        while (!vrd_ready && !stop_traffic) begin
+          @(negedge clk);
+        end
+        if (stop_traffic) begin
+          break;
+        end
+        @(negedge clk);
+        mark_done(index, 1);
+      end
+    end
+    vrd_valid = 1'b0;
+  endtask
+
+  task automatic apply_mark(int mark);
+    case (mark)
+      MARK_THROUGH_START: begin
+        through_window = 1'b1;
+        latency_window = 1'b1;
+        through_valid_cycles = 0;
+        through_beats = 0;
+        stamps_in = 0;
+        stamps_out = 0;
+        latency_max = 0;
+        $display("workload: through window opens at cycle %0d", cycle);
+      end
+      MARK_THROUGH_END: begin
+        through_window = 1'b0;
+        $display("workload: through window closes at cycle %0d, %0d beats in %0d valid cycles",
+                 cycle, through_beats, through_valid_cycles);
+      end
+      MARK_ALERT_START: begin
+        alert_window = 1'b1;
+        alerts_seen = 0;
+        $display("workload: alert window opens at cycle %0d", cycle);
+      end
+      MARK_ALERT_END: begin
+        alert_window = 1'b0;
+        $display("workload: alert window closes at cycle %0d, %0d alerts", cycle, alerts_seen);
+      end
+      MARK_POWER_FROM: begin
+        power_from_ns = $realtime;
+        $display("workload: power window opens at %0d ns", $rtoi(power_from_ns));
+      end
+      MARK_POWER_TO: begin
+        power_to_ns = $realtime;
+        $display("workload: power window closes at %0d ns", $rtoi(power_to_ns));
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  // Sample the core ports a quarter period before each rising edge
+  always begin
+    @(negedge clk);
+    #(period_ns / 4.0);
+    sample_core();
+  end
+
+  task automatic sample_core();
+    bit in_fire;
+    bit out_fire;
+    in_fire = in_tvalid && in_tready;
+    out_fire = out_tvalid && out_tready;
+
+    // Nothing is accepted or sent while the core is in reset
+    if (!rst_n) begin
+      rst_low_cycles++;
+    end else begin
+      rst_low_cycles = 0;
+    end
+    if (rst_low_cycles >= 2) begin
+      if (in_tready || ctx_ready || vrd_ready || out_tvalid) begin
+        mismatch($sformatf("port active in reset: in_tready %b ctx_ready %b vrd_ready %b out_tvalid %b",
+                           in_tready, ctx_ready, vrd_ready, out_tvalid));
+      end
+      out_in_packet = 1'b0;
+      out_held = 1'b0;
+      previous_packet_valid = 1'b0;
+    end
+    if (expect_quiet && rst_n && out_tvalid) begin
+      mismatch("egress valid after a core reset before any new ingress");
+    end
+    if (in_fire) begin
+      expect_quiet = 1'b0;
+    end
+    if (check_ctx_blocked && ctx_ready) begin
+      mismatch("ctx_ready high in test mode");
+    end
+    if (check_scan_out && scan_out !== 16'h0000) begin
+      mismatch($sformatf("scan_out %h outside test mode", scan_out));
+    end
+
+    // Throughput and latency
+    if (through_window && in_tvalid) begin
+      through_valid_cycles++;
+    end
+    if (through_window && in_fire) begin
+      through_beats++;
+      if (stamps_in < STAMP_DEPTH) begin
+        stamp[stamps_in] = cycle;
+        stamps_in++;
+      end
+    end
+
+    // A held beat must not change
+    if (out_held && rst_n) begin
+      if (!out_tvalid || {out_tuser, out_tlast, out_tkeep, out_tdata} !== out_held_beat) begin
+        mismatch("egress beat changed while out_tready was low");
+      end
+    end
+    out_held = out_tvalid && !out_tready && rst_n;
+    out_held_beat = {out_tuser, out_tlast, out_tkeep, out_tdata};
+
+    if (out_fire && rst_n) begin
+      check_egress_beat();
+    end
+  endtask
+
+  task automatic check_egress_beat();
+    logic [8:0] slot;
+    logic       injected;
+    logic [EGRESS_WIDTH-1:0] expected;
+    bit         first;
+    slot = out_tuser[8:0];
+    injected = out_tuser[9];
+    first = !out_in_packet;
+    beats_out++;
+
+    // Keep is contiguous from byte 0
+    if (out_tkeep == 32'h0 || (out_tkeep & (out_tkeep + 32'h1)) != 32'h0 ||
+        (!out_tlast && out_tkeep != 32'hFFFF_FFFF)) begin
+      mismatch($sformatf("bad out_tkeep %h (tlast %b)", out_tkeep, out_tlast));
+    end
+
+    // Packets are never interleaved
+    if (first) begin
+      packet_slot = slot;
+      packet_injected = injected;
+      if (injected && (!previous_packet_valid || previous_packet_slot != slot)) begin
+        mismatch($sformatf("injected packet of slot %0d does not follow a packet of its slot", slot));
+      end
+    end else if (slot != packet_slot || injected != packet_injected) begin
+      mismatch($sformatf("out_tuser changed inside a packet: slot %0d to %0d", packet_slot, slot));
+    end
+
+    // Latency of through beats
+    if (latency_window && stamps_out < stamps_in) begin
+      if (cycle - stamp[stamps_out] > latency_max) begin
+        latency_max = cycle - stamp[stamps_out];
+      end
+      stamps_out++;
+      if (!through_window && stamps_out == stamps_in) begin
+        latency_window = 1'b0;
+      end
+    end
+
+    // Compare with the next expected beat of the slot
+    if (checking) begin
+      if (exp_next[slot] >= exp_end[slot]) begin
+        mismatch($sformatf("unexpected beat for slot %0d: %h", slot, out_tdata));
+      end else begin
+        expected = egress[exp_next[slot]];
+        if (out_tkeep != expected[287:256] || out_tlast != expected[288] ||
+            injected != expected[298]) begin
+          mismatch($sformatf("slot %0d beat %0d: keep %h last %b injected %b, expected keep %h last %b injected %b",
+                             slot, exp_next[slot], out_tkeep, out_tlast, injected,
+                             expected[287:256], expected[288], expected[298]));
+        end
+        for (int byte_index = 0; byte_index < 32; byte_index++) begin
+          if (expected[256 + byte_index] && out_tdata[8 * byte_index +: 8] != expected[8 * byte_index +: 8]) begin
+            mismatch($sformatf("slot %0d beat %0d byte %0d: got %h, expected %h\n  got      %h\n  expected %h",
+                               slot, exp_next[slot], byte_index, out_tdata[8 * byte_index +: 8],
+                               expected[8 * byte_index +: 8], out_tdata, expected[255:0]));
+            break;
+          end
+        end
+        if (first && expected[299] && alert_window) begin
+          if (alerts_seen == 0) begin
+            alert_first_cycle = cycle;
+          end
+          alert_last_cycle = cycle;
+          alerts_seen++;
+        end
+        exp_next[slot]++;
+      end
+    end
+
+    out_in_packet = !out_tlast;
+    if (out_tlast) begin
+      packets_out++;
+      previous_packet_slot = slot;
+      previous_packet_valid = 1'b1;
+    end
+  endtask
+
+  // Installs count as entered once ctx_ready is high after their handshake
+  always begin
+    @(negedge clk);
+    #(period_ns / 8.0);
+    if (ctx_ready && rst_n) begin
+      installs_entered = installs_accepted;
+    end
+  end
+
+  // Run one case file to its end
+  task automatic run_traffic();
+    stop_traffic = 1'b0;
+    fork
+      drive_ingress();
+      drive_context();
+      drive_verdict();
+    join
+  endtask
+
+  task automatic finish_case();
+    longint start;
+    int left;
+    start = cycle;
+    while (packets_out < longint'(expected_packets) && cycle - start < 20000) begin
+      @(negedge clk);
+    end
+    repeat (DRAIN_QUIET_CYCLES) @(negedge clk);
+    left = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (exp_next[slot] != exp_end[slot]) begin
+        left++;
+        if (left <= 4) begin
+          mismatch($sformatf("slot %0d: %0d expected beats never left", slot, exp_end[slot] - exp_next[slot]));
+        end
+      end
+    end
+    if (packets_out != longint'(expected_packets)) begin
+      mismatch($sformatf("%0d packets left, %0d expected", packets_out, expected_packets));
+    end
+    check_registers();
+    $display("case %s: %0d packets and %0d beats checked, done at cycle %0d",
+             case_name, packets_out, beats_out, cycle);
+  endtask
+
+  task automatic begin_case(string name);
+    load_case(name);
+    packets_out = 0;
+    beats_out = 0;
+    installs_accepted = 0;
+    installs_entered = 0;
+    checking = 1'b1;
+  endtask
+
+  task automatic run_case(string name, bit reset_first);
+    if (reset_first) begin
+      core_reset(32);
+    end
+    begin_case(name);
+    run_traffic();
+    finish_case();
+  endtask
+
+  // Register ring
+  always begin
+    @(negedge ring_clk);
+    #1.25;
+    sample_ring();
+  end
+
+  task automatic sample_ring();
+    bit request_for_node;
+    if (!ring_rst_n) begin
+      ring_low_cycles++;
+      ring_relax = 8;
+    end else begin
+      ring_low_cycles = 0;
+      if (ring_relax > 0) begin
+        ring_relax--;
+      end
+    end
+    if (ring_low_cycles >= 2 && ring_out_valid) begin
+      mismatch("ring_out_valid high in ring reset");
+    end
+
+    // Collect responses of this node
+    if (ring_out_valid && ring_out_data[57] && ring_out_data[63:58] == NODE_ID && !ring_previous_valid) begin
+      ring_responses++;
+      ring_last_response = ring_out_data;
+    end
+
+    // Every flit passes through one register unless this node takes it
+    if (ring_relax == 0) begin
+      request_for_node = ring_previous_data[63:58] == NODE_ID && !ring_previous_data[57];
+      if (ring_previous_valid) begin
+        if (request_for_node && !ring_out_valid) begin
+          ring_taken++;
+        end else if (ring_out_valid && ring_out_data == ring_previous_data) begin
+          if (request_for_node) begin
+            ring_passed++;
+          end
+        end else begin
+          mismatch($sformatf("ring flit %h came out as valid %b data %h",
+                             ring_previous_data, ring_out_valid, ring_out_data));
+        end
+      end else if (ring_out_valid && !(ring_out_data[57] && ring_out_data[63:58] == NODE_ID)) begin
+        mismatch($sformatf("ring flit %h out of an idle cycle", ring_out_data));
+      end
+    end
+    ring_previous_valid = ring_in_valid;
+    ring_previous_data = ring_in_data;
+  endtask
+
+  task automatic ring_send(logic [63:0] flit);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = flit;
+    ring_request_sent = 1'b1;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_request_sent = 1'b0;
+  endtask
+
+  task automatic ring_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                             input int timeout, output logic [63:0] response, output bit answered);
+    int responses_before;
+    int waited;
+    responses_before = ring_responses;
+    ring_send({NODE_ID, 1'b0, write, 1'b0, 7'd0, address, 8'd0, data});
+    waited = 0;
+    while (ring_responses == responses_before && waited < timeout) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    #2.0;
+    answered = ring_responses != responses_before;
+    response = ring_last_response;
+    if (answered) begin
+      if (response[56] != write || response[47:40] != address || response[54:48] != 7'd0 ||
+          response[39:32] != 8'd0) begin
+        mismatch($sformatf("ring response %h does not match request %0s %h", response,
+                           write ? "write" : "read", address));
+      end
+    end
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [31:0] value, output bit error);
+    logic [63:0] response;
+    bit answered;
+    ring_access(1'b0, address, 32'h0, 200, response, answered);
+    if (!answered) begin
+      mismatch($sformatf("no ring response to a read of %h", address));
+    end
+    value = response[31:0];
+    error = response[55];
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [31:0] value, output bit error);
+    logic [63:0] response;
+    bit answered;
+    ring_access(1'b1, address, value, 200, response, answered);
+    if (!answered) begin
+      mismatch($sformatf("no ring response to a write of %h", address));
+    end
+    if (answered && response[31:0] != value) begin
+      mismatch($sformatf("ring write response data %h, expected %h", response[31:0], value));
+    end
+    error = response[55];
+  endtask
+
+  task automatic ring_expect(input logic [7:0] address, input logic [31:0] expected,
+                             input logic [31:0] mask);
+    logic [31:0] value;
+    bit error;
+    ring_read(address, value, error);
+    if (error) begin
+      mismatch($sformatf("register %h read with the error bit", address));
+    end
+    if ((value & mask) != (expected & mask)) begin
+      mismatch($sformatf("register %h: got %h, expected %h under mask %h", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic check_registers();
+    bit error;
+    int checked;
+    checked = 0;
+    for (int i = 0; i < REGS_DEPTH && regs[i][7:0] != 8'd0; i++) begin
+      if (regs[i][7:0] == 8'd1) begin
+        ring_write(regs[i][15:8], regs[i][47:16], error);
+        if (error) begin
+          mismatch($sformatf("register write %h answered with the error bit", regs[i][15:8]));
+        end
+      end else begin
+        ring_expect(regs[i][15:8], regs[i][47:16], regs[i][79:48]);
+        checked++;
+      end
+    end
+    $display("case %s: %0d registers checked", case_name, checked);
+  endtask
+
+  // TAP
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    @(negedge tap_tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tap_tck);
+    tdo = tap_tdo;
+  endtask
+
+  task automatic tap_idle(int count, bit tms);
+    bit tdo;
+    repeat (count) tap_step(tms, 1'b0, tdo);
+  endtask
+
+  task automatic tap_shift_ir(input logic [3:0] code, output logic [3:0] captured);
+    bit tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_shift_dr(input logic [31:0] data, input int length, output logic [31:0] captured);
+    bit tdo;
+    captured = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_shift_ir(code, captured);
+    if (captured != 4'b0001) begin
+      mismatch($sformatf("IR capture %b, expected 0001", captured));
+    end
+  endtask
+
+  task automatic tap_check_idcode(string when);
+    logic [31:0] value;
+    tap_shift_dr(32'h0, 32, value);
+    if (value != IDCODE) begin
+      mismatch($sformatf("IDCODE %h %s, expected %h", value, when, IDCODE));
+    end
+  endtask
+
+  task automatic tap_test_ctrl(input logic [2:0] value);
+    logic [31:0] captured;
+    tap_instruction(IR_TEST_CTRL);
+    tap_shift_dr({29'd0, value}, 3, captured);
+  endtask
+
+  task automatic tap_bist_status(output logic [14:0] status);
+    logic [31:0] captured;
+    tap_instruction(IR_BIST_STATUS);
+    tap_shift_dr(32'h0, 15, captured);
+    status = captured[14:0];
+  endtask
+
+  // Enter test mode and wait for the key clear
+  task automatic enter_test_mode();
+    logic [14:0] status;
+    random_scan_en = 1'b0;
+    @(negedge clk);
+    scan_en = 1'b0;
+    tap_test_ctrl(3'b001);
+    check_scan_out = 1'b0;
+    repeat (64) @(negedge clk);
+    tap_bist_status(status);
+    if (!status[14]) begin
+      mismatch($sformatf("key-clear flag not set after test-mode entry (status %h)", status));
+    end
+    check_ctx_blocked = 1'b1;
+    $display("test mode entered, BIST_STATUS %h at cycle %0d", status, cycle);
+  endtask
+
+  task automatic leave_test_mode();
+    logic [14:0] status;
+    check_ctx_blocked = 1'b0;
+    tap_test_ctrl(3'b000);
+    repeat (80) @(negedge clk);
+    check_scan_out = 1'b1;
+    tap_bist_status(status);
+    if (status[14]) begin
+      mismatch($sformatf("key-clear flag still set after test-mode exit (status %h)", status));
+    end
+    $display("test mode left, BIST_STATUS %h at cycle %0d", status, cycle);
+  endtask
+
+  // Run March C- from the TAP; return the final status
+  task automatic run_bist(output logic [14:0] status);
+    longint start;
+    tap_test_ctrl(3'b011);
+    tap_test_ctrl(3'b111);
+    start = cycle;
+    status = '0;
+    while (!status[0] && cycle - start < 60000) begin
+      repeat (2000) @(negedge clk);
+      tap_bist_status(status);
+    end
+    $display("BIST status %h after %0d cycles", status, cycle - start);
+    if (!status[0]) begin
+      mismatch("BIST never finished");
+    end
+  endtask
+
+  // Segments of a slot without a session, outside any case
+  task automatic send_unchecked(int count, logic [8:0] slot);
+    for (int n = 0; n < count; n++) begin
+      for (int beat = 0; beat < 2; beat++) begin
+        @(negedge clk);
+        in_tvalid = 1'b1;
+        in_tdata = {8{$urandom}};
+        in_tdata[7:0] = 8'h45;
+        in_tdata[79:72] = 8'd17;
+        in_tkeep = beat == 0 ? 32'hFFFF_FFFF : 32'h0000_00FF;
+        in_tlast = beat == 1;
+        in_tuser = slot;
+        while (!in_tready) begin
+          @(negedge clk);
+        end
+      end
+      @(negedge clk);
+      in_tvalid = 1'b0;
+    end
+  endtask
+
+  task automatic wait_unchecked(longint packets);
+    longint start;
+    start = cycle;
+    while (packets_out < packets && cycle - start < 2000) begin
+      @(negedge clk);
+    end
+    if (packets_out < packets) begin
+      mismatch($sformatf("%0d of %0d unchecked packets left", packets_out, packets));
+    end
+  endtask
+
+  // Run: workload
+  task automatic run_workload();
+    run_case("workload", 1'b0);
+    if (through_valid_cycles == 0 || alerts_seen < 2) begin
+      mismatch("workload windows saw no traffic");
+    end else begin
+      $display("FIGURE through_beats_per_kcycle %0d", (1000 * through_beats) / through_valid_cycles);
+      $display("FIGURE through_latency_cycles %0d", latency_max);
+      $display("FIGURE alert_interval_cycles %0d",
+               (alert_last_cycle - alert_first_cycle) / longint'(alerts_seen - 1));
+      $display("FIGURE power_from_ns %0d", $rtoi(power_from_ns));
+      $display("FIGURE power_to_ns %0d", $rtoi(power_to_ns));
+    end
+  endtask
+
+  // Run: resets
+  task automatic ring_traffic_with_reset();
+    logic [31:0] value;
+    logic [63:0] response;
+    bit error;
+    bit answered;
+    repeat ($urandom_range(40, 10)) @(negedge ring_clk);
+    ring_write(REG_SCRATCH, 32'h1357_9BDF, error);
+    ring_expect(REG_SCRATCH, 32'h1357_9BDF, 32'hFFFF_FFFF);
+
+    // Reset the ring node with a write outstanding
+    fork
+      ring_access(1'b1, REG_SCRATCH, 32'h2468_ACE0, 12, response, answered);
+      begin
+        repeat ($urandom_range(3, 1)) @(negedge ring_clk);
+        #($urandom_range(200) / 100.0);
+        ring_rst_n = 1'b0;
+        repeat (4) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+    $display("resets: ring reset alone at cycle %0d", cycle);
+
+    // A request in the first ring cycle after the reset may be lost, never garbled
+    ring_access(1'b0, REG_SCRATCH, 32'h0, 40, response, answered);
+    if (answered && !response[55] && response[31:0] != 32'h1357_9BDF && response[31:0] != 32'h2468_ACE0) begin
+      mismatch($sformatf("SCRATCH read %h right after a ring reset", response[31:0]));
+    end
+    ring_read(REG_SCRATCH, value, error);
+    if (error || (value != 32'h1357_9BDF && value != 32'h2468_ACE0)) begin
+      mismatch($sformatf("SCRATCH %h (error %b) after a ring reset", value, error));
+    end
+    ring_expect(REG_ID, REGISTER_ID, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic tap_traffic_with_reset();
+    logic [31:0] value;
+    bit tdo;
+    tap_idle(3, 1'b0);
+    tap_check_idcode("before a TAP reset");
+
+    // Reset the TAP in the middle of a shift
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    repeat ($urandom_range(12, 3)) tap_step(1'b0, 1'b1, tdo);
+    #($urandom_range(900) / 100.0);
+    tap_trst_n = 1'b0;
+    repeat (2) @(posedge tap_tck);
+    @(negedge tap_tck);
+    tap_trst_n = 1'b1;
+    $display("resets: TAP reset alone at cycle %0d", cycle);
+
+    // Shift from the first cycle after the reset
+    tap_step(1'b0, 1'b0, tdo);
+    tap_idle(2, 1'b0);
+    tap_shift_dr(32'h0, 32, value);
+    if (value != IDCODE) begin
+      mismatch($sformatf("IDCODE %h right after a TAP reset", value));
+    end
+  endtask
+
+  task automatic core_reset_during_traffic();
+    longint start;
+    begin_case("resets_a");
+    checking = 1'b0;
+    start = cycle;
+    fork
+      run_traffic();
+      begin
+        repeat ($urandom_range(900, 300)) @(negedge clk);
+        #(period_ns * $urandom_range(90) / 100.0);
+        rst_n = 1'b0;
+        stop_traffic = 1'b1;
+        $display("resets: core reset in mid-traffic at cycle %0d", cycle);
+      end
+    join
+    in_tvalid = 1'b1;
+    ctx_valid = 1'b1;
+    vrd_valid = 1'b1;
+    repeat (31) @(posedge clk);
+
+    // Start the next case so that its first accesses meet the reset release
+    begin_case("resets_b");
+    expect_quiet = 1'b1;
+    in_tvalid = 1'b0;
+    ctx_valid = 1'b0;
+    vrd_valid = 1'b0;
+    fork
+      run_traffic();
+      begin
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    finish_case();
+  endtask
+
+  task automatic core_reset_across_ring();
+    logic [63:0] response;
+    logic [31:0] value;
+    bit answered;
+    bit error;
+    int errors_seen;
+    errors_seen = 0;
+
+    // A request during the core reset is answered with the error bit
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (12) @(negedge ring_clk);
+    ring_read(REG_ID, value, error);
+    if (!error) begin
+      mismatch("ring read during a core reset answered without the error bit");
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (10) @(negedge ring_clk);
+
+    // Assert the core reset in each cycle of a write's crossing
+    for (int offset = 0; offset < 40; offset++) begin
+      fork
+        ring_access(1'b1, REG_SCRATCH, 32'hC0DE_0000 + offset, 200, response, answered);
+        begin
+          while (!ring_request_sent) begin
+            @(negedge clk);
+          end
+          repeat (offset) @(negedge clk);
+          #(period_ns * $urandom_range(90) / 100.0);
+          rst_n = 1'b0;
+          repeat (32) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      if (!answered) begin
+        mismatch($sformatf("no ring response with a core reset %0d cycles into the crossing", offset));
+      end else if (response[55]) begin
+        errors_seen++;
+      end
+      repeat (10) @(negedge ring_clk);
+      ring_expect(REG_ID, REGISTER_ID, 32'hFFFF_FFFF);
+    end
+    $display("resets: core reset in 40 cycles of a ring crossing, %0d answered with the error bit", errors_seen);
+    if (errors_seen == 0) begin
+      mismatch("no ring request met the core reset");
+    end
+  endtask
+
+  task automatic resets_together();
+    begin_case("resets_a");
+    checking = 1'b0;
+    fork
+      run_traffic();
+      begin
+        repeat ($urandom_range(500, 100)) @(negedge clk);
+        stop_traffic = 1'b1;
+        in_tvalid = 1'b0;
+        ctx_valid = 1'b0;
+        vrd_valid = 1'b0;
+        fork
+          begin
+            #($urandom_range(3000) / 100.0);
+            rst_n = 1'b0;
+            expect_quiet = 1'b1;
+            repeat (32) @(posedge clk);
+            #($urandom_range(90) / 100.0);
+            rst_n = 1'b1;
+          end
+          begin
+            #($urandom_range(3000) / 100.0);
+            ring_rst_n = 1'b0;
+            repeat (4) @(posedge ring_clk);
+            #($urandom_range(400) / 100.0);
+            ring_rst_n = 1'b1;
+          end
+          begin
+            #($urandom_range(3000) / 100.0);
+            tap_trst_n = 1'b0;
+            repeat (2) @(posedge tap_tck);
+            #($urandom_range(1500) / 100.0);
+            tap_trst_n = 1'b1;
+          end
+        join
+        $display("resets: all three resets together at cycle %0d", cycle);
+      end
+    join
+    in_tvalid = 1'b0;
+    ctx_valid = 1'b0;
+    vrd_valid = 1'b0;
+    repeat (40) @(negedge clk);
+    ring_expect(REG_ID, REGISTER_ID, 32'hFFFF_FFFF);
+    ring_expect(REG_SEG_IN, 32'h0, 32'hFFFF_FFFF);
+    tap_idle(3, 1'b0);
+    tap_check_idcode("after all resets");
+    run_case("resets_b", 1'b0);
+  endtask
+
+  task automatic run_resets();
+    random_scan_en = 1'b1;
+
+    // Ring and TAP resets alone under checked traffic
+    begin_case("resets_a");
+    fork
+      run_traffic();
+      ring_traffic_with_reset();
+      tap_traffic_with_reset();
+    join
+    finish_case();
+
+    core_reset_during_traffic();
+    core_reset_across_ring();
+    resets_together();
+  endtask
+
+  // Run: ring_tap_bist
+  task automatic check_ring_node();
+    logic [31:0] value;
+    logic [63:0] response;
+    bit error;
+    bit answered;
+    int taken;
+    int passed;
+    int responses;
+
+    ring_expect(REG_ID, REGISTER_ID, 32'hFFFF_FFFF);
+    ring_write(REG_ID, 32'h0, error);
+    ring_expect(REG_ID, REGISTER_ID, 32'hFFFF_FFFF);
+    ring_expect(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF);
+    ring_write(REG_SCRATCH, 32'hA5A5_5A5A, error);
+    ring_expect(REG_SCRATCH, 32'hA5A5_5A5A, 32'hFFFF_FFFF);
+    ring_write(REG_SCRATCH, 32'h0000_FFFF, error);
+    ring_expect(REG_SCRATCH, 32'h0000_FFFF, 32'hFFFF_FFFF);
+    ring_write(REG_SLOT_SELECT, 32'h0000_01A3, error);
+    ring_expect(REG_SLOT_SELECT, 32'h0000_01A3, 32'h0000_01FF);
+
+    // Unmapped addresses
+    ring_read(8'h05, value, error);
+    if (!error || value != 32'h0) begin
+      mismatch($sformatf("unmapped read: data %h error %b", value, error));
+    end
+    ring_write(8'h30, 32'h1234_5678, error);
+    if (!error) begin
+      mismatch("unmapped write answered without the error bit");
+    end
+    ring_read(8'h30, value, error);
+    if (!error || value != 32'h0) begin
+      mismatch($sformatf("unmapped read after a write: data %h error %b", value, error));
+    end
+    $display("ring: registers and unmapped addresses checked at cycle %0d", cycle);
+
+    // Flits of other nodes pass unchanged
+    for (int i = 0; i < 6; i++) begin
+      ring_send({NODE_ID ^ 6'(i + 1), 1'b0, 1'b0, 1'b0, 7'd0, 8'(i), 8'd0, $urandom});
+      ring_send({NODE_ID, 1'b1, 1'b1, 1'b0, 7'd0, 8'(i), 8'd0, $urandom});
+    end
+
+    // A second request while one is outstanding passes on
+    taken = ring_taken;
+    passed = ring_passed;
+    responses = ring_responses;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = {NODE_ID, 1'b0, 1'b0, 1'b0, 7'd0, REG_ID, 8'd0, 32'h0};
+    @(negedge ring_clk);
+    ring_in_data = {NODE_ID, 1'b0, 1'b1, 1'b0, 7'd0, REG_SCRATCH, 8'd0, 32'hDEAD_0001};
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    repeat (60) @(negedge ring_clk);
+    if (ring_taken - taken != 1 || ring_passed - passed != 1 || ring_responses - responses != 1) begin
+      mismatch($sformatf("busy node: %0d taken, %0d passed, %0d answered; expected one each",
+                         ring_taken - taken, ring_passed - passed, ring_responses - responses));
+    end
+    ring_expect(REG_SCRATCH, 32'h0000_FFFF, 32'hFFFF_FFFF);
+    $display("ring: pass-through and busy node checked at cycle %0d", cycle);
+
+    // A counter write, then increments that wrap
+    checking = 1'b0;
+    packets_out = 0;
+    ring_read(REG_SEG_OUT, value, error);
+    ring_write(REG_SEG_IN, 32'hFFFF_FFFE, error);
+    send_unchecked(3, 9'd17);
+    wait_unchecked(3);
+    ring_expect(REG_SEG_IN, 32'h0000_0001, 32'hFFFF_FFFF);
+    ring_expect(REG_SEG_OUT, value + 32'd3, 32'hFFFF_FFFF);
+
+    // A write while the counter counts
+    packets_out = 0;
+    fork
+      send_unchecked(30, 9'd18);
+      begin
+        repeat (10) @(negedge clk);
+        ring_write(REG_SEG_IN, 32'd1000, error);
+      end
+    join
+    wait_unchecked(30);
+    ring_read(REG_SEG_IN, value, error);
+    if (value < 32'd1000 || value > 32'd1030) begin
+      mismatch($sformatf("SEG_IN %0d after a write of 1000 during 30 segments", value));
+    end
+    $display("ring: counter writes checked at cycle %0d", cycle);
+  endtask
+
+  task automatic check_tap();
+    logic [3:0] captured;
+    logic [31:0] value;
+    logic [31:0] pattern;
+
+    // IDCODE after Test-Logic-Reset
+    tap_idle(6, 1'b1);
+    tap_idle(2, 1'b0);
+    tap_check_idcode("after Test-Logic-Reset");
+
+    // BYPASS for its own code and an unused one
+    for (int i = 0; i < 2; i++) begin
+      tap_instruction(i == 0 ? IR_BYPASS : 4'b0101);
+      pattern = $urandom;
+      tap_shift_dr(pattern, 32, value);
+      if (value != {pattern[30:0], 1'b0}) begin
+        mismatch($sformatf("BYPASS returned %h for %h", value, pattern));
+      end
+    end
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode("after loading IDCODE");
+
+    // TEST_CTRL reads back what was written
+    tap_test_ctrl(3'b000);
+    tap_instruction(IR_TEST_CTRL);
+    tap_shift_dr(32'h0, 3, value);
+    if (value[2:0] != 3'b000) begin
+      mismatch($sformatf("TEST_CTRL captured %b", value[2:0]));
+    end
+    $display("tap: IDCODE, BYPASS and TEST_CTRL checked at cycle %0d", cycle);
+  endtask
+
+  task automatic run_ring_tap_bist();
+    logic [14:0] status;
+    logic [31:0] value;
+    bit tdo;
+    random_scan_en = 1'b1;
+    run_case("registers", 1'b0);
+    check_ring_node();
+    check_tap();
+
+    // Test-mode entry, BIST and exit
+    ctx_valid = 1'b0;
+    enter_test_mode();
+    ctx_valid = 1'b1;
+    ctx_slot = 9'd5;
+    run_bist(status);
+    if (!status[1] || !status[14]) begin
+      mismatch($sformatf("BIST on good memories: status %h, expected done, pass and key-clear", status));
+    end
+    ctx_valid = 1'b0;
+    leave_test_mode();
+    ring_expect(REG_ID, REGISTER_ID, 32'hFFFF_FFFF);
+    ring_expect(REG_SEG_IN, 32'h0, 32'hFFFF_FFFF);
+
+    // A TAP reset in test mode resets the core
+    enter_test_mode();
+    check_ctx_blocked = 1'b0;
+    #($urandom_range(900) / 100.0);
+    tap_trst_n = 1'b0;
+    repeat (2) @(posedge tap_tck);
+    @(negedge tap_tck);
+    tap_trst_n = 1'b1;
+    tap_step(1'b0, 1'b0, tdo);
+    tap_idle(2, 1'b0);
+    tap_check_idcode("after a TAP reset in test mode");
+    repeat (80) @(negedge clk);
+    check_scan_out = 1'b1;
+    tap_bist_status(status);
+    if (status[14]) begin
+      mismatch($sformatf("key-clear flag set after a TAP reset (status %h)", status));
+    end
+    tap_instruction(IR_TEST_CTRL);
+    tap_shift_dr(32'h0, 3, value);
+    if (value[2:0] != 3'b000) begin
+      mismatch($sformatf("TEST_CTRL %b after a TAP reset", value[2:0]));
+    end
+    run_case("registers", 1'b0);
+  endtask
+
+  // Run: bist_fault
+  task automatic run_bist_fault();
+    string request;
+    string name;
+    int colon;
+    int macro;
+    int address;
+    logic [14:0] status;
+    string names [10];
+    names = '{"rec0", "rec1", "tcp0", "tcp1", "key0", "key1", "ivh0", "ivh1", "buf0", "buf1"};
+    if (!$value$plusargs("sram_fault=%s", request)) begin
+      mismatch("bist_fault needs +sram_fault=<instance>:<address>");
+      return;
+    end
+    colon = -1;
+    for (int i = 0; i < request.len(); i++) begin
+      if (request[i] == ":") begin
+        colon = i;
+      end
+    end
+    if (colon <= 0) begin
+      mismatch({"bad +sram_fault value ", request});
+      return;
+    end
+    name = request.substr(0, colon - 1);
+    address = request.substr(colon + 1, request.len() - 1).atoi();
+    macro = -1;
+    for (int m = 0; m < 10; m++) begin
+      for (int i = 0; i + names[m].len() <= name.len(); i++) begin
+        if (name.substr(i, i + names[m].len() - 1) == names[m]) begin
+          macro = m;
+        end
+      end
+    end
+    if (macro < 0) begin
+      mismatch({"+sram_fault names no known macro: ", name});
+      return;
+    end
+    $display("bist_fault: expecting macro %0d address %0d", macro, address);
+    enter_test_mode();
+    run_bist(status);
+    if (status[1] || int'(status[5:2]) != macro || int'(status[13:6]) != address) begin
+      mismatch($sformatf("BIST status %h: pass %b macro %0d address %0d, expected fail at macro %0d address %0d",
+                         status, status[1], status[5:2], status[13:6], macro, address));
+    end
+    leave_test_mode();
+  endtask
+
+  // Run selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("ready_pct=%d", ready_pct)) begin
+      ready_pct = 100;
+    end
+    if (!$value$plusargs("max_errors=%d", max_errors)) begin
+      max_errors = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    init_bench();
+    init_ports();
+    $display("test %s: clk period %0.3f ns, out_tready %0d%%", test_name, period_ns, ready_pct);
+    reset_all();
+    case (test_name)
+      "workload": run_workload();
+      "tracking": run_case("tracking", 1'b0);
+      "cut_alert": run_case("cut_alert", 1'b0);
+      "ordering": run_case("ordering", 1'b0);
+      "resets": run_resets();
+      "ring_tap_bist": run_ring_tap_bist();
+      "bist_fault": run_bist_fault();
+      default: mismatch({"unknown test ", test_name});
+    endcase
+    repeat (20) @(negedge clk);
+    $display("test %s: %0d cycles, %0d mismatches", test_name, cycle, errors);
+    if (errors != 0) begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches", errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
