@@ -189,11 +189,59 @@ def self_test():
     else:
         print("packet checksums: ok")
 
+    failures += self_test_session()
+
     if failures:
         print(f"SELF-TEST FAIL ({failures})")
         return 1
     print("SELF-TEST PASS")
     return 0
+
+
+def self_test_session():
+    """Cut a session after a split header; check the packets it sends."""
+    failures = 0
+    key = bytes(range(32))
+    iv = bytes(range(100, 112))
+    hkey = aes_block(key, bytes(16))
+    stream = bytes([0x17, 3, 3, 0, 10]) + bytes(10) + bytes([0x17, 3, 3, 0, 40]) + bytes(40)
+    model = Model()
+    model.install(7, key, True, iv, hkey, 5000, 41)
+
+    # Split the second header across two segments, then cut at the third
+    first = build_packet(1, 2, 443, 999, 5000, 1, 0x18, stream[:17], tcp_options=bytes(12))
+    second = build_packet(1, 2, 443, 999, 5017, 1, 0x19, stream[17:70] + bytes([0x17, 3]),
+                          tcp_options=bytes(12))
+    model.segment(7, first)
+    model.verdict(7, 0x2F)
+    model.segment(7, second)
+    packets = model.egress[7]
+    if len(packets) != 4 or [injected for _, injected in packets] != [False, False, True, True]:
+        print("session: MISMATCH in the packets sent")
+        return 1
+    cut, alert, reset = (packet for packet, _ in packets[1:])
+
+    # Check lengths, sequence numbers, flags and checksums
+    expected = [(52 + 43, 5017, 0x18), (52 + 24, 5060, 0x18), (52, 5084, 0x14)]
+    for packet, (length, seq, flags) in zip((cut, alert, reset), expected):
+        if len(packet) != length or int.from_bytes(packet[24:28], "big") != seq or packet[33] != flags:
+            print(f"session: MISMATCH length {len(packet)} seq {int.from_bytes(packet[24:28], 'big')}")
+            failures += 1
+        if ipv4_checksum(packet[:20]) != 0 or tcp_checksum_check(packet) != 0:
+            print("session: MISMATCH in a checksum")
+            failures += 1
+
+    # Open the alert with the library
+    nonce = bytes(a ^ b for a, b in zip(iv, bytes(4) + (43).to_bytes(8, "big")))
+    opened = AESGCM(key).decrypt(nonce, alert[52 + 5:], alert[52:57])
+    if opened != bytes([2, 0x2F, 0x15]):
+        print("session: MISMATCH in the alert plaintext")
+        failures += 1
+    if model.counter_values()[0x13] != 1 or model.slot_status(7) & 0x7 != 0x5:
+        print("session: MISMATCH in counters or flags")
+        failures += 1
+    print(f"session: cut, alert and reset {'ok' if not failures else 'MISMATCH'}")
+    return failures
 
 
 # IPv4 and TCP

@@ -1084,6 +1084,7 @@ module grossular_tai_tb;
     random_scan_en = 1'b0;
     @(negedge clk);
     scan_en = 1'b0;
+    tap_idle(2, 1'b0);
     tap_test_ctrl(3'b001);
     check_scan_out = 1'b0;
     repeat (64) @(negedge clk);
