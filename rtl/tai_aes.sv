@@ -1,10 +1,5 @@
 // AES encryption core, two interleaved blocks
 
-// A round takes two cycles because of the S-box register, so two blocks share
-// the round logic: block 0 enters in the first cycle after start and block 1
-// in the second. The two inputs must hold until then. Each round key stays in
-// place for both blocks.
-
 module tai_aes (
     input  logic         clk,
     input  logic         rst,
@@ -85,6 +80,8 @@ module tai_aes (
     end
 
     // Select the round input
+    // Block 0 is read in the first cycle after start and block 1 in the
+    // second, so both inputs must hold until then.
     always_comb begin
         if (load_first_q) begin
             round_in = block0;

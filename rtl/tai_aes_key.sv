@@ -1,9 +1,5 @@
 // AES-128 and AES-256 key expansion
 
-// The schedule runs on the fly, one 128-bit round key per two cycles, in step
-// with the two-cycle round. For AES-128 both halves hold the same round key, so
-// the S-box input is always the last word of the high half and needs no mux.
-
 module tai_aes_key (
     input  logic         clk,
     input  logic         rst,
@@ -51,6 +47,8 @@ module tai_aes_key (
     assign next_chunk = {prefix0 ^ temp, prefix1 ^ temp, prefix2 ^ temp, prefix3 ^ temp};
 
     // Hold the key window
+    // For AES-128 both halves hold the same round key, so the S-box input is
+    // always the last word of the high half and needs no mux.
     always_ff @(posedge clk) begin
         if (key_clear) begin
             low_q <= '0;

@@ -1,16 +1,16 @@
 // AES forward S-box, composite field
 
-// The field is GF(((2^2)^2)^2) with z^2 + z + lambda over GF((2^2)^2),
-// lambda = 1100, as in "Fault Detection Structures of the S-boxes and the
-// Inverse S-boxes for the Advanced Encryption Standard" (Sections 2.1 and 4).
-// The register after the subfield inversion splits the depth about in half.
-
 module tai_aes_sbox (
     input  logic       clk,
     input  logic       key_clear,
     input  logic [7:0] data_in,
     output logic [7:0] data_out
 );
+
+    // The field is GF(((2^2)^2)^2) with z^2 + z + lambda over GF((2^2)^2),
+    // lambda = 1100. Equation numbers are those of "Fault Detection Structures
+    // of the S-boxes and the Inverse S-boxes for the Advanced Encryption
+    // Standard" (Sections 2.1 and 4, Appendix 1).
 
     // Multiply in GF((2^2)^2), Eq. 29
     function automatic logic [3:0] gf16_multiply(input logic [3:0] u, input logic [3:0] v);
@@ -92,6 +92,7 @@ module tai_aes_sbox (
     assign theta = gf16_invert(gamma);
 
     // Register the midpoint
+    // The register after the subfield inversion splits the depth about in half.
     always_ff @(posedge clk) begin
         if (key_clear) begin
             theta_q <= '0;

@@ -1,9 +1,5 @@
 // GHASH digit-serial multiplier
 
-// Blocks and the hash key use the byte order of "The Galois/Counter Mode of
-// Operation (GCM)", so bit 127 of a port is the coefficient of x^0. Inside,
-// vectors are reflected so that bit i is the coefficient of x^i.
-
 module tai_ghash #(
     parameter int GHASH_DIGIT = 32
 ) (
@@ -44,6 +40,10 @@ module tai_ghash #(
     logic                     done_q;
     logic [2:0]               step_q;
 
+    // Reflect the hash key
+    // Ports keep the bit order of "The Galois/Counter Mode of Operation
+    // (GCM)", where bit 127 is the coefficient of x^0. Inside, bit i is the
+    // coefficient of x^i.
     assign key_poly = reflect(hash_key);
 
     // Form H * x^j mod P for every digit position

@@ -21,7 +21,7 @@ python3 "$root/tests/unit/crypto/gen_vectors.py" --out "$out" --seed "$seed"
 status=0
 for digit in $digits; do
     echo "run.sh: building GHASH_DIGIT=$digit"
-    verilator --binary --timing -j 4 -Wno-fatal --top-module tb_crypto -GGHASH_DIGIT="$digit" \
+    verilator --binary --timing --timescale 1ns/1ps -j 4 --top-module tb_crypto -GGHASH_DIGIT="$digit" \
         --Mdir "$out/obj_$digit" -o tb_crypto "${sources[@]}" > "$out/build_$digit.log" 2>&1 || {
         echo "run.sh: build failed, see $out/build_$digit.log"
         status=1

@@ -1,7 +1,5 @@
 // Crypto group unit testbench
 
-`timescale 1ns / 1ps
-
 module tb_crypto #(
     parameter int GHASH_DIGIT = 32
 );
@@ -267,7 +265,7 @@ module tb_crypto #(
         ghash_key = hash_key;
         first = 1'b1;
         for (int b = 0; b < (aad_bytes + 15) / 16; b++) begin
-            ghash_product((aad & aad_keep) >> (256 - 128 * (b + 1)), first);
+            ghash_product(128'((aad & aad_keep) >> (256 - 128 * (b + 1))), first);
             first = 1'b0;
         end
         for (int b = 0; b < blocks; b++) begin
