@@ -195,6 +195,8 @@ The pipeline moves one beat per cycle. It stalls in these cases only:
 * one extra cycle for a one-beat segment, because ingress inserts a bubble, so
   segments start at most every other cycle,
 * one ingress cycle for each context install,
+* while an install waits for its slot to drain, for a new segment of that slot
+  at ingress, so that traffic of the slot cannot hold the install off for good,
 * while a replay holds the egress port, which the replay takes at a packet
   boundary,
 * while a pending slot's segment is at the cut stage and both inject buffers
@@ -233,6 +235,19 @@ engine holds its slot.
 The pending and closed flags are read at the cut stage, not at ingress, and
 the previous cycle's cut is forwarded by slot compare. A segment right behind a
 cut segment of the same slot is therefore dropped.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models, run by ``make model``, check these rules at the smallest
+size at which requests collide. ``session`` covers segments in order,
+retransmitted, overlapping and after a gap, verdicts, installs, cuts and core
+resets on two slots. ``pipeline`` follows the record-state pipeline cycle by
+cycle, with its forwards, the write-back buffer, install transactions and the
+flag forward at the cut stage, and only the stalls listed above. Both check
+ownership, data, order and deadlock. ``models.rst`` gives what each model
+leaves out, its run time, and the write-back buffer depth that the pipeline
+needs.
 
 Inject buffers and alert engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
