@@ -195,8 +195,9 @@ The pipeline moves one beat per cycle. It stalls in these cases only:
 * one extra cycle for a one-beat segment, because ingress inserts a bubble, so
   segments start at most every other cycle,
 * one ingress cycle for each context install,
-* while an install waits for its slot to drain, for a new segment of that slot
-  at ingress, so that traffic of the slot cannot hold the install off for good,
+* at ingress, for a new segment of a slot whose install is waiting for the
+  slot to drain, so that the slot's traffic cannot hold the install off for
+  good,
 * while a replay holds the egress port, which the replay takes at a packet
   boundary,
 * while a pending slot's segment is at the cut stage and both inject buffers
