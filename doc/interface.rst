@@ -283,7 +283,8 @@ follows.
    * - An install while a segment of its slot is between ingress and the cut
        stage
      - The install waits until no segment of its slot is in that range, so the
-       older segment is tracked, cut and sealed under the old session.
+       older segment is tracked, cut and sealed under the old session. A new
+       segment of the slot waits at ingress meanwhile.
    * - An install on a closed slot
      - The slot becomes valid, not pending and not closed, and its later
        segments are tracked again.
