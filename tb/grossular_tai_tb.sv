@@ -1400,14 +1400,17 @@ module grossular_tai_tb;
 
     ring_expect(REG_ID, REGISTER_ID, 32'hFFFF_FFFF);
     ring_write(REG_ID, 32'h0, error);
+    if (error) begin
+      mismatch("write to the read-only ID answered with the error bit");
+    end
     ring_expect(REG_ID, REGISTER_ID, 32'hFFFF_FFFF);
     ring_expect(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF);
     ring_write(REG_SCRATCH, 32'hA5A5_5A5A, error);
     ring_expect(REG_SCRATCH, 32'hA5A5_5A5A, 32'hFFFF_FFFF);
     ring_write(REG_SCRATCH, 32'h0000_FFFF, error);
     ring_expect(REG_SCRATCH, 32'h0000_FFFF, 32'hFFFF_FFFF);
-    ring_write(REG_SLOT_SELECT, 32'h0000_01A3, error);
-    ring_expect(REG_SLOT_SELECT, 32'h0000_01A3, 32'h0000_01FF);
+    ring_write(REG_SLOT_SELECT, 32'hFFFF_FFA3, error);
+    ring_expect(REG_SLOT_SELECT, 32'h0000_01A3, 32'hFFFF_FFFF);
 
     // Unmapped addresses
     ring_read(8'h05, value, error);

@@ -1,0 +1,224 @@
+Verification
+============
+
+Grossular-TAI is verified at its ports against a Python reference model. The
+model turns a list of installs, segments and verdicts into the packets that
+must leave each slot and the counter values that follow. A generator writes
+these as test cases, and the top-level testbench drives the cases into the block
+and compares every egress beat. Both the model and the testbench are written
+from the specification (``specification.rst`` and ``interface.rst``), not from
+the RTL.
+
+Reference model
+---------------
+
+``model/tai_model.py`` holds the session state of every slot (TCP tracking with
+the gap rule, record walking with split headers, the record sequence number),
+the valid, pending and closed flags with the alert description, the cut, alert
+and reset segments with their IPv4 and TCP checksums, and the register
+counters. Its GCM uses the hash subkey H given at install, as the block does,
+and takes the block cipher from the ``cryptography`` package.
+
+Run its self-test before you change it:
+
+.. code-block:: sh
+
+   python3 model/tai_model.py --self-test
+
+The self-test checks the model's GCM against test cases 1 to 4 and 13 to 16 of
+"The Galois/Counter Mode of Operation (GCM)" (Appendix B) and against the
+``cryptography`` package, compares 64 alert records with the package, and cuts
+one session after a split header, checking the lengths, sequence numbers,
+checksums and the alert plaintext. It ends with ``SELF-TEST PASS`` and exits
+non-zero on any mismatch.
+
+Test cases
+----------
+
+``tests/cases/gen_cases.py`` builds each case from fixed seeds and writes four
+files per case into ``tests/cases/``. Regenerate them after any change to the
+model or the generator and commit the result, because the testbench reads only
+the files:
+
+.. code-block:: sh
+
+   python3 tests/cases/gen_cases.py
+
+The output is the same bit for bit on every run. Segments carry real IPv4 and
+TCP headers with 0 or 40 bytes of IP options (record route) and 0, 12
+(timestamps) or 40 bytes (timestamps and SACK) of TCP options, and TLS 1.3
+records of random lengths, including zero-length records, headers split across
+segments and several headers in one beat.
+
+===================  ====================================================
+File                 Contents
+===================  ====================================================
+``NAME.stim.hex``    commands in the order the model applies them, one
+                     672-bit word per beat, install, verdict or mark
+``NAME.egress.hex``  expected egress beats, grouped by slot, in order
+``NAME.index.hex``   first beat and beat count of each of the 512 slots
+``NAME.regs.hex``    register writes and masked reads made at the end
+===================  ====================================================
+
+Every command word starts with the same 64-bit header:
+
+=========  ==========  ==================================================
+Bits       Field       Meaning
+=========  ==========  ==================================================
+[3:0]      kind        0 end, 1 beat, 2 install, 3 verdict, 4 mark
+[7:4]      wait        bit 0: every earlier command accepted; bit 1: every
+                       install entered (``ctx_ready`` high again); bit 2:
+                       drain; bit 3: the segment at word ``argument``
+                       started
+[23:8]     delay       idle cycles before the command or beat
+[47:24]    argument    packets out before a drain, or a word index
+[55:48]    mark        window marker of the workload run
+=========  ==========  ==================================================
+
+The payload follows from bit 64. A beat carries ``tdata``, ``tkeep``,
+``tlast``, the slot and a first-beat flag. An install carries every ``ctx_``
+field, and a verdict its slot and description. The end word gives the number
+of packets the case sends.
+
+Commands of the three ports run concurrently. A command with wait bits set is a
+fence, and no later command of any port starts before it is accepted. The
+generator sets the wait bits that the ordering rules of ``interface.rst`` need
+for a deterministic outcome. A verdict after a segment of its slot waits for
+a drain (all expected packets out, then 24 quiet cycles). A segment after an
+install of its slot waits until ``ctx_ready`` has risen again. A few commands
+race on purpose, such as an install issued a fixed number of cycles after the
+first beat of a segment of its slot.
+
+Testbench
+---------
+
+``tb/grossular_tai_tb.sv`` instantiates ``grossular_tai`` as ``dut`` with its
+default parameters. It reads the case files with ``$readmemh`` and uses no DPI
+and no hierarchical reference. Build it with Verilator 5 from the project's
+root, and pick a run with ``+test=NAME``:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps --top-module grossular_tai_tb \
+       -Mdir build/bench/obj -o grossular_tai_tb \
+       rtl/*.sv rtl/models/*.sv tests/models/*.sv tb/grossular_tai_tb.sv
+   build/bench/obj/grossular_tai_tb +test=tracking
+
+The clocks are ``clk`` (period from ``+period_ns``, default 1.0 ns),
+``ring_clk`` (5.0 ns) and ``tap_tck`` (20 ns), started at unrelated phases.
+Inputs change on the falling edge of their clock. Every run starts with all
+three resets asserted at their minimum lengths (32 ``clk``, 4 ``ring_clk`` and
+2 ``tap_tck`` cycles) at random offsets.
+
+Egress beats are compared in order per slot, and the interleaving of slots is
+free. Only the bytes that ``out_tkeep`` marks are compared. The testbench also
+checks these rules on every cycle:
+
+* No ready is high and ``out_tvalid`` is low while ``rst_n`` is asserted.
+* A beat held by a low ``out_tready`` does not change.
+* ``out_tkeep`` is contiguous from byte 0, full except on the last beat, and
+  ``out_tuser`` does not change inside a packet.
+* An injected packet follows a packet of its own slot.
+* Every ring flit comes out one ``ring_clk`` cycle later unchanged, unless the
+  node takes a request for itself, and a response of the node only fills an
+  idle cycle. ``ring_out_valid`` is low in ring reset.
+* ``scan_out`` is 0 outside test mode while ``scan_in`` toggles at random.
+* ``ctx_ready`` stays low in test mode.
+
+At the end of each case the testbench waits for the expected packets, checks
+that every slot has sent all of its beats, and reads the counters and selected
+SLOT_STATUS values over the ring. A mismatch prints its details and ends the
+run with ``BENCH FAIL``. A watchdog ends a run that passes 400,000 ``clk``
+cycles (``+watchdog_cycles``).
+
+Runs
+~~~~
+
+======================  ===================================================
+Run                     What it checks
+======================  ===================================================
+``workload``            64 sessions in both slot halves. Sustained through
+                        traffic of 2- to 48-beat segments without two headers
+                        in a beat, then 12 verdicts queued on 1,536-byte
+                        segments, then a power window of full-rate 64-byte
+                        segments with an alert every 64 cycles.
+``tracking``            Records across segments, split headers, several
+                        headers in a beat, retransmission, overlap, gaps that
+                        keep and lose sync, the 16,406-byte record with a
+                        lost segment sent later, segments without payload,
+                        slots without a session and malformed segments. Every
+                        session is closed at the end, so each alert's cut
+                        point and record sequence number check its tracked
+                        state.
+``cut_alert``           Cuts with every combination of IP and TCP options,
+                        AES-128 and AES-256, a record sequence number that
+                        wraps, FIN cleared, long cut segments with
+                        back-to-back verdicts, reset only for a slot without
+                        a session and one out of sync, an H that is not
+                        AES_K(0), verdicts on pending and closed slots,
+                        retransmission and no payload while pending.
+``ordering``            A verdict and then two same-slot segments back to
+                        back (the second is dropped, one alert). A rekey
+                        during a 48-beat segment, then a verdict. An install
+                        3 to 10 cycles after the cut segment's first beat (the
+                        alert uses the old key). Mixed 2- and 3-beat segments
+                        in one slot half with installs at full rate.
+                        Back-to-back 2-beat segments of one slot. Segments of
+                        slots 5, 13 and 5 in turn. Verdicts on two idle slots.
+                        An install and a verdict one cycle apart.
+``resets``              The ring reset and the TAP reset alone under checked
+                        traffic, each followed by an access in its first
+                        cycle. The core reset in mid-traffic, with the next
+                        case's accesses on every port from the first cycle.
+                        A ring request during the core reset, and the core
+                        reset asserted in each of 40 cycles of a ring write's
+                        crossing. All three resets together at random times.
+``ring_tap_bist``       Ring reads and writes: ID, SCRATCH, SLOT_SELECT,
+                        unmapped addresses, a busy node, flits of other
+                        nodes, counter writes with wrap and a write while
+                        the counter counts. TAP IDCODE, BYPASS and TEST_CTRL,
+                        test-mode entry with the key-clear flag, BIST on
+                        good memories, test-mode exit and a TAP reset in test
+                        mode, each followed by checked traffic.
+``bist_fault``          BIST with ``+sram_fault=INSTANCE:ADDRESS`` (decimal
+                        address). The failing macro number is taken from the
+                        instance name (``rec0`` to ``buf1``), and the status
+                        must name it and the address.
+======================  ===================================================
+
+``+ready_pct=N`` drops ``out_tready`` at random in all but N percent of the
+cycles. The sign-off configuration repeats ``tracking``, ``cut_alert`` and
+``ordering`` with it. ``+max_errors=N`` lets a run go on past the first mismatch.
+
+Figures
+~~~~~~~
+
+The ``workload`` run prints these lines, which the sign-off configuration reads:
+
+==================================  =========================================
+Figure                              Measurement
+==================================  =========================================
+``through_beats_per_kcycle``        1000 times the beats accepted at ingress,
+                                    over the cycles with ``in_tvalid`` high,
+                                    in the through window
+``through_latency_cycles``          the most cycles from a beat's ingress
+                                    handshake to its ``out_tvalid``, in the
+                                    through window without contention
+``alert_interval_cycles``           mean cycles between alert segments
+                                    leaving, with verdicts queued
+``power_from_ns``, ``power_to_ns``  the power window, in ns
+==================================  =========================================
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+The testbench cannot see whether the key flops read zero after test-mode
+entry. It checks only the key-clear flag, ``ctx_ready`` and ``scan_out``, and
+the scan shift simulation on the final netlist covers the flops. ``scan_out``
+is not compared in test mode, because the chains exist only in the netlist.
+The order of requests that meet in one cycle on one slot at two ports (a
+verdict and an install) is not driven, because the testbench cannot make both
+handshakes fall in one cycle. A write against a counter increment in one cycle
+is checked only as a bound, since the ring cannot place the write on a chosen
+cycle. After a core reset in mid-traffic, the packets in flight are not
+compared. Only the absence of egress until the next ingress beat is checked.
