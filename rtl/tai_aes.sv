@@ -96,7 +96,7 @@ module tai_aes (
 
     // Add the round key
     always_ff @(posedge clk) begin
-        if (key_clear) begin
+        if (rst | key_clear) begin
             state_q <= '0;
         end else if (active_q) begin
             state_q <= round_in ^ round_key;

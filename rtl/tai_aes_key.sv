@@ -50,7 +50,7 @@ module tai_aes_key (
     // For AES-128 both halves hold the same round key, so the S-box input is
     // always the last word of the high half and needs no mux.
     always_ff @(posedge clk) begin
-        if (key_clear) begin
+        if (rst | key_clear) begin
             low_q <= '0;
             high_q <= '0;
         end else if (load) begin

@@ -120,13 +120,13 @@ module tai_alert #(
         end
     end
 
-    assign start_ready = state_q == IDLE;
+    assign start_ready = (state_q == IDLE) & ~rst;
     assign key_rd_req = state_q == REQUEST;
     assign key_rd_slot = slot_q;
 
     // Form the nonce and keep H
     always_ff @(posedge clk) begin
-        if (key_clear) begin
+        if (rst | key_clear) begin
             nonce_q <= '0;
             hash_key_q <= '0;
         end else if (state_q == KEYS) begin
@@ -157,7 +157,7 @@ module tai_alert #(
 
     // Keep the tag mask and the ciphertext
     always_ff @(posedge clk) begin
-        if (key_clear) begin
+        if (rst | key_clear) begin
             mask_q <= '0;
             cipher_q <= '0;
         end else begin
@@ -206,7 +206,7 @@ module tai_alert #(
 
     // Seal the tag
     always_ff @(posedge clk) begin
-        if (key_clear) begin
+        if (rst | key_clear) begin
             tag_q <= '0;
         end else if (state_q == HASH_LENGTHS && ghash_done) begin
             tag_q <= ghash_result ^ mask_q;

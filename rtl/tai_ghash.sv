@@ -78,7 +78,7 @@ module tai_ghash #(
 
     // Load the operand, then step one digit a cycle
     always_ff @(posedge clk) begin
-        if (key_clear) begin
+        if (rst | key_clear) begin
             operand_q <= '0;
             accumulator_q <= '0;
         end else if (start) begin

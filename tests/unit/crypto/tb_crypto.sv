@@ -538,7 +538,8 @@ module tb_crypto #(
         rst = 1'b1;
         alert_open = 1'b0;
         repeat (3) next_cycle();
-        check(!busy && !done_valid && !key_rd_req, "engine idle in reset");
+        check(!busy && !done_valid && !key_rd_req && !start_ready, "engine idle and not ready in reset");
+        check(key_flops_clear(), "key flops zero after three cycles of reset");
         rst = 1'b0;
         next_cycle();
         check(start_ready, "start ready after reset");
