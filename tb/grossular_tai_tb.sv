@@ -162,6 +162,7 @@ module grossular_tai_tb;
   int                      exp_next [SLOTS];
   int                      exp_end [SLOTS];
 
+  bit           bench_ready;
   bit           checking;
   bit           stop_traffic;
   bit           expect_quiet;
@@ -307,6 +308,7 @@ module grossular_tai_tb;
   task automatic init_bench();
     cycle = 0;
     errors = 0;
+    bench_ready = 1'b0;
     checking = 1'b0;
     stop_traffic = 1'b0;
     expect_quiet = 1'b0;
@@ -675,6 +677,11 @@ module grossular_tai_tb;
     in_fire = in_tvalid && in_tready;
     out_fire = out_tvalid && out_tready;
 
+    // Judge nothing before the first resets have acted
+    if (!bench_ready) begin
+      return;
+    end
+
     // Nothing is accepted or sent while the core is in reset
     if (!rst_n) begin
       rst_low_cycles++;
@@ -877,6 +884,11 @@ module grossular_tai_tb;
 
   task automatic sample_ring();
     bit request_for_node;
+    if (!bench_ready) begin
+      ring_previous_valid = ring_in_valid;
+      ring_previous_data = ring_in_data;
+      return;
+    end
     if (!ring_rst_n) begin
       ring_low_cycles++;
       ring_relax = 8;
@@ -1626,6 +1638,7 @@ module grossular_tai_tb;
     init_ports();
     $display("test %s: clk period %0.3f ns, out_tready %0d%%", test_name, period_ns, ready_pct);
     reset_all();
+    bench_ready = 1'b1;
     case (test_name)
       "workload": run_workload();
       "tracking": run_case("tracking", 1'b0);
