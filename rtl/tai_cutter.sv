@@ -1,0 +1,512 @@
+// Cut, drop and diversion
+
+module tai_cutter (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_en,
+
+  // Stage 4 register
+  input  logic         s4_valid,
+  input  logic         s4_install,
+  input  logic         s4_first,
+  input  logic         s4_last,
+  input  logic [2:0]   s4_tag,
+  input  logic [8:0]   s4_slot,
+  input  logic [5:0]   s4_beat,
+  input  logic [255:0] s4_data,
+  input  logic [31:0]  s4_keep,
+  input  logic         s4_cut,
+  input  logic [4:0]   s4_cut_position,
+  input  logic         again,
+
+  // Segment view of the tracker
+  input  logic         segment_live,
+  input  logic         segment_sync,
+  input  logic         segment_lost,
+  input  logic [31:0]  segment_tcp_start,
+  input  logic [63:0]  segment_rec_start,
+  input  logic         segment_held_start,
+
+  // Completed state, written back as it leaves stage 4
+  input  logic         ev4_valid,
+  input  logic         ev4_sync,
+  input  logic [31:0]  ev4_tcp_seq,
+  input  logic [16:0]  ev4_position,
+  input  logic [7:0]   ev4_held,
+  input  logic [63:0]  ev4_rec_seq,
+  output logic         push_valid,
+  output logic [8:0]   push_slot,
+  output logic         push_sync,
+  output logic [31:0]  push_tcp_seq,
+  output logic [16:0]  push_position,
+  output logic [7:0]   push_held,
+  output logic [63:0]  push_rec_seq,
+
+  // Header table
+  output logic [2:0]   table_tag,
+  input  logic         table_complete,
+  input  logic         table_malformed,
+  input  logic [31:0]  table_seq,
+  input  logic [6:0]   table_header_length,
+
+  // Slot flags
+  input  logic [8:0]   s3_slot,
+  input  logic         track_take,
+  output logic [8:0]   read_flag_slot,
+  input  logic         read_flag_pending,
+  input  logic         read_flag_closed,
+  input  logic [7:0]   read_flag_desc,
+  output logic         flag_install,
+  output logic         flag_cut,
+  output logic [8:0]   flag_slot,
+
+  // Pipeline control
+  output logic         cut_hold,
+
+  // Through stream
+  output logic         thr_valid,
+  input  logic         thr_ready,
+  output logic [255:0] thr_data,
+  output logic [31:0]  thr_keep,
+  output logic         thr_last,
+  output logic [8:0]   thr_slot,
+
+  // Diverted stream
+  input  logic         div_free,
+  output logic         div_valid,
+  output logic         div_first,
+  output logic         div_last,
+  output logic [255:0] div_data,
+  output logic [31:0]  div_keep,
+  output logic [8:0]   div_slot,
+  output logic [63:0]  div_seq,
+  output logic [7:0]   div_desc,
+  output logic         div_alert,
+  output logic [31:0]  div_tcp_seq,
+  output logic [6:0]   div_hdr_len,
+  output logic         div_cut,
+  output logic [10:0]  div_kept,
+  output logic [15:0]  div_kept_sum,
+
+  // Slots past the cut stage, for the install check
+  output logic [3:0]   busy_valid,
+  output logic [35:0]  busy_slot,
+
+  output logic         ev_dropped,
+  output logic         ev_cut,
+  output logic         ev_oos
+);
+
+  localparam logic [1:0] PASS = 2'd0;
+  localparam logic [1:0] DROP = 2'd1;
+  localparam logic [1:0] DIVERT = 2'd2;
+
+  assign table_tag = s4_tag;
+
+  // Read the flags of the transaction entering stage 4
+  logic       flag_pending_q;
+  logic       flag_closed_q;
+  logic [7:0] flag_desc_q;
+  logic       written_install;
+  logic       written_cut;
+  logic [8:0] written_slot;
+
+  assign read_flag_slot = track_take ? s3_slot : s4_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flag_pending_q <= 1'b0;
+      flag_closed_q <= 1'b0;
+      flag_desc_q <= 8'd0;
+      written_install <= 1'b0;
+      written_cut <= 1'b0;
+      written_slot <= 9'd0;
+    end else begin
+      flag_pending_q <= read_flag_pending;
+      flag_closed_q <= read_flag_closed;
+      flag_desc_q <= read_flag_desc;
+      written_install <= flag_install;
+      written_cut <= flag_cut;
+      written_slot <= flag_slot;
+    end
+  end
+
+  // Forward last cycle's flag write by slot compare
+  logic pending_now;
+  logic closed_now;
+  logic written_here;
+
+  assign written_here = written_slot == s4_slot;
+  always_comb begin
+    pending_now = flag_pending_q;
+    closed_now = flag_closed_q;
+    if (written_here && written_install) begin
+      pending_now = 1'b0;
+      closed_now = 1'b0;
+    end
+    if (written_here && written_cut) begin
+      pending_now = 1'b0;
+      closed_now = 1'b1;
+    end
+  end
+
+  // Output buffer state, needed by the stall decision
+  logic main_valid;
+  logic main_divert;
+  logic main_first;
+  logic skid_valid;
+  logic skid_divert;
+  logic skid_first;
+  logic recent_divert;
+  logic [8:0] recent_slot;
+  logic s5_valid;
+  logic s5_divert;
+  logic s5_first;
+
+  // Decide on the first beat of a segment
+  logic       segment_start;
+  logic       divert_open;
+  logic       start_stall;
+  logic [1:0] start_mode;
+
+  assign segment_start = s4_valid & s4_first & ~s4_install;
+  assign divert_open = div_free & ~(s5_valid & s5_divert & s5_first) & ~(main_valid & main_divert & main_first) &
+                       ~(skid_valid & skid_divert & skid_first) & ~recent_divert;
+  assign start_stall = segment_start & ~closed_now & pending_now &
+                       (~table_complete | (~table_malformed & ~divert_open));
+
+  always_comb begin
+    if (closed_now) begin
+      start_mode = DROP;
+    end else if (pending_now && !table_malformed) begin
+      start_mode = DIVERT;
+    end else begin
+      start_mode = PASS;
+    end
+  end
+
+  // Stage control
+  logic out_hold;
+  logic move;
+
+  assign out_hold = skid_valid;
+  assign cut_hold = out_hold | start_stall;
+  assign move = ~cut_hold & ~again;
+
+  // Segment decisions in stage 5
+  logic [1:0]  seg_mode;
+  logic        seg_untracked;
+  logic        seg_found;
+  logic [10:0] seg_cut_at;
+  logic [6:0]  seg_header_length;
+  logic [1:0]  mode;
+  logic        untracked;
+  logic        found;
+  logic [10:0] cut_at;
+  logic [6:0]  header_length;
+  logic        found_here;
+  logic [10:0] beat_base;
+
+  assign mode = s4_first ? start_mode : seg_mode;
+  assign untracked = s4_first ? ~(segment_live & segment_sync) : seg_untracked;
+  assign header_length = s4_first ? table_header_length : seg_header_length;
+  assign beat_base = {s4_beat, 5'd0};
+  assign found_here = s4_cut & ~found & ~untracked;
+  assign found = s4_first ? 1'b0 : seg_found;
+  assign cut_at = found ? seg_cut_at : beat_base + {6'd0, s4_cut_position};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seg_mode <= PASS;
+      seg_untracked <= 1'b0;
+      seg_found <= 1'b0;
+      seg_cut_at <= 11'd0;
+      seg_header_length <= 7'd0;
+    end else if (move && s4_valid && !s4_install) begin
+      seg_mode <= mode;
+      seg_untracked <= untracked;
+      seg_found <= found | found_here;
+      seg_cut_at <= cut_at;
+      seg_header_length <= header_length;
+    end
+  end
+
+  // Mask the kept payload bytes of this beat
+  logic [10:0] keep_from;
+  logic [10:0] keep_to;
+  logic [5:0]  keep_low;
+  logic [5:0]  keep_high;
+  logic [31:0] kept_mask;
+  logic [15:0] words [16];
+
+  assign keep_from = {4'd0, header_length};
+  assign keep_to = untracked ? keep_from : ((found | found_here) ? cut_at : 11'h7FF);
+  assign keep_low = keep_from <= beat_base ? 6'd0 : (keep_from >= beat_base + 11'd32 ? 6'd32 : 6'(keep_from - beat_base));
+  assign keep_high = keep_to <= beat_base ? 6'd0 : (keep_to >= beat_base + 11'd32 ? 6'd32 : 6'(keep_to - beat_base));
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      kept_mask[i] = 6'(i) >= keep_low && 6'(i) < keep_high && s4_keep[i];
+    end
+    for (int w = 0; w < 16; w++) begin
+      words[w] = {s4_data[16*w +: 8] & {8{kept_mask[2*w]}}, s4_data[16*w+8 +: 8] & {8{kept_mask[2*w+1]}}};
+    end
+  end
+
+  // Reduce the 16 words to four, with the carry wrapped around
+  function automatic logic [31:0] wrap_add3(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    logic [15:0] sum;
+    logic [15:0] carry;
+    sum = a ^ b ^ c;
+    carry = (a & b) | (a & c) | (b & c);
+    return {sum, carry[14:0], carry[15]};
+  endfunction
+
+  logic [15:0] level1 [11];
+  logic [15:0] level2 [8];
+  logic [15:0] level3 [6];
+  logic [15:0] level4 [4];
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      {level1[2*i], level1[2*i+1]} = wrap_add3(words[3*i], words[3*i+1], words[3*i+2]);
+    end
+    level1[10] = words[15];
+    for (int i = 0; i < 3; i++) begin
+      {level2[2*i], level2[2*i+1]} = wrap_add3(level1[3*i], level1[3*i+1], level1[3*i+2]);
+    end
+    level2[6] = level1[9];
+    level2[7] = level1[10];
+    for (int i = 0; i < 2; i++) begin
+      {level3[2*i], level3[2*i+1]} = wrap_add3(level2[3*i], level2[3*i+1], level2[3*i+2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int i = 0; i < 2; i++) begin
+      {level4[2*i], level4[2*i+1]} = wrap_add3(level3[3*i], level3[3*i+1], level3[3*i+2]);
+    end
+  end
+
+  // First-beat fields of a diverted segment
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] behind;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        alert_now;
+  logic [63:0] seq_now;
+
+  assign behind = segment_tcp_start - table_seq;
+  assign alert_now = segment_live & segment_sync & ~behind[31];
+  assign seq_now = segment_rec_start + {63'd0, segment_held_start};
+
+  // Flag writes and events
+  logic dropped;
+  logic diverted;
+  logic cut_made;
+
+  assign dropped = mode == DROP;
+  assign diverted = mode == DIVERT;
+  assign cut_made = diverted & s4_last & (found | found_here | untracked | segment_lost);
+
+  assign flag_install = move & s4_valid & s4_install;
+  assign flag_cut = move & s4_valid & ~s4_install & cut_made;
+  assign flag_slot = s4_slot;
+
+  assign push_valid = move & ev4_valid & ~(dropped & ~s4_install);
+  assign push_slot = s4_slot;
+  assign push_sync = ev4_sync;
+  assign push_tcp_seq = ev4_tcp_seq;
+  assign push_position = ev4_position;
+  assign push_held = ev4_held;
+  assign push_rec_seq = ev4_rec_seq;
+
+  assign ev_dropped = move & segment_start & dropped;
+  assign ev_cut = flag_cut;
+  assign ev_oos = move & s4_valid & ~s4_install & s4_last & ~dropped & segment_lost;
+
+  // Stage 5 register
+  logic         s5_gclk;
+  logic         s5_load;
+  logic         s5_last;
+  logic [8:0]   s5_slot;
+  logic [255:0] s5_data;
+  logic [31:0]  s5_keep;
+  logic [63:0]  s5_seq;
+  logic [7:0]   s5_desc;
+  logic         s5_alert;
+  logic [31:0]  s5_tcp_seq;
+  logic [6:0]   s5_header_length;
+  logic         s5_cut;
+  logic [10:0]  s5_kept;
+  logic         s5_zero;
+  logic [15:0]  s5_part [4];
+
+  assign s5_load = move & s4_valid & ~s4_install & ~dropped;
+
+  tai_clock_gate u_s5_gate (
+    .clk     (clk),
+    .en      (s5_load),
+    .test_en (test_en),
+    .gclk    (s5_gclk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s5_valid <= 1'b0;
+    end else if (!out_hold) begin
+      s5_valid <= s5_load;
+    end
+  end
+
+  always_ff @(posedge s5_gclk) begin
+    s5_divert <= diverted;
+    s5_first <= s4_first;
+    s5_last <= s4_last;
+    s5_slot <= s4_slot;
+    s5_data <= s4_data;
+    s5_keep <= s4_keep;
+    s5_seq <= seq_now;
+    s5_desc <= flag_desc_q;
+    s5_alert <= alert_now;
+    s5_tcp_seq <= table_seq;
+    s5_header_length <= header_length;
+    s5_cut <= cut_made;
+    s5_zero <= untracked | segment_lost;
+    s5_kept <= (found | found_here) & ~untracked & ~segment_lost ? cut_at - {4'd0, header_length} : 11'd0;
+    for (int i = 0; i < 4; i++) begin
+      s5_part[i] <= level4[i];
+    end
+  end
+
+  // Accumulate the kept sum of the diverted segment
+  logic [15:0] sum_a;
+  logic [15:0] sum_b;
+  logic [15:0] total_a;
+  logic [15:0] total_b;
+  logic [15:0] step_a [4];
+  logic [15:0] step_b [2];
+  logic        sum_clear;
+
+  assign sum_clear = s5_first;
+
+  always_comb begin
+    {step_a[0], step_a[1]} = wrap_add3(sum_clear ? 16'd0 : sum_a, sum_clear ? 16'd0 : sum_b, s5_part[0]);
+    {step_a[2], step_a[3]} = wrap_add3(s5_part[1], s5_part[2], s5_part[3]);
+    {step_b[0], step_b[1]} = wrap_add3(step_a[0], step_a[1], step_a[2]);
+    {total_a, total_b} = wrap_add3(step_b[0], step_b[1], step_a[3]);
+  end
+
+  logic s6_push;
+
+  assign s6_push = ~out_hold & s5_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_a <= 16'd0;
+      sum_b <= 16'd0;
+    end else if (s6_push && s5_divert) begin
+      sum_a <= total_a;
+      sum_b <= total_b;
+    end
+  end
+
+  // Output buffer, a main entry and a skid entry
+  localparam int ENTRY = 256 + 32 + 1 + 9 + 64 + 8 + 1 + 32 + 7 + 1 + 11 + 32 + 2;
+
+  logic [ENTRY-1:0] entry_in;
+  logic [ENTRY-1:0] main_entry;
+  logic [ENTRY-1:0] skid_entry;
+  logic             pop;
+  logic             main_gclk;
+  logic             skid_gclk;
+  logic             main_load;
+  logic             skid_load;
+
+  assign entry_in = {s5_first, s5_divert, s5_data, s5_keep, s5_last, s5_slot, s5_seq, s5_desc, s5_alert,
+                     s5_tcp_seq, s5_header_length, s5_cut, s5_kept, s5_zero ? 32'd0 : {total_a, total_b}};
+  assign pop = main_valid & (main_divert | thr_ready);
+  assign main_load = (s6_push & (~main_valid | pop)) | (pop & skid_valid);
+  assign skid_load = s6_push & main_valid & ~pop;
+
+  tai_clock_gate u_main_gate (
+    .clk     (clk),
+    .en      (main_load),
+    .test_en (test_en),
+    .gclk    (main_gclk)
+  );
+
+  tai_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (skid_load),
+    .test_en (test_en),
+    .gclk    (skid_gclk)
+  );
+
+  always_ff @(posedge main_gclk) begin
+    main_entry <= skid_valid ? skid_entry : entry_in;
+  end
+
+  always_ff @(posedge skid_gclk) begin
+    skid_entry <= entry_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      recent_divert <= 1'b0;
+      recent_slot <= 9'd0;
+    end else begin
+      if (skid_valid) begin
+        if (pop) begin
+          skid_valid <= 1'b0;
+        end
+      end else begin
+        if (s6_push && main_valid && !pop) begin
+          skid_valid <= 1'b1;
+        end
+      end
+      if (pop) begin
+        main_valid <= skid_valid | s6_push;
+      end else if (!main_valid) begin
+        main_valid <= s6_push;
+      end
+      recent_divert <= pop & main_divert & main_first;
+      recent_slot <= div_slot;
+    end
+  end
+
+  // Drive the two streams from the main entry
+  logic [255:0] out_data;
+  logic [31:0]  out_keep;
+  logic         out_last;
+  logic [8:0]   out_slot;
+  logic [15:0]  out_sum_a;
+  logic [15:0]  out_sum_b;
+  logic [16:0]  out_sum;
+
+  assign {main_first, main_divert, out_data, out_keep, out_last, out_slot, div_seq, div_desc, div_alert,
+          div_tcp_seq, div_hdr_len, div_cut, div_kept, out_sum_a, out_sum_b} = main_entry;
+  assign skid_first = skid_entry[ENTRY-1];
+  assign skid_divert = skid_entry[ENTRY-2];
+
+  assign thr_valid = main_valid & ~main_divert;
+  assign thr_data = out_data;
+  assign thr_keep = out_keep;
+  assign thr_last = out_last;
+  assign thr_slot = out_slot;
+
+  assign div_valid = main_valid & main_divert;
+  assign div_first = main_first;
+  assign div_last = out_last;
+  assign div_data = out_data;
+  assign div_keep = out_keep;
+  assign div_slot = out_slot;
+
+  // Fold the two sum vectors into one's complement form
+  assign out_sum = {1'b0, out_sum_a} + {1'b0, out_sum_b};
+  assign div_kept_sum = out_sum[15:0] + {15'd0, out_sum[16]};
+
+  assign busy_valid = {recent_divert, skid_valid, main_valid, s5_valid};
+  assign busy_slot = {recent_slot, skid_entry[ENTRY-292 -: 9], out_slot, s5_slot};
+
+endmodule

@@ -1,0 +1,267 @@
+// TCP sequence compare and payload window
+
+module tai_tcp_tracker (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_en,
+
+  // Stage 2 register
+  input  logic         s2_valid,
+  input  logic         s2_install,
+  input  logic         s2_first,
+  input  logic         s2_last,
+  input  logic [2:0]   s2_tag,
+  input  logic [8:0]   s2_slot,
+  input  logic [5:0]   s2_beat,
+  input  logic [5:0]   s2_bytes,
+  input  logic [255:0] s2_data,
+  input  logic [31:0]  s2_keep,
+  input  logic         s2_live,
+  input  logic         s2_sync,
+  input  logic [31:0]  s2_tcp_seq,
+  input  logic [16:0]  s2_position,
+  input  logic [7:0]   s2_held,
+  input  logic [63:0]  s2_rec_seq,
+
+  // Header table
+  output logic [2:0]   table_tag,
+  input  logic         table_seq_known,
+  input  logic [31:0]  table_seq,
+  input  logic         table_header_known,
+  input  logic [6:0]   table_header_length,
+  input  logic         table_end_known,
+  input  logic [31:0]  table_seq_end,
+  input  logic         table_payload,
+  input  logic         table_malformed,
+
+  // Pipeline control
+  input  logic         track_take,
+  output logic         compare_wait,
+
+  // State completed in the tracker
+  input  logic         ev4_valid,
+  input  logic [8:0]   ev4_slot,
+  input  logic         ev4_live,
+  input  logic         ev4_sync,
+  input  logic [31:0]  ev4_tcp_seq,
+  input  logic [16:0]  ev4_position,
+  input  logic [7:0]   ev4_held,
+  input  logic [63:0]  ev4_rec_seq,
+
+  // Final expected sequence number of the segment in stage 3
+  output logic         ev3_valid,
+  output logic [8:0]   ev3_slot,
+  output logic [31:0]  ev3_tcp_seq,
+
+  // Stage 3 register
+  output logic         s3_valid,
+  output logic         s3_install,
+  output logic         s3_first,
+  output logic         s3_last,
+  output logic [2:0]   s3_tag,
+  output logic [8:0]   s3_slot,
+  output logic [5:0]   s3_beat,
+  output logic [5:0]   s3_bytes,
+  output logic [255:0] s3_data,
+  output logic [31:0]  s3_keep,
+  output logic         s3_track,
+  output logic [4:0]   s3_low,
+  output logic         s3_offset_known,
+  output logic         s3_gap,
+  output logic [17:0]  s3_offset,
+  output logic [4:0]   s3_header_low,
+  output logic [31:0]  s3_tcp_final,
+  output logic         s3_live,
+  output logic         s3_sync,
+  output logic [31:0]  s3_tcp_seq,
+  output logic [16:0]  s3_position,
+  output logic [7:0]   s3_held,
+  output logic [63:0]  s3_rec_seq
+);
+
+  assign table_tag = s2_tag;
+
+  // Expected sequence number of the segment, forwarded on its first beat
+  logic [31:0] segment_tcp_seq;
+  logic [31:0] start_tcp_seq;
+  logic        hit3;
+  logic        hit4;
+  logic        segment_beat;
+
+  assign segment_beat = s2_valid & ~s2_install;
+  assign hit3 = ev3_valid && ev3_slot == s2_slot;
+  assign hit4 = ev4_valid && ev4_slot == s2_slot;
+
+  // Subtract from every candidate, then select, to keep the forward off the adder
+  logic [31:0] distance_own;
+  logic [31:0] distance_ahead;
+  logic [31:0] distance_lane;
+  logic [31:0] distance_segment;
+  logic [31:0] distance_first;
+  logic [31:0] distance;
+
+  assign distance_own = ev3_tcp_seq - table_seq;
+  assign distance_ahead = ev4_tcp_seq - table_seq;
+  assign distance_lane = s2_tcp_seq - table_seq;
+  assign distance_segment = segment_tcp_seq - table_seq;
+  assign distance_first = hit3 ? distance_own : (hit4 ? distance_ahead : distance_lane);
+  assign distance = s2_first ? distance_first : distance_segment;
+
+  always_comb begin
+    if (!s2_first) begin
+      start_tcp_seq = segment_tcp_seq;
+    end else if (hit3) begin
+      start_tcp_seq = ev3_tcp_seq;
+    end else if (hit4) begin
+      start_tcp_seq = ev4_tcp_seq;
+    end else begin
+      start_tcp_seq = s2_tcp_seq;
+    end
+  end
+
+  // Saturate the offset to the width the tracker uses
+  logic        gap_now;
+  logic [17:0] offset_now;
+
+  assign gap_now = distance[31];
+  always_comb begin
+    if (gap_now) begin
+      offset_now = &distance[30:17] ? distance[17:0] : 18'h20001;
+    end else begin
+      offset_now = |distance[30:17] ? 18'h1FFFF : distance[17:0];
+    end
+  end
+
+  // Offset of the segment, once its sequence number is known
+  logic        offset_known;
+  logic        offset_gap;
+  logic [17:0] offset;
+
+  assign compare_wait = segment_beat & ~s2_first & ~offset_known & table_seq_known;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offset_known <= 1'b0;
+      offset_gap <= 1'b0;
+      offset <= 18'd0;
+      segment_tcp_seq <= 32'd0;
+    end else if (track_take && segment_beat) begin
+      if (s2_first) begin
+        segment_tcp_seq <= start_tcp_seq;
+      end
+      if (s2_first || !offset_known) begin
+        offset_known <= table_seq_known;
+        offset_gap <= gap_now;
+        offset <= offset_now;
+      end
+    end
+  end
+
+  // Tracked window of this beat
+  logic [11:0] tracked_start;
+  logic        window_known;
+  logic        window_track;
+  logic [6:0]  start_beat;
+
+  assign window_known = offset_known & ~s2_first & table_header_known & ~table_malformed;
+  always_comb begin
+    if (offset_gap) begin
+      tracked_start = {5'd0, table_header_length};
+    end else if (offset[17:11] != 7'd0) begin
+      tracked_start = 12'hFFF;
+    end else begin
+      tracked_start = {5'd0, table_header_length} + {1'b0, offset[10:0]};
+    end
+  end
+  assign start_beat = tracked_start[11:5];
+  assign window_track = window_known &&
+                        ({1'b0, s2_beat} > start_beat ||
+                         ({1'b0, s2_beat} == start_beat && {1'b0, tracked_start[4:0]} < s2_bytes));
+
+  // Move the expected number past the payload
+  logic [31:0] advance;
+  logic        moves;
+  logic [31:0] final_tcp_seq;
+
+  assign advance = table_seq_end - start_tcp_seq;
+  assign moves = table_end_known & table_payload & ~table_malformed & ~advance[31] & (advance != 32'd0);
+  assign final_tcp_seq = moves ? table_seq_end : start_tcp_seq;
+
+  // Stage 3 register
+  logic s3_gclk;
+
+  tai_clock_gate u_s3_gate (
+    .clk     (clk),
+    .en      (track_take & s2_valid & ~compare_wait),
+    .test_en (test_en),
+    .gclk    (s3_gclk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+    end else if (track_take) begin
+      s3_valid <= s2_valid & ~compare_wait;
+    end
+  end
+
+  always_ff @(posedge s3_gclk) begin
+    s3_install <= s2_install;
+    s3_first <= s2_first;
+    s3_last <= s2_last;
+    s3_tag <= s2_tag;
+    s3_slot <= s2_slot;
+    s3_beat <= s2_beat;
+    s3_bytes <= s2_bytes;
+    s3_data <= s2_data;
+    s3_keep <= s2_keep;
+    s3_track <= window_track & ~s2_install;
+    s3_low <= s2_beat == start_beat[5:0] ? tracked_start[4:0] : 5'd0;
+    s3_header_low <= table_header_length[4:0];
+    if (s2_first || !offset_known) begin
+      s3_offset_known <= table_seq_known & ~s2_install;
+      s3_gap <= gap_now;
+      s3_offset <= offset_now;
+    end else begin
+      s3_offset_known <= offset_known;
+      s3_gap <= offset_gap;
+      s3_offset <= offset;
+    end
+    s3_tcp_final <= s2_install ? s2_tcp_seq : final_tcp_seq;
+  end
+
+  // Keep the stage 3 lane current
+  logic hit_lane;
+
+  assign hit_lane = ev4_valid && ev4_slot == s3_slot && s3_valid && s3_first && !s3_install;
+
+  always_ff @(posedge clk) begin
+    if (track_take && s2_valid && !compare_wait) begin
+      s3_tcp_seq <= s2_install ? s2_tcp_seq : start_tcp_seq;
+      if (hit4 && !s2_install) begin
+        s3_live <= ev4_live;
+        s3_sync <= ev4_sync;
+        s3_position <= ev4_position;
+        s3_held <= ev4_held;
+        s3_rec_seq <= ev4_rec_seq;
+      end else begin
+        s3_live <= s2_live;
+        s3_sync <= s2_sync;
+        s3_position <= s2_position;
+        s3_held <= s2_held;
+        s3_rec_seq <= s2_rec_seq;
+      end
+    end else if (hit_lane) begin
+      s3_live <= ev4_live;
+      s3_sync <= ev4_sync;
+      s3_position <= ev4_position;
+      s3_held <= ev4_held;
+      s3_rec_seq <= ev4_rec_seq;
+    end
+  end
+
+  assign ev3_valid = s3_valid & s3_last;
+  assign ev3_slot = s3_slot;
+  assign ev3_tcp_seq = s3_tcp_final;
+
+endmodule
