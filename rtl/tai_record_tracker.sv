@@ -120,6 +120,8 @@ module tai_record_tracker (
   assign track_take = ~cut_hold & ~again & ~convert_stall;
 
   // One header per pass
+  logic [4:0]         s4_low;
+  logic [5:0]         s4_bytes;
   logic [255:0]       data_in;
   logic [263:0]       data_back;
   logic [5:0]         bytes_in;
@@ -159,8 +161,6 @@ module tai_record_tracker (
 
   // Stage 4 register
   logic s4_gclk;
-  logic [4:0] s4_low;
-  logic [5:0] s4_bytes;
 
   tai_clock_gate u_s4_gate (
     .clk     (clk),

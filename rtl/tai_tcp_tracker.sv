@@ -137,7 +137,11 @@ module tai_tcp_tracker (
   logic        offset_gap;
   logic [17:0] offset;
 
-  assign compare_wait = segment_beat & ~s2_first & ~offset_known & table_seq_known;
+  // The tracker needs the header length with the offset
+  logic fields_known;
+
+  assign fields_known = table_seq_known & table_header_known;
+  assign compare_wait = segment_beat & ~s2_first & ~offset_known & fields_known;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -150,7 +154,7 @@ module tai_tcp_tracker (
         segment_tcp_seq <= start_tcp_seq;
       end
       if (s2_first || !offset_known) begin
-        offset_known <= table_seq_known;
+        offset_known <= fields_known;
         offset_gap <= gap_now;
         offset <= offset_now;
       end
@@ -219,7 +223,7 @@ module tai_tcp_tracker (
     s3_low <= s2_beat == start_beat[5:0] ? tracked_start[4:0] : 5'd0;
     s3_header_low <= table_header_length[4:0];
     if (s2_first || !offset_known) begin
-      s3_offset_known <= table_seq_known & ~s2_install;
+      s3_offset_known <= fields_known & ~s2_install;
       s3_gap <= gap_now;
       s3_offset <= offset_now;
     end else begin

@@ -47,6 +47,8 @@ class Builder:
             self.deferred = (slot, tcp_seq, rec_seq)
 
     def verdict(self, slot, description):
+        # Let earlier segments pass the cut stage, whose outcome would otherwise be free
+        self.stimulus.append("W 12")
         self.stimulus.append(f"V {slot} {description:02x}")
         self.model.verdict(slot, description)
 
@@ -263,6 +265,15 @@ def build(seed):
     builder.stream_segment(33, 70000, 20)
     builder.verdict(33, 0x14)
     builder.stream_segment(33, 70020, 40)
+
+    # Sequence number in the second beat, which arrives late
+    builder.setting("P", 6)
+    builder.open_stream(34, 0, 0, [7, 60, 3, 200])
+    builder.stream_segment(34, 0, 40, 8, 0)
+    builder.stream_segment(34, 40, 20, 8, 4)
+    builder.verdict(34, 0x22)
+    builder.stream_segment(34, 60, 40, 12, 0)
+    builder.setting("P", 0)
 
     # Mixed traffic with back-pressure and gaps in the input
     builder.setting("R", 30)

@@ -1,14 +1,12 @@
 #!/bin/sh
-# Build and run the pipeline unit testbench
+# Build and run the pipeline unit testbench over a few seeds
 set -e
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work="$root/build/pipeline"
+seeds="${SEEDS:-1 2 3 4}"
 mkdir -p "$work"
-
-echo "generating cases"
-python3 "$here/gen_pipeline_cases.py" "$work" --seed "${SEED:-1}"
 
 echo "building with verilator"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
@@ -27,6 +25,21 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$root/rtl/tai_pipeline.sv" \
   "$here/tb_pipeline.sv" > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
 
-echo "running"
-"$work/obj/tb_pipeline" +cases="$work" | tee "$work/run.log"
-grep -q "^PASS" "$work/run.log"
+failed=0
+for seed in $seeds; do
+  echo "seed $seed: generating cases"
+  mkdir -p "$work/seed$seed"
+  python3 "$here/gen_pipeline_cases.py" "$work/seed$seed" --seed "$seed"
+  echo "seed $seed: running"
+  "$work/obj/tb_pipeline" +cases="$work/seed$seed" > "$work/seed$seed/run.log" 2>&1 || true
+  grep -v "^- " "$work/seed$seed/run.log"
+  if ! grep -q "^PASS" "$work/seed$seed/run.log"; then
+    failed=1
+  fi
+done
+
+if [ "$failed" -ne 0 ]; then
+  echo "pipeline unit test FAILED"
+  exit 1
+fi
+echo "pipeline unit test passed"

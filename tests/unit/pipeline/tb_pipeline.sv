@@ -414,9 +414,26 @@ module tb_pipeline;
   // Drive the inputs from the stimulus file
   int thr_stall_percent;
   int gap_percent;
+  int pause_after_first;
 
   always @(posedge clk) begin
     thr_ready <= ($urandom % 100) >= 32'(thr_stall_percent);
+    div_free <= ($urandom % 100) >= 32'(thr_stall_percent);
+  end
+
+  // Count the stall kinds, so a run shows which ones it reached
+  int again_cycles;
+  int compare_wait_cycles;
+  int convert_cycles;
+  int divert_wait_cycles;
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      again_cycles += int'(dut.again);
+      compare_wait_cycles += int'(dut.compare_wait & dut.track_take);
+      convert_cycles += int'(dut.u_record_tracker.convert_stall & ~dut.cut_hold & ~dut.again);
+      divert_wait_cycles += int'(dut.u_cutter.start_stall & ~dut.u_cutter.out_hold);
+    end
   end
 
   initial begin
@@ -453,7 +470,6 @@ module tb_pipeline;
     vset_valid = 1'b0;
     vset_slot = '0;
     vset_desc = '0;
-    div_free = 1'b1;
     stat_slot = '0;
     armed = 0;
     full_first = -1;
@@ -503,6 +519,8 @@ module tb_pipeline;
         code = $fscanf(handle, "%d", thr_stall_percent);
       end else if (kind == "G") begin
         code = $fscanf(handle, "%d", gap_percent);
+      end else if (kind == "P") begin
+        code = $fscanf(handle, "%d", pause_after_first);
       end else if (kind == "F") begin
         code = $fscanf(handle, "%d", full_rate);
         if (full_rate == 0 && full_first >= 0) begin
@@ -520,7 +538,12 @@ module tb_pipeline;
           beat_last.push_back(last != 0);
         end
         for (int b = 0; b < beats; b++) begin
-          // Leave random gaps between beats
+          // Leave gaps between beats
+          if (b == 1 && pause_after_first != 0) begin
+            in_tvalid = 1'b0;
+            repeat (pause_after_first) @(posedge clk);
+            #1;
+          end
           while (gap_percent != 0 && ($urandom % 100) < 32'(gap_percent)) begin
             in_tvalid = 1'b0;
             @(posedge clk);
@@ -599,6 +622,11 @@ module tb_pipeline;
 
     $display("through segments %0d, diverted segments %0d, write-back peak %0d", thr_seen, div_seen,
              write_buffer_peak);
+    $display("stall cycles: extra header %0d, compare wait %0d, conversion %0d, diversion wait %0d", again_cycles,
+             compare_wait_cycles, convert_cycles, divert_wait_cycles);
+    if (again_cycles == 0 || divert_wait_cycles == 0 || compare_wait_cycles == 0 || convert_cycles == 0) begin
+      fail("a stall kind the cases aim at was never reached");
+    end
     $display("FIGURE through_latency_cycles %0d (%0d segments at full rate)", latency_peak, latency_count);
     if (latency_peak != 7) begin
       fail($sformatf("through latency %0d, expected 7", latency_peak));
