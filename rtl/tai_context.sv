@@ -75,7 +75,7 @@ module tai_context (
     logic [255:0] ivh_word;
     logic [224:0] ivh_rdata;
 
-    // Port handshake
+    // Accept at the port
     assign ctx_ready = ready_q & ~rst & ~test_mode;
     assign accept = ctx_valid & ctx_ready;
 
@@ -97,7 +97,7 @@ module tai_context (
         end
     end
 
-    // Input register
+    // Load the input register
     // Test mode zeroes the data ahead of the register, so a capture cycle
     // with a scanned-in ready cannot load a live key.
     assign load = accept | key_clear;
@@ -134,7 +134,7 @@ module tai_context (
     assign inst_tcp_seq = tcp_seq_q;
     assign inst_rec_seq = rec_seq_q;
 
-    // Key store writes and reads
+    // Write and read the key store
     assign ivh_word = {31'd0, key256_q, iv_q, hkey_q};
 
     assign key0_ce = (enter & ~slot_q[8]) | (key_rd_req & ~key_rd_slot[8]);
@@ -155,7 +155,7 @@ module tai_context (
     assign ivh0_wdata = ivh_word;
     assign ivh1_wdata = ivh_word;
 
-    // Read data select
+    // Select the read half
     always_ff @(posedge clk) begin
         if (key_rd_req) begin
             read_half_q <= key_rd_slot[8];

@@ -78,7 +78,7 @@ module tai_egress (
         end
     end
 
-    // Arbitration register
+    // Load the arbitration register
     assign move = stage_valid_q & ~skid_valid_q;
 
     always_ff @(posedge clk) begin
@@ -100,7 +100,7 @@ module tai_egress (
         stage_q <= source_beat;
     end
 
-    // Output register with skid entry
+    // Drive the output register and its skid entry
     // The skid entry's state is the ready of the arbitration register, so
     // out_tready only reaches the local enables.
     assign out_free = ~out_valid_q | out_tready;
@@ -147,7 +147,7 @@ module tai_egress (
     assign out_tlast = out_q[10];
     assign out_tuser = out_q[9:0];
 
-    // Segment counter event
+    // Count segments out
     always_ff @(posedge clk) begin
         if (rst) begin
             ev_seg_out <= 1'b0;

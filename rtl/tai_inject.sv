@@ -63,10 +63,10 @@ module tai_inject (
         KindReset = 2'd3
     } kind_t;
 
-    // Cycles from the replay start to the first read; covers the F1 to F5 chain
+    // Replay start to first read, long enough for the checksum chain
     localparam logic [2:0] SetupCycles = 3'd5;
 
-    // One's complement arithmetic on 16-bit words
+    // Add 16-bit words in one's complement
     function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
         logic [16:0] total;
         total = {1'b0, a} + {1'b0, b};
@@ -124,7 +124,7 @@ module tai_inject (
         return csa(level3[15:0], level3[31:16], level3[47:32]);
     endfunction
 
-    // Lanes to big-endian words
+    // Turn lanes into big-endian words
     function automatic logic [255:0] word_order(input logic [255:0] lanes);
         logic [255:0] words;
         for (int m = 0; m < 16; m++) begin
@@ -133,9 +133,7 @@ module tai_inject (
         return words;
     endfunction
 
-    // ------------------------------------------------------------------
-    // Buffer ownership
-    // ------------------------------------------------------------------
+    // Track buffer ownership
 
     logic            wr_turn_q;
     logic            fill_q;
@@ -170,7 +168,7 @@ module tai_inject (
         end
     end
 
-    // Per-buffer segment fields
+    // Capture the segment fields per buffer
     logic [8:0]  slot_q [2];
     logic [63:0] seq_q [2];
     logic [7:0]  desc_q [2];
@@ -218,9 +216,7 @@ module tai_inject (
         assign hold_slot[b] = slot_q[b];
     end
 
-    // ------------------------------------------------------------------
-    // Header sums while the segment is written
-    // ------------------------------------------------------------------
+    // Sum the header words while the segment is written
 
     logic [2:0]   beat_index;
     logic [3:0]   ihl_in;
@@ -306,7 +302,7 @@ module tai_inject (
         h0_data_q <= div_data;
     end
 
-    // Masked words and the first carry-save levels
+    // Mask the words and reduce them in carry-save form
     assign h0_words = word_order(h0_data_q);
 
     always_comb begin
@@ -354,9 +350,7 @@ module tai_inject (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Alert engine jobs
-    // ------------------------------------------------------------------
+    // Start and collect alert engine jobs
 
     logic [1:0]   start_pending_q;
     logic         start_buf;
@@ -400,7 +394,7 @@ module tai_inject (
         end
     end
 
-    // Record bytes to lanes, byte 0 in lane 0
+    // Place record byte 0 in lane 0
     always_comb begin
         record_lanes = '0;
         for (int n = 0; n < 24; n++) begin
@@ -455,9 +449,7 @@ module tai_inject (
         assign replay_ok[b] = written_q[b] & (~alert_q[b] | record_ok[b]);
     end
 
-    // ------------------------------------------------------------------
-    // Buffer state
-    // ------------------------------------------------------------------
+    // Track buffer state
 
     logic rp_active_q;
     logic rp_buf_q;
@@ -488,9 +480,7 @@ module tai_inject (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Length and checksum fields of the replayed packets
-    // ------------------------------------------------------------------
+    // Compute lengths and checksums of the replayed packets
 
     logic [15:0] sel_ip_base;
     logic [6:0]  sel_hdr_len;
@@ -569,9 +559,7 @@ module tai_inject (
         f5_tcp_reset_q <= ~ones_add(f4_reset_part_q, {9'd0, f1_tcp_hdr_q});
     end
 
-    // ------------------------------------------------------------------
-    // Replay sequencer
-    // ------------------------------------------------------------------
+    // Sequence the replay
 
     logic [2:0]  setup_q;
     logic        streaming_q;
@@ -581,7 +569,6 @@ module tai_inject (
     logic        avail_q;
     logic        held_q;
     kind_t       out_kind_q;
-    logic [5:0]  out_beat_q;
     logic [31:0] out_keep_q;
     logic        out_last_q;
     logic        out_final_q;
@@ -663,7 +650,7 @@ module tai_inject (
         end
     end
 
-    // Beat at the output
+    // Describe the beat at the output
     always_ff @(posedge clk) begin
         if (rst) begin
             avail_q <= 1'b0;
@@ -681,12 +668,11 @@ module tai_inject (
             end
         end
         if (issue) begin
-            out_beat_q <= beat_q;
             out_keep_q <= issue_keep;
         end
     end
 
-    // Buffer macro ports
+    // Drive the buffer macro ports
     always_comb begin
         buf0_ce = 1'b0;
         buf1_ce = 1'b0;
@@ -713,10 +699,10 @@ module tai_inject (
     assign buf0_wdata = div_data;
     assign buf1_wdata = div_data;
 
-    // ------------------------------------------------------------------
-    // Field patches on the read data
-    // ------------------------------------------------------------------
-
+    // Patch fields on the read data
+    // Every lane can hold only a few fields, because the TCP header starts on
+    // a 4-byte boundary. The lane selects are worked out at issue and
+    // registered, so the read data passes through one AND-OR stage only.
     logic [255:0] read_data;
     logic [255:0] patched;
     logic [255:0] record_sel;
@@ -726,16 +712,64 @@ module tai_inject (
     logic [31:0]  tcp_seq;
     logic [7:0]   flags_keep;
     logic [7:0]   flags_set;
-    logic         fix_seq;
-    logic [1:0]   record_beat;
-    logic [4:0]   record_lane;
     logic [255:0] hold_q;
     logic         hold_clk;
+    logic [31:0]  lane_seq;
+    logic [31:0]  lane_sum;
+    logic [31:0]  lane_flags;
+    logic [31:0]  lane_zero;
+    logic [31:0]  lane_ip;
+    logic [31:0]  lane_record;
+    logic [31:0]  out_seq_q;
+    logic [31:0]  out_sum_q;
+    logic [31:0]  out_flags_q;
+    logic [31:0]  out_zero_q;
+    logic [31:0]  out_ip_q;
+    logic [31:0]  out_record_q;
 
+    // Find the patched lanes of the beat being issued
+    always_comb begin
+        for (int lane = 0; lane < 32; lane++) begin
+            logic       head;
+            logic       fix;
+            logic       tcp_here;
+            logic       tcp_after;
+            logic [6:0] rel;
+            head = (kind_q != KindOrig) & (beat_q < 6'd3);
+            fix = (kind_q == KindAlert) | (kind_q == KindReset);
+            tcp_here = beat_q == {5'd0, sel_ihl[3]};
+            tcp_after = beat_q == ({5'd0, sel_ihl[3]} + 6'd1);
+            rel = 7'(lane) - {2'd0, sel_ihl[2:0], 2'b00};
+            if (tcp_after) begin
+                rel = rel + 7'd32;
+            end
+            head = head & (tcp_here | tcp_after);
+            lane_seq[lane] = head & fix & (rel >= 7'd4) & (rel <= 7'd7);
+            lane_flags[lane] = head & (rel == 7'd13);
+            lane_sum[lane] = head & ((rel == 7'd16) | (rel == 7'd17));
+            lane_zero[lane] = head & fix & ((rel == 7'd18) | (rel == 7'd19));
+            lane_ip[lane] = (kind_q != KindOrig) & (beat_q == 6'd0)
+                          & ((lane == 2) | (lane == 3) | (lane == 10) | (lane == 11));
+            lane_record[lane] = (kind_q == KindAlert)
+                              & (((beat_q == {4'd0, sel_hdr_len[6:5]}) & (5'(lane) >= sel_hdr_len[4:0]))
+                                 | (beat_q == ({4'd0, sel_hdr_len[6:5]} + 6'd1)));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (issue) begin
+            out_seq_q <= lane_seq;
+            out_sum_q <= lane_sum;
+            out_flags_q <= lane_flags;
+            out_zero_q <= lane_zero;
+            out_ip_q <= lane_ip;
+            out_record_q <= lane_record;
+        end
+    end
+
+    // Select the field values of the packet kind
     assign read_data = rp_buf_q ? buf1_rdata : buf0_rdata;
     assign record_sel = record_q[rp_buf_q];
-    assign record_beat = sel_hdr_len[6:5];
-    assign record_lane = sel_hdr_len[4:0];
 
     always_comb begin
         total_len = {4'd0, f1_cut_len_q};
@@ -744,7 +778,6 @@ module tai_inject (
         tcp_seq = sel_tcp_seq;
         flags_keep = 8'hFE;
         flags_set = 8'h00;
-        fix_seq = 1'b0;
         if (out_kind_q == KindAlert) begin
             total_len = {9'd0, sel_hdr_len} + 16'd24;
             ip_sum = f2_ip_alert_q;
@@ -752,7 +785,6 @@ module tai_inject (
             tcp_seq = f1_seq_alert_q;
             flags_keep = 8'h00;
             flags_set = 8'h18;
-            fix_seq = 1'b1;
         end else if (out_kind_q == KindReset) begin
             total_len = {9'd0, sel_hdr_len};
             ip_sum = f2_ip_reset_q;
@@ -760,74 +792,34 @@ module tai_inject (
             tcp_seq = f2_seq_reset_q;
             flags_keep = 8'h00;
             flags_set = 8'h14;
-            fix_seq = 1'b1;
         end
     end
 
+    // Merge the fields into the lanes
     always_comb begin
         for (int lane = 0; lane < 32; lane++) begin
-            logic [10:0] pos;
-            logic [10:0] rel;
-            logic [7:0]  keep_bits;
-            logic [7:0]  set_bits;
-            logic        head;
-            logic        use_record;
-            pos = {out_beat_q, 5'(lane)};
-            rel = pos - {5'd0, sel_ihl, 2'b00};
-            head = (out_kind_q != KindOrig) & (out_beat_q < 6'd3);
-            keep_bits = 8'hFF;
-            set_bits = 8'h00;
-            if (head) begin
-                if (pos == 11'd2) begin
-                    keep_bits = 8'h00;
-                    set_bits = total_len[15:8];
-                end
-                if (pos == 11'd3) begin
-                    keep_bits = 8'h00;
-                    set_bits = total_len[7:0];
-                end
-                if (pos == 11'd10) begin
-                    keep_bits = 8'h00;
-                    set_bits = ip_sum[15:8];
-                end
-                if (pos == 11'd11) begin
-                    keep_bits = 8'h00;
-                    set_bits = ip_sum[7:0];
-                end
-                if (fix_seq & (rel >= 11'd4) & (rel <= 11'd7)) begin
-                    keep_bits = 8'h00;
-                    case (rel[1:0])
-                        2'd0: set_bits = tcp_seq[31:24];
-                        2'd1: set_bits = tcp_seq[23:16];
-                        2'd2: set_bits = tcp_seq[15:8];
-                        default: set_bits = tcp_seq[7:0];
-                    endcase
-                end
-                if (rel == 11'd13) begin
-                    keep_bits = flags_keep;
-                    set_bits = flags_set;
-                end
-                if (rel == 11'd16) begin
-                    keep_bits = 8'h00;
-                    set_bits = tcp_sum[15:8];
-                end
-                if (rel == 11'd17) begin
-                    keep_bits = 8'h00;
-                    set_bits = tcp_sum[7:0];
-                end
-                if (fix_seq & ((rel == 11'd18) | (rel == 11'd19))) begin
-                    keep_bits = 8'h00;
-                    set_bits = 8'h00;
-                end
-            end
-            use_record = (out_kind_q == KindAlert)
-                       & (((out_beat_q == {4'd0, record_beat}) & (5'(lane) >= record_lane))
-                          | (out_beat_q == {4'd0, record_beat} + 6'd1));
-            if (use_record) begin
-                patched[8*lane +: 8] = record_sel[8*lane +: 8] & {8{out_keep_q[lane]}};
-            end else begin
-                patched[8*lane +: 8] = ((read_data[8*lane +: 8] & keep_bits) | set_bits) & {8{out_keep_q[lane]}};
-            end
+            logic [7:0] seq_byte;
+            logic [7:0] sum_byte;
+            logic [7:0] ip_byte;
+            logic [7:0] set_bits;
+            logic [7:0] keep_bits;
+            logic       replaced;
+            seq_byte = tcp_seq[8*(3-(lane%4)) +: 8];
+            sum_byte = ((lane % 4) == 0) ? tcp_sum[15:8] : tcp_sum[7:0];
+            case (lane)
+                2: ip_byte = total_len[15:8];
+                3: ip_byte = total_len[7:0];
+                10: ip_byte = ip_sum[15:8];
+                default: ip_byte = ip_sum[7:0];
+            endcase
+            replaced = out_seq_q[lane] | out_sum_q[lane] | out_zero_q[lane] | out_ip_q[lane] | out_record_q[lane];
+            set_bits = ({8{out_seq_q[lane]}} & seq_byte)
+                     | ({8{out_sum_q[lane]}} & sum_byte)
+                     | ({8{out_ip_q[lane]}} & ip_byte)
+                     | ({8{out_flags_q[lane]}} & flags_set)
+                     | ({8{out_record_q[lane]}} & record_sel[8*lane +: 8]);
+            keep_bits = replaced ? 8'h00 : (out_flags_q[lane] ? flags_keep : 8'hFF);
+            patched[8*lane +: 8] = ((read_data[8*lane +: 8] & keep_bits) | set_bits) & {8{out_keep_q[lane]}};
         end
     end
 
@@ -850,7 +842,7 @@ module tai_inject (
     assign rep_slot = slot_q[rp_buf_q];
     assign rep_injected = (out_kind_q == KindAlert) | (out_kind_q == KindReset);
 
-    // Counter events
+    // Count events
     always_ff @(posedge clk) begin
         if (rst) begin
             ev_alert <= 1'b0;

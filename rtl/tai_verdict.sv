@@ -51,7 +51,7 @@ module tai_verdict (
         end
     end
 
-    // Output register and skid entry
+    // Load the output register and skid entry
     always_ff @(posedge clk) begin
         if (main_free & skid_valid_q) begin
             main_slot_q <= skid_slot_q;
