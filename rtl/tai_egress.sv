@@ -119,15 +119,22 @@ module tai_egress (
         end
     end
 
+    // Clear the side-band bits in reset, so out_tkeep, out_tlast and
+    // out_tuser are known before the first packet.
     tai_clock_gate u_cg_out (
         .clk     (clk),
-        .en      (out_load),
+        .en      (out_load | rst),
         .test_en (test_en),
         .gclk    (out_clk)
     );
 
     always_ff @(posedge out_clk) begin
-        out_q <= skid_valid_q ? skid_q : stage_q;
+        out_q[BeatBits-1 -: 256] <= skid_valid_q ? skid_q[BeatBits-1 -: 256] : stage_q[BeatBits-1 -: 256];
+        if (rst) begin
+            out_q[42:0] <= '0;
+        end else begin
+            out_q[42:0] <= skid_valid_q ? skid_q[42:0] : stage_q[42:0];
+        end
     end
 
     tai_clock_gate u_cg_skid (

@@ -516,21 +516,55 @@ module tai_inject (
     logic [15:0] f5_tcp_alert_q;
     logic [15:0] f5_tcp_reset_q;
 
-    assign sel_hdr_len = hdr_len_q[rp_buf_q];
-    assign sel_ihl = ihl_q[rp_buf_q];
-    assign sel_tcp_seq = tcp_seq_q[rp_buf_q];
-    assign sel_kept = kept_q[rp_buf_q];
-    assign sel_flags_word = flags_word_q[rp_buf_q];
-    assign sel_ip_base = ones_add(ip_acc_q[rp_buf_q][31:16], ip_acc_q[rp_buf_q][15:0]);
+    logic [6:0]  rp_hdr_len_q;
+    logic [3:0]  rp_ihl_q;
+    logic [31:0] rp_tcp_seq_q;
+    logic [10:0] rp_kept_q;
+    logic [15:0] rp_flags_word_q;
+    logic [31:0] rp_ip_acc_q;
+    logic [31:0] rp_tcp_acc_q;
+    logic [15:0] rp_urgent_q;
+    logic        rp_alert_q;
+    logic [15:0] rp_kept_sum_q;
+    logic        rp_cut_q;
+    logic [10:0] rp_bytes_q;
+    logic [8:0]  rp_slot_q;
+
+    // Copy the fields of the buffer to replay, so the checksum chain and the
+    // patch selects start from flops instead of a wide buffer multiplexer.
+    always_ff @(posedge clk) begin
+        if (start_replay) begin
+            rp_hdr_len_q <= hdr_len_q[rep_turn_q];
+            rp_ihl_q <= ihl_q[rep_turn_q];
+            rp_tcp_seq_q <= tcp_seq_q[rep_turn_q];
+            rp_kept_q <= kept_q[rep_turn_q];
+            rp_flags_word_q <= flags_word_q[rep_turn_q];
+            rp_ip_acc_q <= ip_acc_q[rep_turn_q];
+            rp_tcp_acc_q <= tcp_acc_q[rep_turn_q];
+            rp_urgent_q <= urgent_q[rep_turn_q];
+            rp_alert_q <= alert_q[rep_turn_q];
+            rp_kept_sum_q <= kept_sum_q[rep_turn_q];
+            rp_cut_q <= cut_q[rep_turn_q];
+            rp_bytes_q <= bytes_q[rep_turn_q];
+            rp_slot_q <= slot_q[rep_turn_q];
+        end
+    end
+
+    assign sel_hdr_len = rp_hdr_len_q;
+    assign sel_ihl = rp_ihl_q;
+    assign sel_tcp_seq = rp_tcp_seq_q;
+    assign sel_kept = rp_kept_q;
+    assign sel_flags_word = rp_flags_word_q;
+    assign sel_ip_base = ones_add(rp_ip_acc_q[31:16], rp_ip_acc_q[15:0]);
 
     // Every stage recomputes each cycle from the selected buffer, whose
     // fields hold still from the replay start to its end, so the chain is
     // settled SetupCycles after the start.
     always_ff @(posedge clk) begin
         f1_ip_base_q <= sel_ip_base;
-        f1_tcp_base_q <= add3(tcp_acc_q[rp_buf_q][31:16], tcp_acc_q[rp_buf_q][15:0], 16'd6);
+        f1_tcp_base_q <= add3(rp_tcp_acc_q[31:16], rp_tcp_acc_q[15:0], 16'd6);
         f1_seq_sum_q <= ones_add(sel_tcp_seq[31:16], sel_tcp_seq[15:0]);
-        f1_cut_words_q <= ones_add(sel_flags_word & 16'hFFFE, urgent_q[rp_buf_q]);
+        f1_cut_words_q <= ones_add(sel_flags_word & 16'hFFFE, rp_urgent_q);
         f1_record_q <= reduce16(word_order(record_q[rp_buf_q]));
         f1_cut_len_q <= {5'd0, sel_hdr_len} + {1'b0, sel_kept};
         f1_tcp_hdr_q <= sel_hdr_len - {1'b0, sel_ihl, 2'b00};
@@ -543,10 +577,10 @@ module tai_inject (
         f2_record_q <= reduce8({f1_record_q, 32'd0});
         f2_cut_tcp_len_q <= {5'd0, f1_tcp_hdr_q} + {1'b0, sel_kept};
         f2_alert_tcp_len_q <= {1'b0, f1_tcp_hdr_q} + 8'd24;
-        f2_seq_reset_q <= f1_seq_alert_q + (alert_q[rp_buf_q] ? 32'd24 : 32'd0);
+        f2_seq_reset_q <= f1_seq_alert_q + (rp_alert_q ? 32'd24 : 32'd0);
         f2_seq_alert_sum_q <= ones_add(f1_seq_alert_q[31:16], f1_seq_alert_q[15:0]);
 
-        f3_cut_sum_q <= add3(f2_cut_part_q, kept_sum_q[rp_buf_q], {4'd0, f2_cut_tcp_len_q});
+        f3_cut_sum_q <= add3(f2_cut_part_q, rp_kept_sum_q, {4'd0, f2_cut_tcp_len_q});
         f3_record_sum_q <= ones_add(f2_record_q[31:16], f2_record_q[15:0]);
         f3_alert_part_q <= add3(f1_tcp_base_q, f2_seq_alert_sum_q, {sel_flags_word[15:8], 8'h18});
         f3_seq_reset_sum_q <= ones_add(f2_seq_reset_q[31:16], f2_seq_reset_q[15:0]);
@@ -596,7 +630,7 @@ module tai_inject (
 
     always_comb begin
         next_kind = KindReset;
-        if ((kind_q == KindCut) & alert_q[rp_buf_q]) begin
+        if ((kind_q == KindCut) & rp_alert_q) begin
             next_kind = KindAlert;
         end
     end
@@ -628,12 +662,12 @@ module tai_inject (
             if (setup_q == 3'd1) begin
                 streaming_q <= 1'b1;
                 beat_q <= '0;
-                if (cut_q[rp_buf_q]) begin
+                if (rp_cut_q) begin
                     kind_q <= KindCut;
                     remain_q <= f1_cut_len_q;
                 end else begin
                     kind_q <= KindOrig;
-                    remain_q <= {1'b0, bytes_q[rp_buf_q]};
+                    remain_q <= {1'b0, rp_bytes_q};
                 end
             end else if (issue) begin
                 if (issue_final) begin
@@ -839,7 +873,7 @@ module tai_inject (
     assign rep_data = held_q ? hold_q : patched;
     assign rep_keep = out_keep_q;
     assign rep_last = out_last_q;
-    assign rep_slot = slot_q[rp_buf_q];
+    assign rep_slot = rp_slot_q;
     assign rep_injected = (out_kind_q == KindAlert) | (out_kind_q == KindReset);
 
     // Count events
