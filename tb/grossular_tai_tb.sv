@@ -1097,8 +1097,9 @@ module grossular_tai_tb;
     @(negedge clk);
     scan_en = 1'b0;
     tap_idle(2, 1'b0);
-    tap_test_ctrl(3'b001);
+    // Stop judging scan_out first, since the chains open a few clk cycles after Update-DR
     check_scan_out = 1'b0;
+    tap_test_ctrl(3'b001);
     repeat (64) @(negedge clk);
     tap_bist_status(status);
     if (!status[14]) begin
