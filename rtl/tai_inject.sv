@@ -701,9 +701,6 @@ module tai_inject (
                 out_last_q <= issue_last;
             end
         end
-        if (issue) begin
-            out_keep_q <= issue_keep;
-        end
     end
 
     // Drive the buffer macro ports
@@ -760,6 +757,7 @@ module tai_inject (
     logic [31:0]  out_zero_q;
     logic [31:0]  out_ip_q;
     logic [31:0]  out_record_q;
+    logic         lanes_clk;
 
     // Find the patched lanes of the beat being issued
     always_comb begin
@@ -790,15 +788,22 @@ module tai_inject (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (issue) begin
-            out_seq_q <= lane_seq;
-            out_sum_q <= lane_sum;
-            out_flags_q <= lane_flags;
-            out_zero_q <= lane_zero;
-            out_ip_q <= lane_ip;
-            out_record_q <= lane_record;
-        end
+    // Gate the lane descriptor, so issue drives one cell instead of its enables
+    tai_clock_gate u_cg_lanes (
+        .clk     (clk),
+        .en      (issue),
+        .test_en (test_en),
+        .gclk    (lanes_clk)
+    );
+
+    always_ff @(posedge lanes_clk) begin
+        out_keep_q <= issue_keep;
+        out_seq_q <= lane_seq;
+        out_sum_q <= lane_sum;
+        out_flags_q <= lane_flags;
+        out_zero_q <= lane_zero;
+        out_ip_q <= lane_ip;
+        out_record_q <= lane_record;
     end
 
     // Select the field values of the packet kind
