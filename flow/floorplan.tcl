@@ -1,0 +1,172 @@
+# Floorplan
+
+source flow/platform.tcl
+source flow/scan_rules.tcl
+set build $::env(BUILD_DIR)
+
+# Read the netlist
+read_views slow
+read_verilog $build/synth.v
+link_design grossular_tai
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc master_area {master} {
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Sum cell and macro area, each flop at the size of its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne "" && ![scan_exempt [$inst getName]]} {
+        set master [$db findMaster $twin]
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+}
+
+# Size the core for 56% utilization at 1.6:1, taps included
+set utilization 0.56
+set aspect 1.6
+set row_height 0.27
+set site_width 0.054
+set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
+set tap_area [master_area $tap_master]
+set tap_pitch 50.0
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+for {set pass 0} {$pass < 4} {incr pass} {
+    set core_width [expr {sqrt($core_area * $aspect)}]
+    set core_height [expr {$core_width / $aspect}]
+    set taps [expr {($core_height / $row_height) * ($core_width / $tap_pitch + 2)}]
+    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+}
+
+# Snap to an even number of rows and whole sites
+set core_height [expr {2 * $row_height * round($core_height / (2 * $row_height))}]
+set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set margin 1.08
+set core_x $margin
+set core_y $margin
+set core_right [expr {$core_x + $core_width}]
+set core_top [expr {$core_y + $core_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Find one macro by the name of its wrapper
+proc find_macro {wrapper} {
+    global block
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "*$wrapper*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one macro in $wrapper, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_width {wrapper} {
+    return [microns [[[find_macro $wrapper] getMaster] getWidth]]
+}
+
+proc macro_height {wrapper} {
+    return [microns [[[find_macro $wrapper] getMaster] getHeight]]
+}
+
+proc put_macro {wrapper x y orientation} {
+    set inst [find_macro $wrapper]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
+# Keep-out around every macro; the state macros' channels are routing only
+set halo 2.0
+set state_channel 10.0
+set pair_channel 18.0
+set east_strip_min 15.0
+
+# State macros south-west, pins facing east toward the tracker
+set state_width [macro_width u_sram_rec0]
+set tcp_height [macro_height u_sram_tcp0]
+set x $core_x
+put_macro u_sram_rec0 $x $core_y MY
+set x [expr {$x + $state_width + $state_channel}]
+put_macro u_sram_rec1 $x $core_y MY
+set x [expr {$x + $state_width + $state_channel}]
+put_macro u_sram_tcp0 $x $core_y MY
+put_macro u_sram_tcp1 $x [expr {$core_y + $tcp_height + 2 * $halo}] MY
+set state_east [expr {$x + $state_width}]
+
+# Key and IV/H macros in the north row, a facing pair for each slot half
+set wide_width [macro_width u_sram_key0]
+set north_y [expr {$core_top - [macro_height u_sram_key0]}]
+set x [expr {$state_east + 2 * $halo}]
+foreach half {0 1} {
+    put_macro u_sram_key$half $x $north_y MY
+    set x [expr {$x + $wide_width + $pair_channel}]
+    put_macro u_sram_ivh$half $x $north_y R0
+    set x [expr {$x + $wide_width + 2 * $halo}]
+}
+set north_east [expr {$x - 2 * $halo}]
+
+# Inject buffers south-east as a facing pair, below the north row's east end
+set x [expr {$north_east - 2 * $wide_width - $pair_channel}]
+put_macro u_sram_buf0 $x $core_y MY
+put_macro u_sram_buf1 [expr {$x + $wide_width + $pair_channel}] $core_y R0
+set east_strip [expr {$core_right - $north_east}]
+puts [format "Floorplan: state macros end at x %.2f, north row at x %.2f to %.2f, east strip %.2f um" \
+    $state_east [expr {$state_east + 2 * $halo}] $north_east $east_strip]
+if {$east_strip < $east_strip_min} {
+    error "east strip of $east_strip um leaves no room for the egress stage"
+}
+
+# Cut the rows under the macros and their keep-outs
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14.0
+
+# Keep logic out of the channels between facing pairs, which carry the macro pins
+foreach pair {{u_sram_key0 u_sram_ivh0} {u_sram_key1 u_sram_ivh1} {u_sram_buf0 u_sram_buf1}} {
+    set west_box [[find_macro [lindex $pair 0]] getBBox]
+    set east_box [[find_macro [lindex $pair 1]] getBBox]
+    create_blockage -soft -region [list \
+        [expr {[microns [$west_box xMax]] + $halo}] [microns [$west_box yMin]] \
+        [expr {[microns [$east_box xMin]] - $halo}] [microns [$west_box yMax]]]
+}
+
+# Pins by edge, on M4 to M7
+set west_from [expr {$core_y + 2 * $tcp_height + 4 * $halo}]
+set south_from [expr {$state_east + 2 * $halo}]
+set south_to [expr {$north_east - 2 * $wide_width - $pair_channel - 2 * $halo}]
+set_io_pin_constraint -pin_names {in_*} -region [format "left:%.2f-%.2f" $west_from $core_top]
+set_io_pin_constraint -pin_names {out_*} -region "right:*"
+set_io_pin_constraint -pin_names {ctx_* vrd_*} -region "top:*"
+set_io_pin_constraint -pin_names {ring_* tap_* scan_* clk rst_n} \
+    -region [format "bottom:%.2f-%.2f" $south_from $south_to]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 -min_distance 0.2
+
+write_db $build/floorplan.odb

@@ -1,0 +1,24 @@
+# Electrical and timing repair after placement
+
+source flow/platform.tcl
+set build $::env(BUILD_DIR)
+
+read_views {slow fast}
+read_db $build/place.odb
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout, then setup, at both corners
+repair_design
+repair_timing -setup -repair_tns 100
+
+# Legalize the new and resized cells
+detailed_placement
+check_placement -verbose
+
+report_worst_slack -max
+report_tns
+write_db $build/repair.odb

@@ -1,0 +1,84 @@
+# Synthesis
+
+yosys -import
+source flow/platform.tcl
+
+set top grossular_tai
+set out_dir $::env(BUILD_DIR)
+set rtl_files $::env(RTL_FILES)
+set ghash_digit $::env(GHASH_DIGIT)
+file mkdir $out_dir/lib $out_dir/reports
+
+# Unpack the slow corner for ABC, which reads no compressed Liberty
+set slow_libs {}
+foreach lib [concat [cell_libs SS] $macro_libs] {
+    set name [file tail $lib]
+    if {[file extension $name] eq ".gz"} {
+        set name [file rootname $name]
+        exec gzip -dc $lib > $out_dir/lib/$name
+    } else {
+        file copy -force $lib $out_dir/lib/$name
+    }
+    lappend slow_libs $out_dir/lib/$name
+}
+
+# Read the cells and macros as black boxes
+foreach lib $slow_libs {
+    read_liberty -lib -overwrite $lib
+}
+
+# Read the RTL
+read_slang --top $top -G GHASH_DIGIT=$ghash_digit {*}$rtl_files
+hierarchy -check -top $top
+
+# Keep register wires until the flops are named, or port names replace them
+yosys proc
+setattr -set keep 1 -set register_wire 1 {t:$*dff* %co:+[Q] w:* %i}
+
+# Elaborate and flatten, keeping hierarchical names
+synth -top $top -flatten -noabc -run :fine
+synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
+
+# Name every flop after its register bit
+splitnets
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+setattr -unset keep a:register_wire
+opt_clean -purge
+
+# Map flops to LVT, which also sets the clock-to-output of every path
+set dont_use_args {}
+foreach cell $dont_use_cells {
+    lappend dont_use_args -dont_use $cell
+}
+set seq_lib [lsearch -inline $slow_libs *SEQ_LVT_SS*]
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt -purge
+
+# Map logic for delay over all three flavours
+set constraint_file $out_dir/abc.constr
+set channel [open $constraint_file w]
+puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $channel "set_load 3.9"
+close $channel
+set liberty_args {}
+foreach lib $slow_libs {
+    if {[string match *fakeram* $lib]} {
+        continue
+    }
+    lappend liberty_args -liberty $lib
+}
+abc -D $::env(ABC_DELAY_PS) -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+opt_clean -purge
+
+# Tie constants and split buses
+setundef -zero
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+splitnets -ports
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean -purge
+
+# Check and report
+check -assert -mapped
+tee -o $out_dir/reports/synth_stat.txt stat {*}$liberty_args
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v

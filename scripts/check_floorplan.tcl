@@ -1,0 +1,159 @@
+# Floorplan check
+
+# Holds the placed database in ODB and the flow's layer settings to the
+# floorplan: utilization, keep-outs, pin sides, macro orientation, layers.
+source flow/platform.tcl
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round(2.0 * $dbu)}]
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "Floorplan: $message"
+    incr failures
+}
+
+# Check utilization
+if {[catch {source scripts/check_utilization.tcl} message]} {
+    fail $message
+}
+
+# Check macro orientation, so that every macro's pins face its logic
+set orientations {
+    u_sram_rec0 MY u_sram_rec1 MY u_sram_tcp0 MY u_sram_tcp1 MY
+    u_sram_key0 MY u_sram_ivh0 R0 u_sram_key1 MY u_sram_ivh1 R0
+    u_sram_buf0 MY u_sram_buf1 R0
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+dict for {wrapper orientation} $orientations {
+    set found 0
+    foreach inst $macros {
+        if {[string match "*$wrapper.*" [$inst getName]]} {
+            incr found
+            if {[$inst getOrient] ne $orientation} {
+                fail "[$inst getName] is [$inst getOrient], not $orientation"
+            }
+        }
+    }
+    if {$found != 1} {
+        fail "$wrapper holds $found macros, not one"
+    }
+}
+if {[llength $macros] != [dict size $orientations]} {
+    fail "[llength $macros] macros, not [dict size $orientations]"
+}
+
+# Check the keep-outs: no row or cell within the halo of a macro
+set rows [$block getRows]
+set cells {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        lappend cells $inst
+    }
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set keep_out [odb::Rect]
+    $keep_out init [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    foreach row $rows {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] > [$keep_out xMin] && [$row_box xMin] < [$keep_out xMax]
+            && [$row_box yMax] > [$keep_out yMin] && [$row_box yMin] < [$keep_out yMax]} {
+            fail "row [$row getName] enters the keep-out of [$inst getName]"
+        }
+    }
+    foreach cell $cells {
+        set cell_box [$cell getBBox]
+        if {[$cell_box xMax] > [$keep_out xMin] && [$cell_box xMin] < [$keep_out xMax]
+            && [$cell_box yMax] > [$keep_out yMin] && [$cell_box yMin] < [$keep_out yMax]} {
+            fail "[$cell getName] lies in the keep-out of [$inst getName]"
+        }
+    }
+}
+set soft 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        incr soft
+    }
+}
+if {$soft < 3} {
+    fail "$soft soft blockages, not one in each of the three facing-pair channels"
+}
+
+# Check pin sides and layers
+set die [$block getDieArea]
+set sides {
+    in_* west out_* east ctx_* north vrd_* north
+    ring_* south tap_* south scan_* south clk south rst_n south
+}
+set pin_layers {M4 M5 M6 M7}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set side ""
+    foreach {pattern edge} $sides {
+        if {[string match $pattern $name]} {
+            set side $edge
+            break
+        }
+    }
+    if {$side eq ""} {
+        fail "pin $name has no side"
+        continue
+    }
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            set layer [[$shape getTechLayer] getName]
+            if {$layer ni $pin_layers} {
+                fail "pin $name is on $layer"
+            }
+            switch $side {
+                west {set on_side [expr {[$shape xMin] == [$die xMin]}]}
+                east {set on_side [expr {[$shape xMax] == [$die xMax]}]}
+                north {set on_side [expr {[$shape yMax] == [$die yMax]}]}
+                south {set on_side [expr {[$shape yMin] == [$die yMin]}]}
+            }
+            if {!$on_side} {
+                fail "pin $name is not on the $side edge"
+            }
+        }
+    }
+}
+
+# Check the layer settings: signals up to M7, supplies up to M9. The
+# database holds no signal wires yet, so the router limits are checked as set.
+if {[lindex [split $signal_layers -] end] ne "M7" || [lindex [split $clock_layers -] end] ne "M7"} {
+    fail "signal layers $signal_layers and clock layers $clock_layers do not end at M7"
+}
+set top_supply ""
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [$shape getTechLayer]
+            if {$top_supply eq "" || [$layer getRoutingLevel] > [$top_supply getRoutingLevel]} {
+                set top_supply $layer
+            }
+        }
+    }
+}
+if {$top_supply eq "" || [$top_supply getName] ne $supply_top_layer} {
+    fail "supply straps do not reach $supply_top_layer"
+}
+
+if {$failures} {
+    error "$failures floorplan faults"
+}
+puts "Floorplan: macros, keep-outs, pins and layers as planned"
