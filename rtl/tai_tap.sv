@@ -20,27 +20,25 @@ module tai_tap (
   localparam logic [3:0] IR_TEST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
 
-  typedef enum logic [3:0] {
-    TEST_LOGIC_RESET,
-    RUN_TEST_IDLE,
-    SELECT_DR,
-    CAPTURE_DR,
-    SHIFT_DR,
-    EXIT1_DR,
-    PAUSE_DR,
-    EXIT2_DR,
-    UPDATE_DR,
-    SELECT_IR,
-    CAPTURE_IR,
-    SHIFT_IR,
-    EXIT1_IR,
-    PAUSE_IR,
-    EXIT2_IR,
-    UPDATE_IR
-  } tap_state_t;
+  localparam logic [3:0] TEST_LOGIC_RESET = 4'd0;
+  localparam logic [3:0] RUN_TEST_IDLE = 4'd1;
+  localparam logic [3:0] SELECT_DR = 4'd2;
+  localparam logic [3:0] CAPTURE_DR = 4'd3;
+  localparam logic [3:0] SHIFT_DR = 4'd4;
+  localparam logic [3:0] EXIT1_DR = 4'd5;
+  localparam logic [3:0] PAUSE_DR = 4'd6;
+  localparam logic [3:0] EXIT2_DR = 4'd7;
+  localparam logic [3:0] UPDATE_DR = 4'd8;
+  localparam logic [3:0] SELECT_IR = 4'd9;
+  localparam logic [3:0] CAPTURE_IR = 4'd10;
+  localparam logic [3:0] SHIFT_IR = 4'd11;
+  localparam logic [3:0] EXIT1_IR = 4'd12;
+  localparam logic [3:0] PAUSE_IR = 4'd13;
+  localparam logic [3:0] EXIT2_IR = 4'd14;
+  localparam logic [3:0] UPDATE_IR = 4'd15;
 
-  tap_state_t  state;
-  tap_state_t  state_next;
+  logic [3:0]  state;
+  logic [3:0]  state_next;
   logic [3:0]  ir_shift;
   logic [3:0]  instruction;
   logic [31:0] dr_shift;

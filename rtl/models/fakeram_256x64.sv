@@ -17,6 +17,8 @@ module fakeram_256x64 (
   string        instance_path;
   string        instance_name;
   int           colon;
+  string        address_text;
+  int           address_value;
 
   // Arm a stuck-at-0 on bit 0 of one word from +sram_fault=<instance>:<address>
   initial begin
@@ -37,7 +39,13 @@ module fakeram_256x64 (
             fault_enable = 1'b1;
           end
         end
-        fault_address = 8'(request.substr(colon + 1, request.len() - 1).atoi());
+        address_text = request.substr(colon + 1, request.len() - 1);
+        address_value = address_text.atoi();
+        fault_address = 8'(address_value);
+        if (fault_enable && (address_value < 0 || address_value > 255)) begin
+          $error("%m: fault address %0d is outside the macro", address_value);
+          fault_enable = 1'b0;
+        end
       end
       if (fault_enable) begin
         $display("%m: bit 0 of word %0d stuck at 0", fault_address);
