@@ -56,6 +56,7 @@ module grossular_tai #(
 
   // Core reset, test mode and key clear
   logic        rst;
+  logic        port_block;
   logic        test_mode;
   logic        key_clear;
   logic        scan_qual;
@@ -77,6 +78,7 @@ module grossular_tai #(
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .rst               (rst),
+    .port_block        (port_block),
     .test_mode         (test_mode),
     .key_clear         (key_clear),
     .kc_flag           (),
@@ -271,6 +273,27 @@ module grossular_tai #(
     .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[9])
   );
 
+  // Port handshakes in reset
+  // The core reset is registered, so the handshakes are also masked by the
+  // reset itself to keep every port shut from the first cycle of a reset.
+  logic ctx_valid_open;
+  logic ctx_ready_core;
+  logic vrd_valid_open;
+  logic vrd_ready_core;
+  logic in_tvalid_open;
+  logic in_tready_core;
+  logic out_tvalid_core;
+  logic out_tready_open;
+
+  assign ctx_valid_open = ctx_valid & ~port_block;
+  assign ctx_ready = ctx_ready_core & ~port_block;
+  assign vrd_valid_open = vrd_valid & ~port_block;
+  assign vrd_ready = vrd_ready_core & ~port_block;
+  assign in_tvalid_open = in_tvalid & ~port_block;
+  assign in_tready = in_tready_core & ~port_block;
+  assign out_tvalid = out_tvalid_core & ~port_block;
+  assign out_tready_open = out_tready & ~port_block;
+
   // Context and verdict ports
   logic         inst_valid;
   logic         inst_ready;
@@ -296,8 +319,8 @@ module grossular_tai #(
     .test_en       (test_en),
     .test_mode     (test_mode),
     .key_clear     (key_clear),
-    .ctx_valid     (ctx_valid),
-    .ctx_ready     (ctx_ready),
+    .ctx_valid     (ctx_valid_open),
+    .ctx_ready     (ctx_ready_core),
     .ctx_slot      (ctx_slot),
     .ctx_key       (ctx_key),
     .ctx_key256    (ctx_key256),
@@ -342,8 +365,8 @@ module grossular_tai #(
   tai_verdict u_verdict (
     .clk        (clk),
     .rst        (rst),
-    .vrd_valid  (vrd_valid),
-    .vrd_ready  (vrd_ready),
+    .vrd_valid  (vrd_valid_open),
+    .vrd_ready  (vrd_ready_core),
     .vrd_slot   (vrd_slot),
     .vrd_alert  (vrd_alert),
     .vset_valid (vset_valid),
@@ -390,8 +413,8 @@ module grossular_tai #(
     .clk          (clk),
     .rst          (rst),
     .test_en      (test_en),
-    .in_tvalid    (in_tvalid),
-    .in_tready    (in_tready),
+    .in_tvalid    (in_tvalid_open),
+    .in_tready    (in_tready_core),
     .in_tdata     (in_tdata),
     .in_tkeep     (in_tkeep),
     .in_tlast     (in_tlast),
@@ -570,8 +593,8 @@ module grossular_tai #(
     .rep_last     (rep_last),
     .rep_slot     (rep_slot),
     .rep_injected (rep_injected),
-    .out_tvalid   (out_tvalid),
-    .out_tready   (out_tready),
+    .out_tvalid   (out_tvalid_core),
+    .out_tready   (out_tready_open),
     .out_tdata    (out_tdata),
     .out_tkeep    (out_tkeep),
     .out_tlast    (out_tlast),

@@ -6,6 +6,7 @@ module tai_test_ctrl (
   input  logic        scan_en,
 
   output logic        rst,
+  output logic        port_block,
   output logic        test_mode,
   output logic        key_clear,
   output logic        kc_flag,
@@ -107,6 +108,9 @@ module tai_test_ctrl (
   always_ff @(posedge clk) begin
     rst <= core_reset;
   end
+
+  // Block the ports from the first cycle of a reset, ahead of the registered core reset
+  assign port_block = core_reset | rst;
 
   // Clear key material whenever test mode is set without the flag
   always_ff @(posedge clk) begin
