@@ -18,6 +18,7 @@ module tb_test;
   logic [14:0]  bist_status;
 
   logic         rst;
+  logic         port_block;
   logic         test_mode;
   logic         key_clear;
   logic         kc_flag;
@@ -81,6 +82,7 @@ module tb_test;
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .rst               (rst),
+    .port_block        (port_block),
     .test_mode         (test_mode),
     .key_clear         (key_clear),
     .kc_flag           (kc_flag),
@@ -192,6 +194,19 @@ module tb_test;
     $display("FAIL tb_test: timeout");
     $finish;
   end
+
+  // Check that the ports are shut whenever the core or its reset input is in reset
+  int port_block_misses;
+  int port_block_cycles;
+  // verilator lint_off SYNCASYNCNET
+  always @(negedge clk) begin
+    #1;
+    port_block_cycles <= port_block_cycles + 1;
+    if (port_block_cycles > 2 && (rst === 1'b1 || rst_n === 1'b0) && port_block !== 1'b1) begin
+      port_block_misses <= port_block_misses + 1;
+    end
+  end
+  // verilator lint_on SYNCASYNCNET
 
   task automatic fail(input string label);
     $display("FAIL %s", label);
@@ -453,6 +468,7 @@ module tb_test;
     runs = reset_runs;
     write_test_ctrl(3'b000);
     reset_run(runs, length);
+    check(port_block_misses == 0, $sformatf("ports shut in every reset cycle (%0d misses)", port_block_misses));
 
     if (errors == 0) begin
       $display("PASS tb_test (%0d checks)", passed);
