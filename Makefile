@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export NUM_THREADS ?= 4
-export GHASH_DIGIT ?= 32
+export GHASH_DIGIT ?= 16
 export ABC_DELAY_PS ?= 600
 export BUILD_DIR := build/flow
 export TMPDIR := /tmp

@@ -1,7 +1,7 @@
 // Grossular-TAI top level
 
 module grossular_tai #(
-    parameter int GHASH_DIGIT = 32
+    parameter int GHASH_DIGIT = 16
 ) (
     input  logic         clk,
     input  logic         rst_n,
