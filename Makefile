@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 KEY := scripts/stage_key.sh
 RUN := scripts/run_stage.sh
 
-.PHONY: synth floorplan pdn place repair timing ci-flow check-tests FORCE
+.PHONY: synth floorplan pdn place repair timing picture ci-flow check-tests FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -75,6 +75,10 @@ timing: $(BUILD_DIR)/repair.odb
 	@for mode in $(AT_SPEED_MODES); do STAGE=repair MODE=$$mode $(RUN) timing_$$mode $(OPENROAD) flow/report.tcl || exit 1; done
 	@ODB=$(BUILD_DIR)/repair.odb $(OPENROAD) scripts/check_slvt.tcl
 
+# Placement picture, drawn off screen
+picture: $(BUILD_DIR)/repair.odb
+	@STAGE=repair IMAGE=runs/placement.png QT_QPA_PLATFORM=offscreen $(RUN) picture $(OPENROAD) flow/image.tcl
+
 # The flow through global placement with its checks, as CI runs it
 ci-flow: $(BUILD_DIR)/place.odb
 	@for mode in $(MODES); do STAGE=place MODE=$$mode $(RUN) check_$$mode $(OPENROAD) flow/check_constraints.tcl || exit 1; done
@@ -84,7 +88,7 @@ ci-flow: $(BUILD_DIR)/place.odb
 	@ODB=$(BUILD_DIR)/place.odb $(OPENROAD) scripts/check_slvt.tcl
 
 # Each check must fail on its bad input
-check-tests:
+check-tests: $(BUILD_DIR)/place.odb
 	@tests/checks/run.sh
 
 FORCE:

@@ -15,8 +15,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 
-# Legalize the new and resized cells
-detailed_placement
+# Legalize the new and resized cells. Wire repair can leave a buffer over the
+# middle of a macro, so let cells travel up to 100 um to a free site.
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 
 report_worst_slack -max

@@ -13,8 +13,10 @@ estimate_parasitics -placement
 
 # Summary and the worst paths by endpoint
 set report $build/reports/timing_${stage}_$mode.txt
-puts "Timing: $mode at $stage, WNS [format %.1f [sta::worst_slack_cmd max]] ps, TNS [format %.1f [sta::total_negative_slack_cmd max]] ps"
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts [format "Timing: %s at %s, WNS %.1f ps, TNS %.1f ps" $mode $stage $wns $tns]
 report_worst_slack -max > $report
 report_tns >> $report
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -format end >> $report
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format summary >> $report
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report

@@ -1,10 +1,16 @@
 # Scan replacement rules
 
-# Flops that stay off the chains, by instance name
+# Flops that stay off the chains, by instance name: the reset synchronizers,
+# the TAP's own registers and all of the test control. Every flop of the test
+# control feeds the qualified scan enable or the core reset that clears it
+# (the synchronizers, the edge detectors behind a mode fall, the reset-hold
+# counter, the key-clear sequencer and flag, the scan qualifier), so a value
+# shifted into any of them could end the shift.
 set scan_exempt_patterns {
-    *u_tap.*
+    *_reset_sync.*
     *_rst_sync.*
-    *u_test_ctrl.*
+    u_tap.*
+    u_test_ctrl.*
 }
 
 proc scan_exempt {name} {
