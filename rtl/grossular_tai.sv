@@ -297,6 +297,7 @@ module grossular_tai #(
   // Context and verdict ports
   logic         inst_valid;
   logic         inst_ready;
+  logic         inst_full;
   logic [8:0]   inst_slot;
   logic [31:0]  inst_tcp_seq;
   logic [63:0]  inst_rec_seq;
@@ -330,6 +331,7 @@ module grossular_tai #(
     .ctx_rec_seq   (ctx_rec_seq),
     .inst_valid    (inst_valid),
     .inst_ready    (inst_ready),
+    .inst_full     (inst_full),
     .inst_slot     (inst_slot),
     .inst_tcp_seq  (inst_tcp_seq),
     .inst_rec_seq  (inst_rec_seq),
@@ -421,6 +423,7 @@ module grossular_tai #(
     .in_tuser     (in_tuser),
     .inst_valid   (inst_valid),
     .inst_ready   (inst_ready),
+    .inst_full    (inst_full),
     .inst_slot    (inst_slot),
     .inst_tcp_seq (inst_tcp_seq),
     .inst_rec_seq (inst_rec_seq),

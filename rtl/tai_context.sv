@@ -19,6 +19,7 @@ module tai_context (
 
     output logic         inst_valid,
     input  logic         inst_ready,
+    output logic         inst_full,
     output logic [8:0]   inst_slot,
     output logic [31:0]  inst_tcp_seq,
     output logic [63:0]  inst_rec_seq,
@@ -81,6 +82,7 @@ module tai_context (
 
     // A key read owns the macros for its cycle, so the install waits one cycle
     assign inst_valid = full_q & ~key_rd_req;
+    assign inst_full = full_q;
     assign enter = inst_valid & inst_ready;
 
     assign full_d = ~key_clear & (accept | (full_q & ~enter));

@@ -56,6 +56,9 @@ module tai_cutter (
   input  logic         read_flag_pending,
   input  logic         read_flag_closed,
   input  logic [7:0]   read_flag_desc,
+  input  logic         verdict_take,
+  input  logic [8:0]   verdict_slot,
+  input  logic [7:0]   verdict_desc,
   output logic         flag_install,
   output logic         flag_cut,
   output logic [8:0]   flag_slot,
@@ -110,6 +113,9 @@ module tai_cutter (
   logic       written_install;
   logic       written_cut;
   logic [8:0] written_slot;
+  logic       written_verdict;
+  logic [8:0] written_verdict_slot;
+  logic [7:0] written_desc;
 
   assign read_flag_slot = track_take ? s3_slot : s4_slot;
 
@@ -121,6 +127,9 @@ module tai_cutter (
       written_install <= 1'b0;
       written_cut <= 1'b0;
       written_slot <= 9'd0;
+      written_verdict <= 1'b0;
+      written_verdict_slot <= 9'd0;
+      written_desc <= 8'd0;
     end else begin
       flag_pending_q <= read_flag_pending;
       flag_closed_q <= read_flag_closed;
@@ -128,18 +137,25 @@ module tai_cutter (
       written_install <= flag_install;
       written_cut <= flag_cut;
       written_slot <= flag_slot;
+      written_verdict <= verdict_take;
+      written_verdict_slot <= verdict_slot;
+      written_desc <= verdict_desc;
     end
   end
 
-  // Forward last cycle's flag write by slot compare
-  logic pending_now;
-  logic closed_now;
-  logic written_here;
+  // Forward last cycle's flag writes by slot compare
+  logic       pending_now;
+  logic       closed_now;
+  logic [7:0] desc_now;
+  logic       written_here;
+  logic       verdict_here;
 
   assign written_here = written_slot == s4_slot;
+  assign verdict_here = written_verdict_slot == s4_slot;
   always_comb begin
     pending_now = flag_pending_q;
     closed_now = flag_closed_q;
+    desc_now = flag_desc_q;
     if (written_here && written_install) begin
       pending_now = 1'b0;
       closed_now = 1'b0;
@@ -147,6 +163,10 @@ module tai_cutter (
     if (written_here && written_cut) begin
       pending_now = 1'b0;
       closed_now = 1'b1;
+    end
+    if (verdict_here && written_verdict && !pending_now && !closed_now) begin
+      pending_now = 1'b1;
+      desc_now = written_desc;
     end
   end
 
@@ -365,7 +385,7 @@ module tai_cutter (
     s5_data <= s4_data;
     s5_keep <= s4_keep;
     s5_seq <= seq_now;
-    s5_desc <= flag_desc_q;
+    s5_desc <= desc_now;
     s5_alert <= alert_now;
     s5_tcp_seq <= table_seq;
     s5_header_length <= header_length;

@@ -15,6 +15,7 @@ module tai_ingress (
   // Install transactions
   input  logic         inst_valid,
   output logic         inst_ready,
+  input  logic         inst_full,
   input  logic [8:0]   inst_slot,
   input  logic [31:0]  inst_tcp_seq,
   input  logic [63:0]  inst_rec_seq,
@@ -83,6 +84,24 @@ module tai_ingress (
   assign tag_now = in_packet ? in_tag : in_tag + 3'd1;
   assign beat_now = in_packet ? in_beat : 6'd0;
   assign ev_seg_in = accept & ~in_packet;
+
+  // A segment that arrives while an install of its slot waits goes behind the install
+  logic         take_install;
+  logic         in_behind;
+  logic         behind_now;
+
+  assign behind_now = in_packet ? in_behind & inst_full & ~take_install :
+                                  inst_full & ~take_install & in_tuser == inst_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_behind <= 1'b0;
+    end else if (accept) begin
+      in_behind <= behind_now;
+    end else if (!inst_full || take_install) begin
+      in_behind <= 1'b0;
+    end
+  end
 
   always_comb begin
     in_bytes = 6'd0;
@@ -246,6 +265,7 @@ module tai_ingress (
   logic [2:0]   buffer_tag [DEPTH];
   logic [5:0]   buffer_beat [DEPTH];
   logic [5:0]   buffer_bytes [DEPTH];
+  logic [DEPTH-1:0] buffer_behind;
   logic [1:0]   count;
   logic [1:0]   count_next;
   logic [1:0]   write_pointer;
@@ -300,6 +320,21 @@ module tai_ingress (
 
   assign count_next = count + {1'b0, accept} - {1'b0, take};
 
+  // Drop the marks once the install has entered or gone
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_behind <= '0;
+    end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (accept && write_pointer == 2'(e)) begin
+          buffer_behind[e] <= behind_now;
+        end else if (!inst_full || take_install) begin
+          buffer_behind[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= 2'd0;
@@ -320,7 +355,7 @@ module tai_ingress (
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      buffer_valid[e] = ((2'(e) - read_pointer + 2'(DEPTH)) % 2'(DEPTH)) < count;
+      buffer_valid[e] = ((2'(e) - read_pointer + 2'(DEPTH)) % 2'(DEPTH)) < count && !buffer_behind[e];
       buffer_slot[9*e +: 9] = buffer_slot_entry[e];
     end
   end
@@ -328,12 +363,18 @@ module tai_ingress (
   // Choose what enters stage 1
   logic front_active;
   logic front_single;
-  logic take_install;
   logic take_first;
+  logic install_last;
+  logic [8:0] install_slot_last;
+  logic install_gap;
+
+  // Leave a cycle between an install and the next segment of its slot, so that
+  // a verdict held behind the install is written before that segment reads the flags
+  assign install_gap = install_last & (buffer_slot_entry[read_pointer] == install_slot_last);
 
   assign take_install = inst_valid & inst_clear & front_run & ~front_active & ~write_block;
   assign take_first = head_valid & head_first & front_run & ~front_active & ~front_single &
-                      ~write_block & ~take_install;
+                      ~write_block & ~take_install & ~buffer_behind[read_pointer] & ~install_gap;
   assign take = take_first | (head_valid & ~head_first & front_run);
   assign inst_ready = take_install;
   assign read_req = take_first;
@@ -344,8 +385,12 @@ module tai_ingress (
     if (rst) begin
       front_active <= 1'b0;
       front_single <= 1'b0;
+      install_last <= 1'b0;
+      install_slot_last <= 9'd0;
     end else if (front_run) begin
       front_single <= take_first & head_last;
+      install_last <= take_install;
+      install_slot_last <= inst_slot;
       if (take) begin
         front_active <= ~head_last;
       end

@@ -16,6 +16,7 @@ module tai_pipeline (
   // Installs
   input  logic         inst_valid,
   output logic         inst_ready,
+  input  logic         inst_full,
   input  logic [8:0]   inst_slot,
   input  logic [31:0]  inst_tcp_seq,
   input  logic [63:0]  inst_rec_seq,
@@ -147,6 +148,7 @@ module tai_pipeline (
     .in_tuser          (in_tuser),
     .inst_valid        (inst_valid),
     .inst_ready        (inst_ready),
+    .inst_full         (inst_full),
     .inst_slot         (inst_slot),
     .inst_tcp_seq      (inst_tcp_seq),
     .inst_rec_seq      (inst_rec_seq),
@@ -232,6 +234,7 @@ module tai_pipeline (
   logic         read_flag_pending;
   logic         read_flag_closed;
   logic [7:0]   read_flag_desc;
+  logic         verdict_take;
 
   // Slots in flight
   logic [3:0]   cut_busy_valid;
@@ -375,7 +378,8 @@ module tai_pipeline (
     .vset_ready        (vset_ready),
     .vset_slot         (vset_slot),
     .vset_desc         (vset_desc),
-    .inst_valid        (inst_valid),
+    .verdict_take      (verdict_take),
+    .inst_full         (inst_full),
     .inst_slot         (inst_slot),
     .inst_clear        (inst_clear),
     .busy_valid        (busy_valid),
@@ -556,6 +560,9 @@ module tai_pipeline (
     .read_flag_pending   (read_flag_pending),
     .read_flag_closed    (read_flag_closed),
     .read_flag_desc      (read_flag_desc),
+    .verdict_take        (verdict_take),
+    .verdict_slot        (vset_slot),
+    .verdict_desc        (vset_desc),
     .flag_install        (flag_install),
     .flag_cut            (flag_cut),
     .flag_slot           (flag_slot),

@@ -108,9 +108,10 @@ module tai_session (
   output logic         vset_ready,
   input  logic [8:0]   vset_slot,
   input  logic [7:0]   vset_desc,
+  output logic         verdict_take,
 
   // Installs
-  input  logic         inst_valid,
+  input  logic         inst_full,
   input  logic [8:0]   inst_slot,
   output logic         inst_clear,
   input  logic [13:0]  busy_valid,
@@ -231,7 +232,6 @@ module tai_session (
   logic [SLOTS-1:0] flag_closed;
   logic [SLOTS-1:0] flag_sync;
   logic [7:0]       flag_desc [SLOTS];
-  logic             verdict_take;
 
   assign verdict_take = vset_valid & vset_ready;
 
@@ -282,9 +282,24 @@ module tai_session (
     end
   end
 
-  // Hold an install back while its slot is in flight or held
+  // Note a verdict that reached the port register before the waiting install
+  // An install loaded behind such a verdict must not overtake it, or the older
+  // verdict would land on the new session.
+  logic verdict_ahead;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      verdict_ahead <= 1'b0;
+    end else if (vset_valid && vset_ready) begin
+      verdict_ahead <= 1'b0;
+    end else if (vset_valid && !inst_full) begin
+      verdict_ahead <= 1'b1;
+    end
+  end
+
+  // Hold an install back while its slot is in flight, held or has an older verdict
   always_comb begin
-    inst_clear = 1'b1;
+    inst_clear = !(vset_valid && verdict_ahead && vset_slot == inst_slot);
     for (int i = 0; i < 14; i++) begin
       if (busy_valid[i] && busy_slot[9*i +: 9] == inst_slot) begin
         inst_clear = 1'b0;
@@ -292,9 +307,9 @@ module tai_session (
     end
   end
 
-  // Hold a verdict back while an install of its slot is ahead of the flags
+  // Hold a newer verdict back while an install of its slot is ahead of the flags
   always_comb begin
-    vset_ready = !rst && !(inst_valid && inst_slot == vset_slot);
+    vset_ready = !rst && !(inst_full && !verdict_ahead && inst_slot == vset_slot);
     for (int i = 0; i < 4; i++) begin
       if (install_valid[i] && install_slot[9*i +: 9] == vset_slot) begin
         vset_ready = 1'b0;

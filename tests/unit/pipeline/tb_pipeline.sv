@@ -72,6 +72,7 @@ module tb_pipeline;
     .in_tuser     (in_tuser),
     .inst_valid   (inst_valid),
     .inst_ready   (inst_ready),
+    .inst_full    (inst_valid),
     .inst_slot    (inst_slot),
     .inst_tcp_seq (inst_tcp_seq),
     .inst_rec_seq (inst_rec_seq),
