@@ -395,19 +395,24 @@ module grossular_tai_tb;
   endtask
 
   // Random scan inputs; they must never reach scan_out in functional mode
-  always @(negedge clk) begin
-    scan_in <= 16'($urandom);
+  // Drive a little after the falling edge, so the monitor on that edge never sees the new values
+  always begin
+    @(negedge clk);
+    #0.1;
+    scan_in = 16'($urandom);
     if (random_scan_en) begin
-      scan_en <= 1'($urandom);
+      scan_en = 1'($urandom);
     end
   end
 
   // Egress back-pressure
-  always @(negedge clk) begin
+  always begin
+    @(negedge clk);
+    #0.1;
     if (ready_pct >= 100 || latency_window) begin
-      out_tready <= 1'b1;
+      out_tready = 1'b1;
     end else begin
-      out_tready <= ($urandom_range(99) < ready_pct);
+      out_tready = ($urandom_range(99) < ready_pct);
     end
   end
 
