@@ -872,6 +872,8 @@ module grossular_tai_tb;
   endtask
 
   task automatic run_case(string name, bit reset_first);
+    // Align to the falling edge, since the port drivers sample ready there
+    @(negedge clk);
     if (reset_first) begin
       core_reset(32);
     end
