@@ -17,7 +17,10 @@ module tai_cutter (
   input  logic [31:0]  s4_keep,
   input  logic         s4_cut,
   input  logic [4:0]   s4_cut_position,
+  input  logic         s4_load,
   input  logic         again,
+  output logic         s4_taken,
+  output logic         cut_full,
 
   // Segment view of the tracker
   input  logic         segment_live,
@@ -26,21 +29,6 @@ module tai_cutter (
   input  logic [31:0]  segment_tcp_start,
   input  logic [63:0]  segment_rec_start,
   input  logic         segment_held_start,
-
-  // Completed state, written back as it leaves stage 4
-  input  logic         ev4_valid,
-  input  logic         ev4_sync,
-  input  logic [31:0]  ev4_tcp_seq,
-  input  logic [16:0]  ev4_position,
-  input  logic [7:0]   ev4_held,
-  input  logic [63:0]  ev4_rec_seq,
-  output logic         push_valid,
-  output logic [8:0]   push_slot,
-  output logic         push_sync,
-  output logic [31:0]  push_tcp_seq,
-  output logic [16:0]  push_position,
-  output logic [7:0]   push_held,
-  output logic [63:0]  push_rec_seq,
 
   // Header table
   output logic [2:0]   table_tag,
@@ -51,7 +39,6 @@ module tai_cutter (
 
   // Slot flags
   input  logic [8:0]   s3_slot,
-  input  logic         track_take,
   output logic [8:0]   read_flag_slot,
   input  logic         read_flag_pending,
   input  logic         read_flag_closed,
@@ -61,10 +48,8 @@ module tai_cutter (
   input  logic [7:0]   verdict_desc,
   output logic         flag_install,
   output logic         flag_cut,
+  output logic         flag_lost,
   output logic [8:0]   flag_slot,
-
-  // Pipeline control
-  output logic         cut_hold,
 
   // Through stream
   output logic         thr_valid,
@@ -92,8 +77,9 @@ module tai_cutter (
   output logic [15:0]  div_kept_sum,
 
   // Slots past the cut stage, for the install check
-  output logic [3:0]   busy_valid,
-  output logic [35:0]  busy_slot,
+  output logic [4:0]   busy_valid,
+  output logic [44:0]  busy_slot,
+  output logic         skid_install,
 
   output logic         ev_dropped,
   output logic         ev_cut,
@@ -104,12 +90,7 @@ module tai_cutter (
   localparam logic [1:0] DROP = 2'd1;
   localparam logic [1:0] DIVERT = 2'd2;
 
-  assign table_tag = s4_tag;
-
-  // Read the flags of the transaction entering stage 4
-  logic       flag_pending_q;
-  logic       flag_closed_q;
-  logic [7:0] flag_desc_q;
+  // Apply last cycle's flag writes to a flag set read before them
   logic       written_install;
   logic       written_cut;
   logic [8:0] written_slot;
@@ -117,13 +98,30 @@ module tai_cutter (
   logic [8:0] written_verdict_slot;
   logic [7:0] written_desc;
 
-  assign read_flag_slot = track_take ? s3_slot : s4_slot;
+  function automatic logic [9:0] flags_now(input logic [9:0] flags, input logic [8:0] slot, input logic install,
+                                           input logic cut, input logic [8:0] write_slot, input logic verdict,
+                                           input logic [8:0] mark_slot, input logic [7:0] mark_desc);
+    logic       pending;
+    logic       closed;
+    logic [7:0] value;
+    {pending, closed, value} = flags;
+    if (install && write_slot == slot) begin
+      pending = 1'b0;
+      closed = 1'b0;
+    end
+    if (cut && write_slot == slot) begin
+      pending = 1'b0;
+      closed = 1'b1;
+    end
+    if (verdict && mark_slot == slot && !pending && !closed) begin
+      pending = 1'b1;
+      value = mark_desc;
+    end
+    return {pending, closed, value};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      flag_pending_q <= 1'b0;
-      flag_closed_q <= 1'b0;
-      flag_desc_q <= 8'd0;
       written_install <= 1'b0;
       written_cut <= 1'b0;
       written_slot <= 9'd0;
@@ -131,9 +129,6 @@ module tai_cutter (
       written_verdict_slot <= 9'd0;
       written_desc <= 8'd0;
     end else begin
-      flag_pending_q <= read_flag_pending;
-      flag_closed_q <= read_flag_closed;
-      flag_desc_q <= read_flag_desc;
       written_install <= flag_install;
       written_cut <= flag_cut;
       written_slot <= flag_slot;
@@ -143,32 +138,141 @@ module tai_cutter (
     end
   end
 
-  // Forward last cycle's flag writes by slot compare
-  logic       pending_now;
-  logic       closed_now;
-  logic [7:0] desc_now;
-  logic       written_here;
-  logic       verdict_here;
+  // Read the flags as a beat enters stage 4, then keep them current
+  logic [9:0] flags4;
+  logic [9:0] flags4_now;
 
-  assign written_here = written_slot == s4_slot;
-  assign verdict_here = written_verdict_slot == s4_slot;
-  always_comb begin
-    pending_now = flag_pending_q;
-    closed_now = flag_closed_q;
-    desc_now = flag_desc_q;
-    if (written_here && written_install) begin
-      pending_now = 1'b0;
-      closed_now = 1'b0;
-    end
-    if (written_here && written_cut) begin
-      pending_now = 1'b0;
-      closed_now = 1'b1;
-    end
-    if (verdict_here && written_verdict && !pending_now && !closed_now) begin
-      pending_now = 1'b1;
-      desc_now = written_desc;
+  assign read_flag_slot = s3_slot;
+  assign flags4_now = flags_now(flags4, s4_slot, written_install, written_cut, written_slot, written_verdict,
+                                written_verdict_slot, written_desc);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flags4 <= 10'd0;
+    end else if (s4_load) begin
+      flags4 <= {read_flag_pending, read_flag_closed, read_flag_desc};
+    end else begin
+      flags4 <= flags4_now;
     end
   end
+
+  // Skid entry for a stage 4 beat the cut stage could not take
+  // The tracker learns of a stall one cycle late, so the beat it moves into
+  // stage 4 in a stall cycle pushes the waiting one here.
+  logic         skid4_valid;
+  logic         skid4_load;
+  logic         skid4_gclk;
+  logic         skid4_install;
+  logic         skid4_first;
+  logic         skid4_last;
+  logic [2:0]   skid4_tag;
+  logic [8:0]   skid4_slot;
+  logic [5:0]   skid4_beat;
+  logic [255:0] skid4_data;
+  logic [31:0]  skid4_keep;
+  logic         skid4_cut;
+  logic [4:0]   skid4_cut_position;
+  logic         skid4_live;
+  logic         skid4_sync;
+  logic         skid4_lost;
+  logic [31:0]  skid4_tcp_start;
+  logic [63:0]  skid4_rec_start;
+  logic         skid4_held_start;
+  logic [9:0]   skid4_flags;
+  logic [9:0]   skid4_flags_now;
+  logic         move;
+
+  assign skid4_load = s4_load & s4_valid & ~s4_taken;
+  assign cut_full = skid4_valid;
+  assign skid_install = skid4_valid & skid4_install;
+  assign skid4_flags_now = flags_now(skid4_flags, skid4_slot, written_install, written_cut, written_slot,
+                                     written_verdict, written_verdict_slot, written_desc);
+
+  tai_clock_gate u_skid4_gate (
+    .clk     (clk),
+    .en      (skid4_load),
+    .test_en (test_en),
+    .gclk    (skid4_gclk)
+  );
+
+  always_ff @(posedge skid4_gclk) begin
+    skid4_install <= s4_install;
+    skid4_first <= s4_first;
+    skid4_last <= s4_last;
+    skid4_tag <= s4_tag;
+    skid4_slot <= s4_slot;
+    skid4_beat <= s4_beat;
+    skid4_data <= s4_data;
+    skid4_keep <= s4_keep;
+    skid4_cut <= s4_cut;
+    skid4_cut_position <= s4_cut_position;
+    skid4_live <= segment_live;
+    skid4_sync <= segment_sync;
+    skid4_lost <= segment_lost;
+    skid4_tcp_start <= segment_tcp_start;
+    skid4_rec_start <= segment_rec_start;
+    skid4_held_start <= segment_held_start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid4_valid <= 1'b0;
+      skid4_flags <= 10'd0;
+    end else begin
+      if (skid4_load) begin
+        skid4_valid <= 1'b1;
+        skid4_flags <= flags4_now;
+      end else begin
+        if (move && skid4_valid) begin
+          skid4_valid <= 1'b0;
+        end
+        skid4_flags <= skid4_flags_now;
+      end
+    end
+  end
+
+  // The cut stage takes the skid entry first
+  logic         c_valid;
+  logic         c_install;
+  logic         c_first;
+  logic         c_last;
+  logic [2:0]   c_tag;
+  logic [8:0]   c_slot;
+  logic [5:0]   c_beat;
+  logic [255:0] c_data;
+  logic [31:0]  c_keep;
+  logic         c_cut;
+  logic [4:0]   c_cut_position;
+  logic         c_live;
+  logic         c_sync;
+  logic         c_lost;
+  logic [31:0]  c_tcp_start;
+  logic [63:0]  c_rec_start;
+  logic         c_held_start;
+  logic         pending_now;
+  logic         closed_now;
+  logic [7:0]   desc_now;
+
+  assign c_valid = skid4_valid | (s4_valid & ~again);
+  assign c_install = skid4_valid ? skid4_install : s4_install;
+  assign c_first = skid4_valid ? skid4_first : s4_first;
+  assign c_last = skid4_valid ? skid4_last : s4_last;
+  assign c_tag = skid4_valid ? skid4_tag : s4_tag;
+  assign c_slot = skid4_valid ? skid4_slot : s4_slot;
+  assign c_beat = skid4_valid ? skid4_beat : s4_beat;
+  assign c_data = skid4_valid ? skid4_data : s4_data;
+  assign c_keep = skid4_valid ? skid4_keep : s4_keep;
+  assign c_cut = skid4_valid ? skid4_cut : s4_cut;
+  assign c_cut_position = skid4_valid ? skid4_cut_position : s4_cut_position;
+  assign c_live = skid4_valid ? skid4_live : segment_live;
+  assign c_sync = skid4_valid ? skid4_sync : segment_sync;
+  assign c_lost = skid4_valid ? skid4_lost : segment_lost;
+  assign c_tcp_start = skid4_valid ? skid4_tcp_start : segment_tcp_start;
+  assign c_rec_start = skid4_valid ? skid4_rec_start : segment_rec_start;
+  assign c_held_start = skid4_valid ? skid4_held_start : segment_held_start;
+  assign {pending_now, closed_now, desc_now} = skid4_valid ? skid4_flags_now : flags4_now;
+
+  assign table_tag = c_tag;
 
   // Output buffer state, needed by the stall decision
   logic main_valid;
@@ -189,11 +293,18 @@ module tai_cutter (
   logic       start_stall;
   logic [1:0] start_mode;
 
-  assign segment_start = s4_valid & s4_first & ~s4_install;
+  // Hold a segment for one cycle right behind an install of its slot. The
+  // skid entry can close the gap ingress leaves, and a verdict released by the
+  // install must be written before the segment takes its flags.
+  logic       install_behind;
+
+  assign install_behind = written_install & (written_slot == c_slot);
+  assign segment_start = c_valid & c_first & ~c_install;
   assign divert_open = div_free & ~(s5_valid & s5_divert & s5_first) & ~(main_valid & main_divert & main_first) &
                        ~(skid_valid & skid_divert & skid_first) & ~recent_divert;
-  assign start_stall = segment_start & ~closed_now & pending_now &
-                       (~table_complete | (~table_malformed & ~divert_open));
+  assign start_stall = segment_start &
+                       (install_behind |
+                        (~closed_now & pending_now & (~table_complete | (~table_malformed & ~divert_open))));
 
   always_comb begin
     if (closed_now) begin
@@ -207,11 +318,10 @@ module tai_cutter (
 
   // Stage control
   logic out_hold;
-  logic move;
 
   assign out_hold = skid_valid;
-  assign cut_hold = out_hold | start_stall;
-  assign move = ~cut_hold & ~again;
+  assign move = c_valid & ~out_hold & ~start_stall;
+  assign s4_taken = move & ~skid4_valid;
 
   // Segment decisions in stage 5
   logic [1:0]  seg_mode;
@@ -227,13 +337,13 @@ module tai_cutter (
   logic        found_here;
   logic [10:0] beat_base;
 
-  assign mode = s4_first ? start_mode : seg_mode;
-  assign untracked = s4_first ? ~(segment_live & segment_sync) : seg_untracked;
-  assign header_length = s4_first ? table_header_length : seg_header_length;
-  assign beat_base = {s4_beat, 5'd0};
-  assign found_here = s4_cut & ~found & ~untracked;
-  assign found = s4_first ? 1'b0 : seg_found;
-  assign cut_at = found ? seg_cut_at : beat_base + {6'd0, s4_cut_position};
+  assign mode = c_first ? start_mode : seg_mode;
+  assign untracked = c_first ? ~(c_live & c_sync) : seg_untracked;
+  assign header_length = c_first ? table_header_length : seg_header_length;
+  assign beat_base = {c_beat, 5'd0};
+  assign found_here = c_cut & ~found & ~untracked;
+  assign found = c_first ? 1'b0 : seg_found;
+  assign cut_at = found ? seg_cut_at : beat_base + {6'd0, c_cut_position};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -242,7 +352,7 @@ module tai_cutter (
       seg_found <= 1'b0;
       seg_cut_at <= 11'd0;
       seg_header_length <= 7'd0;
-    end else if (move && s4_valid && !s4_install) begin
+    end else if (move && !c_install) begin
       seg_mode <= mode;
       seg_untracked <= untracked;
       seg_found <= found | found_here;
@@ -266,10 +376,10 @@ module tai_cutter (
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      kept_mask[i] = 6'(i) >= keep_low && 6'(i) < keep_high && s4_keep[i];
+      kept_mask[i] = 6'(i) >= keep_low && 6'(i) < keep_high && c_keep[i];
     end
     for (int w = 0; w < 16; w++) begin
-      words[w] = {s4_data[16*w +: 8] & {8{kept_mask[2*w]}}, s4_data[16*w+8 +: 8] & {8{kept_mask[2*w+1]}}};
+      words[w] = {c_data[16*w +: 8] & {8{kept_mask[2*w]}}, c_data[16*w+8 +: 8] & {8{kept_mask[2*w+1]}}};
     end
   end
 
@@ -314,9 +424,9 @@ module tai_cutter (
   logic        alert_now;
   logic [63:0] seq_now;
 
-  assign behind = segment_tcp_start - table_seq;
-  assign alert_now = segment_live & segment_sync & ~behind[31];
-  assign seq_now = segment_rec_start + {63'd0, segment_held_start};
+  assign behind = c_tcp_start - table_seq;
+  assign alert_now = c_live & c_sync & ~behind[31];
+  assign seq_now = c_rec_start + {63'd0, c_held_start};
 
   // Flag writes and events
   logic dropped;
@@ -325,23 +435,16 @@ module tai_cutter (
 
   assign dropped = mode == DROP;
   assign diverted = mode == DIVERT;
-  assign cut_made = diverted & s4_last & (found | found_here | untracked | segment_lost);
+  assign cut_made = diverted & c_last & (found | found_here | untracked | c_lost);
 
-  assign flag_install = move & s4_valid & s4_install;
-  assign flag_cut = move & s4_valid & ~s4_install & cut_made;
-  assign flag_slot = s4_slot;
-
-  assign push_valid = move & ev4_valid & ~(dropped & ~s4_install);
-  assign push_slot = s4_slot;
-  assign push_sync = ev4_sync;
-  assign push_tcp_seq = ev4_tcp_seq;
-  assign push_position = ev4_position;
-  assign push_held = ev4_held;
-  assign push_rec_seq = ev4_rec_seq;
+  assign flag_install = move & c_install;
+  assign flag_cut = move & ~c_install & cut_made;
+  assign flag_lost = ev_oos;
+  assign flag_slot = c_slot;
 
   assign ev_dropped = move & segment_start & dropped;
   assign ev_cut = flag_cut;
-  assign ev_oos = move & s4_valid & ~s4_install & s4_last & ~dropped & segment_lost;
+  assign ev_oos = move & ~c_install & c_last & ~dropped & c_lost;
 
   // Stage 5 register
   logic         s5_gclk;
@@ -360,7 +463,7 @@ module tai_cutter (
   logic         s5_zero;
   logic [15:0]  s5_part [4];
 
-  assign s5_load = move & s4_valid & ~s4_install & ~dropped;
+  assign s5_load = move & ~c_install & ~dropped;
 
   tai_clock_gate u_s5_gate (
     .clk     (clk),
@@ -379,19 +482,19 @@ module tai_cutter (
 
   always_ff @(posedge s5_gclk) begin
     s5_divert <= diverted;
-    s5_first <= s4_first;
-    s5_last <= s4_last;
-    s5_slot <= s4_slot;
-    s5_data <= s4_data;
-    s5_keep <= s4_keep;
+    s5_first <= c_first;
+    s5_last <= c_last;
+    s5_slot <= c_slot;
+    s5_data <= c_data;
+    s5_keep <= c_keep;
     s5_seq <= seq_now;
     s5_desc <= desc_now;
     s5_alert <= alert_now;
     s5_tcp_seq <= table_seq;
     s5_header_length <= header_length;
     s5_cut <= cut_made;
-    s5_zero <= untracked | segment_lost;
-    s5_kept <= (found | found_here) & ~untracked & ~segment_lost ? cut_at - {4'd0, header_length} : 11'd0;
+    s5_zero <= untracked | c_lost;
+    s5_kept <= (found | found_here) & ~untracked & ~c_lost ? cut_at - {4'd0, header_length} : 11'd0;
     for (int i = 0; i < 4; i++) begin
       s5_part[i] <= level4[i];
     end
@@ -526,7 +629,7 @@ module tai_cutter (
   assign out_sum = {1'b0, out_sum_a} + {1'b0, out_sum_b};
   assign div_kept_sum = out_sum[15:0] + {15'd0, out_sum[16]};
 
-  assign busy_valid = {recent_divert, skid_valid, main_valid, s5_valid};
-  assign busy_slot = {recent_slot, skid_entry[ENTRY-292 -: 9], out_slot, s5_slot};
+  assign busy_valid = {recent_divert, skid_valid, main_valid, s5_valid, skid4_valid};
+  assign busy_slot = {recent_slot, skid_entry[ENTRY-292 -: 9], out_slot, s5_slot, skid4_slot};
 
 endmodule

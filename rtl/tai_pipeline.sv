@@ -95,7 +95,9 @@ module tai_pipeline (
   logic         front_run;
   logic         track_take;
   logic         compare_wait;
-  logic         cut_hold;
+  logic         cut_full;
+  logic         s4_load;
+  logic         s4_taken;
   logic         again;
   logic         write_block;
   logic         inst_clear;
@@ -229,6 +231,7 @@ module tai_pipeline (
   logic [63:0]  push_rec_seq;
   logic         flag_install;
   logic         flag_cut;
+  logic         flag_lost;
   logic [8:0]   flag_slot;
   logic [8:0]   read_flag_slot;
   logic         read_flag_pending;
@@ -237,12 +240,13 @@ module tai_pipeline (
   logic         verdict_take;
 
   // Slots in flight
-  logic [3:0]   cut_busy_valid;
-  logic [35:0]  cut_busy_slot;
-  logic [13:0]  busy_valid;
-  logic [125:0] busy_slot;
-  logic [3:0]   install_valid;
-  logic [35:0]  install_slot;
+  logic [4:0]   cut_busy_valid;
+  logic [44:0]  cut_busy_slot;
+  logic         skid_install;
+  logic [14:0]  busy_valid;
+  logic [134:0] busy_slot;
+  logic [4:0]   install_valid;
+  logic [44:0]  install_slot;
 
   // Stages 3 and 4
   logic         s3_valid;
@@ -289,9 +293,18 @@ module tai_pipeline (
   assign busy_valid = {hold_valid, cut_busy_valid, s4_valid, s3_valid, s2_valid, s1_valid, buffer_valid};
   assign busy_slot = {hold_slot[2], hold_slot[1], hold_slot[0], cut_busy_slot, s4_slot, s3_slot, s2_slot, s1_slot,
                       buffer_slot};
-  assign install_valid = {s4_valid & s4_install, s3_valid & s3_install, s2_valid & s2_install,
+  assign install_valid = {skid_install, s4_valid & s4_install, s3_valid & s3_install, s2_valid & s2_install,
                           s1_valid & s1_install};
-  assign install_slot = {s4_slot, s3_slot, s2_slot, s1_slot};
+  assign install_slot = {cut_busy_slot[8:0], s4_slot, s3_slot, s2_slot, s1_slot};
+
+  // Completed states are written back as the tracker shows them
+  assign push_valid = ev4_valid;
+  assign push_slot = ev4_slot;
+  assign push_sync = ev4_sync;
+  assign push_tcp_seq = ev4_tcp_seq;
+  assign push_position = ev4_position;
+  assign push_held = ev4_held;
+  assign push_rec_seq = ev4_rec_seq;
 
   tai_session u_session (
     .clk               (clk),
@@ -369,6 +382,7 @@ module tai_pipeline (
     .write_block       (write_block),
     .flag_install      (flag_install),
     .flag_cut          (flag_cut),
+    .flag_lost         (flag_lost),
     .flag_slot         (flag_slot),
     .read_flag_slot    (read_flag_slot),
     .read_flag_pending (read_flag_pending),
@@ -484,8 +498,10 @@ module tai_pipeline (
     .s3_position        (s3_position),
     .s3_held            (s3_held),
     .s3_rec_seq         (s3_rec_seq),
-    .cut_hold           (cut_hold),
+    .cut_full           (cut_full),
+    .s4_taken           (s4_taken),
     .track_take         (track_take),
+    .s4_load            (s4_load),
     .again              (again),
     .ev4_valid          (ev4_valid),
     .ev4_slot           (ev4_slot),
@@ -529,33 +545,22 @@ module tai_pipeline (
     .s4_keep             (s4_keep),
     .s4_cut              (s4_cut),
     .s4_cut_position     (s4_cut_position),
+    .s4_load             (s4_load),
     .again               (again),
+    .s4_taken            (s4_taken),
+    .cut_full            (cut_full),
     .segment_live        (segment_live),
     .segment_sync        (segment_sync),
     .segment_lost        (segment_lost),
     .segment_tcp_start   (segment_tcp_start),
     .segment_rec_start   (segment_rec_start),
     .segment_held_start  (segment_held_start),
-    .ev4_valid           (ev4_valid),
-    .ev4_sync            (ev4_sync),
-    .ev4_tcp_seq         (ev4_tcp_seq),
-    .ev4_position        (ev4_position),
-    .ev4_held            (ev4_held),
-    .ev4_rec_seq         (ev4_rec_seq),
-    .push_valid          (push_valid),
-    .push_slot           (push_slot),
-    .push_sync           (push_sync),
-    .push_tcp_seq        (push_tcp_seq),
-    .push_position       (push_position),
-    .push_held           (push_held),
-    .push_rec_seq        (push_rec_seq),
     .table_tag           (cut_tag),
     .table_complete      (cut_complete),
     .table_malformed     (cut_malformed),
     .table_seq           (cut_seq),
     .table_header_length (cut_header_length),
     .s3_slot             (s3_slot),
-    .track_take          (track_take),
     .read_flag_slot      (read_flag_slot),
     .read_flag_pending   (read_flag_pending),
     .read_flag_closed    (read_flag_closed),
@@ -565,8 +570,8 @@ module tai_pipeline (
     .verdict_desc        (vset_desc),
     .flag_install        (flag_install),
     .flag_cut            (flag_cut),
+    .flag_lost           (flag_lost),
     .flag_slot           (flag_slot),
-    .cut_hold            (cut_hold),
     .thr_valid           (thr_valid),
     .thr_ready           (thr_ready),
     .thr_data            (thr_data),
@@ -590,6 +595,7 @@ module tai_pipeline (
     .div_kept_sum        (div_kept_sum),
     .busy_valid          (cut_busy_valid),
     .busy_slot           (cut_busy_slot),
+    .skid_install        (skid_install),
     .ev_dropped          (ev_dropped),
     .ev_cut              (ev_cut),
     .ev_oos              (ev_oos)

@@ -31,8 +31,10 @@ module tai_record_tracker (
   input  logic [63:0]  s3_rec_seq,
 
   // Pipeline control
-  input  logic         cut_hold,
+  input  logic         cut_full,
+  input  logic         s4_taken,
   output logic         track_take,
+  output logic         s4_load,
   output logic         again,
 
   // Completed state in the output register
@@ -117,7 +119,8 @@ module tai_record_tracker (
   assign segment_beat = s3_valid & ~s3_install;
   assign walk_fresh = segment_beat & s3_track & ~s3_first & seg_live & seg_sync & ~seg_lost;
   assign convert_stall = walk_fresh & ~seg_converted;
-  assign track_take = ~cut_hold & ~again & ~convert_stall;
+  assign track_take = ~cut_full & ~again & ~convert_stall;
+  assign s4_load = track_take & s3_valid;
 
   // One header per pass
   logic [4:0]         s4_low;
@@ -164,22 +167,29 @@ module tai_record_tracker (
 
   tai_clock_gate u_s4_gate (
     .clk     (clk),
-    .en      (track_take & s3_valid),
+    .en      (s4_load),
     .test_en (test_en),
     .gclk    (s4_gclk)
   );
+
+  // Stage 4 stays valid until the cut stage takes it
+  logic finish;
+
+  assign finish = ((s4_load & s3_last) | (again & s4_last)) & ~(walk & again_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s4_valid <= 1'b0;
       again <= 1'b0;
-    end else if (!cut_hold) begin
-      if (again) begin
-        again <= walk & again_next;
-      end else begin
-        s4_valid <= track_take & s3_valid;
-        again <= walk & again_next;
+      ev4_valid <= 1'b0;
+    end else begin
+      if (s4_load) begin
+        s4_valid <= 1'b1;
+      end else if (s4_taken) begin
+        s4_valid <= 1'b0;
       end
+      again <= walk & again_next;
+      ev4_valid <= finish;
     end
   end
 
@@ -201,7 +211,7 @@ module tai_record_tracker (
     if (rst) begin
       s4_cut <= 1'b0;
       s4_cut_position <= 5'd0;
-    end else if (!cut_hold && (again || track_take)) begin
+    end else if (again || s4_load) begin
       if (again && s4_cut) begin
         s4_cut <= 1'b1;
       end else begin
@@ -228,7 +238,7 @@ module tai_record_tracker (
       seg_rec_seq <= 64'd0;
       position_next <= 18'sd4;
       position_same <= 18'sd4;
-    end else if (!cut_hold) begin
+    end else begin
       if (track_take && s3_valid && s3_install) begin
         seg_live <= 1'b1;
         seg_sync <= 1'b1;
@@ -284,8 +294,7 @@ module tai_record_tracker (
     end
   end
 
-  // Completed state
-  assign ev4_valid = s4_valid & s4_last & ~again;
+  // Completed state, shown for one cycle and written back then
   assign ev4_slot = s4_slot;
   assign ev4_live = seg_live;
   assign ev4_sync = seg_sync & ~seg_lost;

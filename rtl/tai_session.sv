@@ -95,6 +95,7 @@ module tai_session (
   // Flag updates from the cut stage
   input  logic         flag_install,
   input  logic         flag_cut,
+  input  logic         flag_lost,
   input  logic [8:0]   flag_slot,
 
   // Flag read for the cut stage
@@ -114,10 +115,10 @@ module tai_session (
   input  logic         inst_full,
   input  logic [8:0]   inst_slot,
   output logic         inst_clear,
-  input  logic [13:0]  busy_valid,
-  input  logic [125:0] busy_slot,
-  input  logic [3:0]   install_valid,
-  input  logic [35:0]  install_slot,
+  input  logic [14:0]  busy_valid,
+  input  logic [134:0] busy_slot,
+  input  logic [4:0]   install_valid,
+  input  logic [44:0]  install_slot,
 
   // Slot status
   input  logic [8:0]   stat_slot,
@@ -253,8 +254,10 @@ module tai_session (
         end else if (verdict_take && vset_slot == 9'(s) && !flag_pending[s] && !flag_closed[s]) begin
           flag_pending[s] <= 1'b1;
         end
-        if (push_valid && push_slot == 9'(s)) begin
-          flag_sync[s] <= push_sync;
+        if (flag_install && flag_slot == 9'(s)) begin
+          flag_sync[s] <= 1'b1;
+        end else if (flag_lost && flag_slot == 9'(s)) begin
+          flag_sync[s] <= 1'b0;
         end
       end
     end
@@ -300,7 +303,7 @@ module tai_session (
   // Hold an install back while its slot is in flight, held or has an older verdict
   always_comb begin
     inst_clear = !(vset_valid && verdict_ahead && vset_slot == inst_slot);
-    for (int i = 0; i < 14; i++) begin
+    for (int i = 0; i < 15; i++) begin
       if (busy_valid[i] && busy_slot[9*i +: 9] == inst_slot) begin
         inst_clear = 1'b0;
       end
@@ -310,7 +313,7 @@ module tai_session (
   // Hold a newer verdict back while an install of its slot is ahead of the flags
   always_comb begin
     vset_ready = !rst && !(inst_full && !verdict_ahead && inst_slot == vset_slot);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       if (install_valid[i] && install_slot[9*i +: 9] == vset_slot) begin
         vset_ready = 1'b0;
       end

@@ -4,7 +4,7 @@ set -e
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work="$root/build/pipeline"
+work="${WORK:-$root/build/pipeline}"
 seeds="${SEEDS:-1 2 3 4}"
 mkdir -p "$work"
 

@@ -432,7 +432,7 @@ module tb_pipeline;
     if (!rst) begin
       again_cycles += int'(dut.again);
       compare_wait_cycles += int'(dut.compare_wait & dut.track_take);
-      convert_cycles += int'(dut.u_record_tracker.convert_stall & ~dut.cut_hold & ~dut.again);
+      convert_cycles += int'(dut.u_record_tracker.convert_stall & ~dut.cut_full & ~dut.again);
       divert_wait_cycles += int'(dut.u_cutter.start_stall & ~dut.u_cutter.out_hold);
     end
   end
