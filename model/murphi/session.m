@@ -241,7 +241,7 @@ begin
   endswitch;
 end;
 
--- Walk the tracked payload and report the first record end, following A.3
+-- Walk the tracked payload and report the first record end
 procedure track_segment(s: slot_t; start: seq_t; length: length_t;
                         var cut_found: boolean; var cut_offset: length_t; var cut_number: number_t);
 var
