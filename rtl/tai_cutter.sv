@@ -335,15 +335,13 @@ module tai_cutter (
   logic [10:0] cut_at;
   logic [6:0]  header_length;
   logic        found_here;
-  logic [10:0] beat_base;
 
   assign mode = c_first ? start_mode : seg_mode;
   assign untracked = c_first ? ~(c_live & c_sync) : seg_untracked;
   assign header_length = c_first ? table_header_length : seg_header_length;
-  assign beat_base = {c_beat, 5'd0};
   assign found_here = c_cut & ~found & ~untracked;
   assign found = c_first ? 1'b0 : seg_found;
-  assign cut_at = found ? seg_cut_at : beat_base + {6'd0, c_cut_position};
+  assign cut_at = found ? seg_cut_at : {c_beat, c_cut_position};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -362,17 +360,29 @@ module tai_cutter (
   end
 
   // Mask the kept payload bytes of this beat
-  logic [10:0] keep_from;
-  logic [10:0] keep_to;
+  // The payload starts in beat 1 to 3 and a cut point found in this beat is
+  // its own byte index, so the bounds need no subtraction.
   logic [5:0]  keep_low;
   logic [5:0]  keep_high;
   logic [31:0] kept_mask;
   logic [15:0] words [16];
 
-  assign keep_from = {4'd0, header_length};
-  assign keep_to = untracked ? keep_from : ((found | found_here) ? cut_at : 11'h7FF);
-  assign keep_low = keep_from <= beat_base ? 6'd0 : (keep_from >= beat_base + 11'd32 ? 6'd32 : 6'(keep_from - beat_base));
-  assign keep_high = keep_to <= beat_base ? 6'd0 : (keep_to >= beat_base + 11'd32 ? 6'd32 : 6'(keep_to - beat_base));
+  always_comb begin
+    if (c_beat > {4'd0, header_length[6:5]}) begin
+      keep_low = 6'd0;
+    end else if (c_beat == {4'd0, header_length[6:5]}) begin
+      keep_low = {1'b0, header_length[4:0]};
+    end else begin
+      keep_low = 6'd32;
+    end
+    if (untracked || found) begin
+      keep_high = 6'd0;
+    end else if (found_here) begin
+      keep_high = {1'b0, c_cut_position};
+    end else begin
+      keep_high = 6'd32;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -426,7 +436,19 @@ module tai_cutter (
 
   assign behind = c_tcp_start - table_seq;
   assign alert_now = c_live & c_sync & ~behind[31];
-  assign seq_now = c_rec_start + {63'd0, c_held_start};
+  // Add the held-header start with a prefix increment
+  logic [63:0] seq_carry;
+
+  always_comb begin
+    seq_carry = {c_rec_start[62:0], c_held_start};
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int i = 63; i >= span; i--) begin
+        seq_carry[i] = seq_carry[i] & seq_carry[i-span];
+      end
+    end
+  end
+
+  assign seq_now = c_rec_start ^ seq_carry;
 
   // Flag writes and events
   logic dropped;
@@ -518,6 +540,27 @@ module tai_cutter (
     {total_a, total_b} = wrap_add3(step_b[0], step_b[1], step_a[3]);
   end
 
+  // Fold the two sum words with the end-around carry, in one prefix network
+  logic [15:0] kept_sum;
+
+  always_comb begin
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] half_sum;
+    logic        wrap;
+    half_sum = total_a ^ total_b;
+    generate_bits = total_a & total_b;
+    propagate_bits = half_sum;
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 15; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    wrap = generate_bits[15];
+    kept_sum = half_sum ^ ({generate_bits[14:0], 1'b0} | ({propagate_bits[14:0], 1'b1} & {16{wrap}}));
+  end
+
   logic s6_push;
 
   assign s6_push = ~out_hold & s5_valid;
@@ -533,7 +576,7 @@ module tai_cutter (
   end
 
   // Output buffer, a main entry and a skid entry
-  localparam int ENTRY = 256 + 32 + 1 + 9 + 64 + 8 + 1 + 32 + 7 + 1 + 11 + 32 + 2;
+  localparam int ENTRY = 256 + 32 + 1 + 9 + 64 + 8 + 1 + 32 + 7 + 1 + 11 + 16 + 2;
 
   logic [ENTRY-1:0] entry_in;
   logic [ENTRY-1:0] main_entry;
@@ -545,7 +588,7 @@ module tai_cutter (
   logic             skid_load;
 
   assign entry_in = {s5_first, s5_divert, s5_data, s5_keep, s5_last, s5_slot, s5_seq, s5_desc, s5_alert,
-                     s5_tcp_seq, s5_header_length, s5_cut, s5_kept, s5_zero ? 32'd0 : {total_a, total_b}};
+                     s5_tcp_seq, s5_header_length, s5_cut, s5_kept, s5_zero ? 16'd0 : kept_sum};
   assign pop = main_valid & (main_divert | thr_ready);
   assign main_load = (s6_push & (~main_valid | pop)) | (pop & skid_valid);
   assign skid_load = s6_push & main_valid & ~pop;
@@ -603,12 +646,9 @@ module tai_cutter (
   logic [31:0]  out_keep;
   logic         out_last;
   logic [8:0]   out_slot;
-  logic [15:0]  out_sum_a;
-  logic [15:0]  out_sum_b;
-  logic [16:0]  out_sum;
 
   assign {main_first, main_divert, out_data, out_keep, out_last, out_slot, div_seq, div_desc, div_alert,
-          div_tcp_seq, div_hdr_len, div_cut, div_kept, out_sum_a, out_sum_b} = main_entry;
+          div_tcp_seq, div_hdr_len, div_cut, div_kept, div_kept_sum} = main_entry;
   assign skid_first = skid_entry[ENTRY-1];
   assign skid_divert = skid_entry[ENTRY-2];
 
@@ -625,9 +665,6 @@ module tai_cutter (
   assign div_keep = out_keep;
   assign div_slot = out_slot;
 
-  // Fold the two sum vectors into one's complement form
-  assign out_sum = {1'b0, out_sum_a} + {1'b0, out_sum_b};
-  assign div_kept_sum = out_sum[15:0] + {15'd0, out_sum[16]};
 
   assign busy_valid = {recent_divert, skid_valid, main_valid, s5_valid, skid4_valid};
   assign busy_slot = {recent_slot, skid_entry[ENTRY-292 -: 9], out_slot, s5_slot, skid4_slot};

@@ -140,6 +140,28 @@ module tai_ingress (
   logic         table_short [TAGS];
   logic         end_pending;
   logic [2:0]   end_tag;
+  logic         end_add;
+  logic [2:0]   end_add_tag;
+  logic [31:0]  end_base;
+  logic [31:0]  end_length;
+  logic [31:0]  end_sum;
+
+  // Prefix adder for the end sequence number
+  always_comb begin
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] half_sum;
+    half_sum = end_base ^ end_length;
+    generate_bits = end_base & end_length;
+    propagate_bits = half_sum;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 31; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    end_sum = half_sum ^ {generate_bits[30:0], 1'b0};
+  end
 
   // Locate the sequence number and data offset in this beat
   logic [7:0]   byte_zero;
@@ -181,6 +203,10 @@ module tai_ingress (
     if (rst) begin
       end_pending <= 1'b0;
       end_tag <= 3'd0;
+      end_add <= 1'b0;
+      end_add_tag <= 3'd0;
+      end_base <= 32'd0;
+      end_length <= 32'd0;
       for (int t = 0; t < TAGS; t++) begin
         table_bad[t] <= 1'b0;
         table_ihl4[t] <= 6'd0;
@@ -197,6 +223,8 @@ module tai_ingress (
     end else begin
       end_pending <= accept & in_tlast;
       end_tag <= tag_now;
+      end_add <= end_pending;
+      end_add_tag <= end_tag;
 
       // Open the entry on the first beat
       if (accept && !in_packet) begin
@@ -228,14 +256,18 @@ module tai_ingress (
         table_short[tag_now] <= 1'b1;
       end
 
-      // Derive the end sequence number one cycle after the last beat
+      // Take the payload length one cycle after the last beat, and add it in the next
       if (end_pending) begin
-        table_end_known[end_tag] <= 1'b1;
-        table_seq_end[end_tag] <= table_seq[end_tag] + 32'(table_seen[end_tag]) - 32'(table_header_length[end_tag]);
+        end_base <= table_seq[end_tag];
+        end_length <= 32'($signed({1'b0, table_seen[end_tag]}) - $signed({5'd0, table_header_length[end_tag]}));
         table_payload[end_tag] <= table_seen[end_tag] > 11'(table_header_length[end_tag]);
         if (table_seen[end_tag] < 11'(table_header_length[end_tag])) begin
           table_short[end_tag] <= 1'b1;
         end
+      end
+      if (end_add) begin
+        table_end_known[end_add_tag] <= 1'b1;
+        table_seq_end[end_add_tag] <= end_sum;
       end
     end
   end

@@ -150,6 +150,32 @@ module tai_record_tracker (
   assign position_in = again ? position_same : position_next;
   assign walk = again | (track_take & walk_fresh);
 
+  // Prefix adder for the position arithmetic behind the length bytes
+  function automatic logic [17:0] position_add(input logic [17:0] a, input logic [17:0] b);
+    logic [17:0] generate_bits;
+    logic [17:0] propagate_bits;
+    logic [17:0] half_sum;
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half_sum;
+    for (int span = 1; span < 18; span = span * 2) begin
+      for (int i = 17; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    return half_sum ^ {generate_bits[16:0], 1'b0};
+  endfunction
+
+  // Offsets that do not need the length are ready before the length bytes
+  logic signed [17:0] past_header;
+  logic signed [17:0] past_header_wrapped;
+  logic signed [17:0] position_wrapped;
+
+  assign past_header = position_in + 18'sd5;
+  assign past_header_wrapped = position_in + 18'sd5 - $signed({12'd0, bytes_in});
+  assign position_wrapped = position_in - $signed({12'd0, bytes_in});
+
   assign header_starts = position_in < $signed({12'd0, bytes_in}) + 18'sd4;
   assign header_ends = position_in < $signed({12'd0, bytes_in});
   assign cut_here = header_starts && position_in >= $signed({13'd0, low_in}) + 18'sd4 && !seg_gap;
@@ -158,9 +184,23 @@ module tai_record_tracker (
   assign record_length = {length_high, length_low};
   assign room = $signed({12'd0, bytes_in}) - position_in - 18'sd1;
   assign again_next = header_ends && !seg_gap && {2'b00, record_length} < room;
-  assign same_next = position_in + 18'sd5 + $signed({2'b00, record_length});
-  assign next_next = header_ends ? same_next - $signed({12'd0, bytes_in}) : position_in - $signed({12'd0, bytes_in});
+  assign same_next = position_add(past_header, {2'b00, record_length});
+  assign next_next = header_ends ? position_add(past_header_wrapped, {2'b00, record_length}) : position_wrapped;
   assign lost_here = seg_gap & header_starts;
+
+  // Next record number, a prefix increment
+  logic [63:0] rec_seq_carry;
+  logic [63:0] rec_seq_next;
+
+  always_comb begin
+    rec_seq_carry = {seg_rec_seq[62:0], 1'b1};
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int i = 63; i >= span; i--) begin
+        rec_seq_carry[i] = rec_seq_carry[i] & rec_seq_carry[i-span];
+      end
+    end
+    rec_seq_next = seg_rec_seq ^ rec_seq_carry;
+  end
 
   // Stage 4 register
   logic s4_gclk;
@@ -282,7 +322,7 @@ module tai_record_tracker (
             seg_lost <= 1'b1;
           end
           if (!seg_gap && header_ends) begin
-            seg_rec_seq <= seg_rec_seq + 64'd1;
+            seg_rec_seq <= rec_seq_next;
             position_same <= same_next;
           end
           if (!seg_gap && header_starts && !header_ends && position_in == $signed({12'd0, bytes_in})) begin

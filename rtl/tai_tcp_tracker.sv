@@ -92,6 +92,26 @@ module tai_tcp_tracker (
   assign hit3 = ev3_valid && ev3_slot == s2_slot;
   assign hit4 = ev4_valid && ev4_slot == s2_slot;
 
+  // Prefix subtractor, written out so synthesis does not share it behind a select
+  function automatic logic [31:0] difference(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] half_sum;
+    logic [31:0] carry;
+    half_sum = a ^ ~b;
+    generate_bits = a & ~b;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | propagate_bits[0];
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 31; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    carry = {generate_bits[30:0], 1'b1};
+    return half_sum ^ carry;
+  endfunction
+
   // Subtract from every candidate, then select, to keep the forward off the adder
   logic [31:0] distance_own;
   logic [31:0] distance_ahead;
@@ -100,10 +120,10 @@ module tai_tcp_tracker (
   logic [31:0] distance_first;
   logic [31:0] distance;
 
-  assign distance_own = ev3_tcp_seq - table_seq;
-  assign distance_ahead = ev4_tcp_seq - table_seq;
-  assign distance_lane = s2_tcp_seq - table_seq;
-  assign distance_segment = segment_tcp_seq - table_seq;
+  assign distance_own = difference(ev3_tcp_seq, table_seq);
+  assign distance_ahead = difference(ev4_tcp_seq, table_seq);
+  assign distance_lane = difference(s2_tcp_seq, table_seq);
+  assign distance_segment = difference(segment_tcp_seq, table_seq);
   assign distance_first = hit3 ? distance_own : (hit4 ? distance_ahead : distance_lane);
   assign distance = s2_first ? distance_first : distance_segment;
 
@@ -182,13 +202,41 @@ module tai_tcp_tracker (
                         ({1'b0, s2_beat} > start_beat ||
                          ({1'b0, s2_beat} == start_beat && {1'b0, tracked_start[4:0]} < s2_bytes));
 
-  // Move the expected number past the payload
-  logic [31:0] advance;
+  // Move the expected number past the payload, deciding per candidate
+  function automatic logic ahead_of(input logic [31:0] a, input logic [31:0] b);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] advance;
+    /* verilator lint_on UNUSEDSIGNAL */
+    advance = difference(a, b);
+    return ~advance[31] & (a != b);
+  endfunction
+
+  logic        ahead_own;
+  logic        ahead_ahead;
+  logic        ahead_lane;
+  logic        ahead_segment;
+  logic        ahead_start;
   logic        moves;
   logic [31:0] final_tcp_seq;
 
-  assign advance = table_seq_end - start_tcp_seq;
-  assign moves = table_end_known & table_payload & ~table_malformed & ~advance[31] & (advance != 32'd0);
+  assign ahead_own = ahead_of(table_seq_end, ev3_tcp_seq);
+  assign ahead_ahead = ahead_of(table_seq_end, ev4_tcp_seq);
+  assign ahead_lane = ahead_of(table_seq_end, s2_tcp_seq);
+  assign ahead_segment = ahead_of(table_seq_end, segment_tcp_seq);
+
+  always_comb begin
+    if (!s2_first) begin
+      ahead_start = ahead_segment;
+    end else if (hit3) begin
+      ahead_start = ahead_own;
+    end else if (hit4) begin
+      ahead_start = ahead_ahead;
+    end else begin
+      ahead_start = ahead_lane;
+    end
+  end
+
+  assign moves = table_end_known & table_payload & ~table_malformed & ahead_start;
   assign final_tcp_seq = moves ? table_seq_end : start_tcp_seq;
 
   // Stage 3 register
