@@ -52,6 +52,12 @@ class Builder:
         self.stimulus.append(f"V {slot} {description:02x}")
         self.model.verdict(slot, description)
 
+    def ordered(self, slot, tcp_seq, rec_seq, description, key_cycles):
+        # Install first, then the verdict, then the next segment of the slot
+        self.stimulus.append(f"O {slot} {tcp_seq:08x} {rec_seq:016x} {description:02x} {key_cycles}")
+        self.model.install(slot, b"", False, b"", b"", tcp_seq, rec_seq)
+        self.model.verdict(slot, description)
+
     def wait(self, cycles):
         self.stimulus.append(f"W {cycles}")
 
@@ -265,6 +271,30 @@ def build(seed):
     builder.stream_segment(33, 70000, 20)
     builder.verdict(33, 0x14)
     builder.stream_segment(33, 70020, 40)
+
+    # Install waiting on key reads, a verdict behind it and a segment right behind both
+    for index, key_cycles in enumerate((0, 1, 3)):
+        slot = 70 + index
+        builder.open_stream(slot, 500, 20, [30, 30, 30])
+        builder.stream_segment(slot, 500, 40)
+        builder.wait(12)
+        old = builder.streams[slot]["data"]
+        builder.streams[slot] = {"data": bytes([0x17, 0x03, 0x03, 0, 20]) + old[5:25] + old[:40], "base": 9000}
+        builder.ordered(slot, 9000, 7 + index, 0x50 + index, key_cycles)
+        builder.stream_segment(slot, 9000, 40)
+        builder.wait(12)
+
+    # The same with the egress held, so the install waits at the cut stage behind a
+    # three-beat segment and the segment behind it closes up in the skid entry
+    builder.open_stream(73, 500, 20, [30, 30, 30])
+    builder.open_stream(74, 0, 0, [80, 80])
+    builder.wait(12)
+    builder.streams[73] = {"data": builder.streams[70]["data"], "base": 9000}
+    builder.setting("H", 20)
+    builder.stream_segment(74, 0, 50)
+    builder.ordered(73, 9000, 11, 0x5A, 0)
+    builder.stream_segment(73, 9000, 40)
+    builder.wait(20)
 
     # Sequence number in the second beat, which arrives late
     builder.setting("P", 6)

@@ -13,6 +13,7 @@ module tb_pipeline;
   logic [8:0]   in_tuser;
   logic         inst_valid;
   logic         inst_ready;
+  logic         inst_full;
   logic [8:0]   inst_slot;
   logic [31:0]  inst_tcp_seq;
   logic [63:0]  inst_rec_seq;
@@ -72,7 +73,7 @@ module tb_pipeline;
     .in_tuser     (in_tuser),
     .inst_valid   (inst_valid),
     .inst_ready   (inst_ready),
-    .inst_full    (inst_valid),
+    .inst_full    (inst_full),
     .inst_slot    (inst_slot),
     .inst_tcp_seq (inst_tcp_seq),
     .inst_rec_seq (inst_rec_seq),
@@ -393,8 +394,11 @@ module tb_pipeline;
   endtask
 
   // Offer installs on their own, so the segment driver never waits on them
+  // An install can first wait a few key-read cycles, full but not valid.
   int   install_requests;
   int   install_served;
+  int   key_cycles;
+  int   key_left;
   logic install_taken;
 
   always @(negedge clk) begin
@@ -403,22 +407,29 @@ module tb_pipeline;
 
   always @(posedge clk) begin
     if (rst) begin
-      inst_valid <= 1'b0;
+      inst_full <= 1'b0;
+      key_left <= 0;
     end else if (install_taken) begin
-      inst_valid <= 1'b0;
+      inst_full <= 1'b0;
       install_served <= install_served + 1;
-    end else if (!inst_valid && install_served < install_requests) begin
-      inst_valid <= 1'b1;
+    end else if (!inst_full && install_served < install_requests) begin
+      inst_full <= 1'b1;
+      key_left <= key_cycles;
+    end else if (key_left != 0) begin
+      key_left <= key_left - 1;
     end
   end
+
+  assign inst_valid = inst_full && key_left == 0;
 
   // Drive the inputs from the stimulus file
   int thr_stall_percent;
   int gap_percent;
   int pause_after_first;
+  int thr_hold_until;
 
   always @(posedge clk) begin
-    thr_ready <= ($urandom % 100) >= 32'(thr_stall_percent);
+    thr_ready <= cycle >= thr_hold_until && ($urandom % 100) >= 32'(thr_stall_percent);
     div_free <= ($urandom % 100) >= 32'(thr_stall_percent);
   end
 
@@ -427,6 +438,7 @@ module tb_pipeline;
   int compare_wait_cycles;
   int convert_cycles;
   int divert_wait_cycles;
+  int key_hold_cycles;
 
   always @(negedge clk) begin
     if (!rst) begin
@@ -434,6 +446,7 @@ module tb_pipeline;
       compare_wait_cycles += int'(dut.compare_wait & dut.track_take);
       convert_cycles += int'(dut.u_record_tracker.convert_stall & ~dut.cut_full & ~dut.again);
       divert_wait_cycles += int'(dut.u_cutter.start_stall & ~dut.u_cutter.out_hold);
+      key_hold_cycles += int'(inst_full & ~inst_valid & (dut.u_ingress.buffer_behind != '0));
     end
   end
 
@@ -458,6 +471,8 @@ module tb_pipeline;
     int           full_last;
     int           full_beats;
     int           drain;
+    int           keys;
+    int           verdict_busy;
 
     rst = 1'b1;
     in_tvalid = 1'b0;
@@ -500,7 +515,42 @@ module tb_pipeline;
             #1;
           end
         end
+      end else if (kind == "O") begin
+        // Install held by key reads, then a verdict and a segment of its slot behind it
+        code = $fscanf(handle, "%d %h %h %h %d", slot, tcp_seq, rec_seq, value, keys);
+        inst_slot = 9'(slot);
+        inst_tcp_seq = tcp_seq;
+        inst_rec_seq = rec_seq;
+        key_cycles = keys;
+        install_requests++;
+        @(posedge clk);
+        #1;
+        verdict_busy = 1;
+        fork
+          begin
+            int ready;
+            vset_slot = 9'(slot);
+            vset_desc = 8'(value);
+            vset_valid = 1'b1;
+            do begin
+              @(negedge clk);
+              ready = int'(vset_ready);
+              if (ready != 0 && install_served != install_requests) begin
+                fail($sformatf("verdict of slot %0d taken ahead of its install", slot));
+              end
+              @(posedge clk);
+              #1;
+            end while (ready == 0);
+            vset_valid = 1'b0;
+            key_cycles = 0;
+            verdict_busy = 0;
+          end
+        join_none
       end else if (kind == "V") begin
+        while (verdict_busy != 0) begin
+          @(posedge clk);
+          #1;
+        end
         code = $fscanf(handle, "%d %h", slot, value);
         vset_slot = 9'(slot);
         vset_desc = 8'(value);
@@ -518,6 +568,9 @@ module tb_pipeline;
         #1;
       end else if (kind == "R") begin
         code = $fscanf(handle, "%d", thr_stall_percent);
+      end else if (kind == "H") begin
+        code = $fscanf(handle, "%d", value);
+        thr_hold_until = cycle + value;
       end else if (kind == "G") begin
         code = $fscanf(handle, "%d", gap_percent);
       end else if (kind == "P") begin
@@ -625,7 +678,9 @@ module tb_pipeline;
              write_buffer_peak);
     $display("stall cycles: extra header %0d, compare wait %0d, conversion %0d, diversion wait %0d", again_cycles,
              compare_wait_cycles, convert_cycles, divert_wait_cycles);
-    if (again_cycles == 0 || divert_wait_cycles == 0 || compare_wait_cycles == 0 || convert_cycles == 0) begin
+    $display("key-read cycles with a segment held behind its install: %0d", key_hold_cycles);
+    if (again_cycles == 0 || divert_wait_cycles == 0 || compare_wait_cycles == 0 || convert_cycles == 0 ||
+        key_hold_cycles == 0) begin
       fail("a stall kind the cases aim at was never reached");
     end
     $display("FIGURE through_latency_cycles %0d (%0d segments at full rate)", latency_peak, latency_count);
