@@ -111,7 +111,7 @@ module reset_x_tb;
       checked++;
       if (unknown_outputs() != "") begin
         if (unknown < 10) begin
-          $display("ERROR: %s: unknown at %0t ns:%s", phase, $realtime, unknown_outputs());
+          $display("ERROR: %s: unknown at %0.1f ns:%s", phase, $realtime, unknown_outputs());
         end
         unknown++;
       end
