@@ -54,12 +54,8 @@ set seq_lib [lsearch -inline $slow_libs *SEQ_LVT_SS*]
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt -purge
 
-# Map logic for delay over all three flavours
-set constraint_file $out_dir/abc.constr
-set channel [open $constraint_file w]
-puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
-puts $channel "set_load 3.9"
-close $channel
+# Map logic for delay over all three flavours. ABC gets no load model, so it
+# adds no buffers; repair buffers the placed nets instead.
 set liberty_args {}
 foreach lib $slow_libs {
     if {[string match *fakeram* $lib]} {
@@ -67,7 +63,7 @@ foreach lib $slow_libs {
     }
     lappend liberty_args -liberty $lib
 }
-abc -D $::env(ABC_DELAY_PS) -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+abc -D $::env(ABC_DELAY_PS) {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 # Tie constants and split buses
