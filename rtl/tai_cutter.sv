@@ -38,7 +38,9 @@ module tai_cutter (
   input  logic [6:0]   table_header_length,
 
   // Slot flags
+  input  logic         s3_first,
   input  logic [8:0]   s3_slot,
+  output logic         read_flag_request,
   output logic [8:0]   read_flag_slot,
   input  logic         read_flag_pending,
   input  logic         read_flag_closed,
@@ -138,10 +140,11 @@ module tai_cutter (
     end
   end
 
-  // Read the flags as a beat enters stage 4, then keep them current
+  // Read the flags as a first beat enters stage 4, then keep them current
   logic [9:0] flags4;
   logic [9:0] flags4_now;
 
+  assign read_flag_request = s4_load & s3_first;
   assign read_flag_slot = s3_slot;
   assign flags4_now = flags_now(flags4, s4_slot, written_install, written_cut, written_slot, written_verdict,
                                 written_verdict_slot, written_desc);
@@ -149,7 +152,7 @@ module tai_cutter (
   always_ff @(posedge clk) begin
     if (rst) begin
       flags4 <= 10'd0;
-    end else if (s4_load) begin
+    end else if (read_flag_request) begin
       flags4 <= {read_flag_pending, read_flag_closed, read_flag_desc};
     end else begin
       flags4 <= flags4_now;

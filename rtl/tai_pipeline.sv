@@ -233,6 +233,7 @@ module tai_pipeline (
   logic         flag_cut;
   logic         flag_lost;
   logic [8:0]   flag_slot;
+  logic         read_flag_request;
   logic [8:0]   read_flag_slot;
   logic         read_flag_pending;
   logic         read_flag_closed;
@@ -384,6 +385,7 @@ module tai_pipeline (
     .flag_cut          (flag_cut),
     .flag_lost         (flag_lost),
     .flag_slot         (flag_slot),
+    .read_flag_request (read_flag_request),
     .read_flag_slot    (read_flag_slot),
     .read_flag_pending (read_flag_pending),
     .read_flag_closed  (read_flag_closed),
@@ -560,7 +562,9 @@ module tai_pipeline (
     .table_malformed     (cut_malformed),
     .table_seq           (cut_seq),
     .table_header_length (cut_header_length),
+    .s3_first            (s3_first),
     .s3_slot             (s3_slot),
+    .read_flag_request   (read_flag_request),
     .read_flag_slot      (read_flag_slot),
     .read_flag_pending   (read_flag_pending),
     .read_flag_closed    (read_flag_closed),

@@ -98,7 +98,8 @@ module tai_session (
   input  logic         flag_lost,
   input  logic [8:0]   flag_slot,
 
-  // Flag read for the cut stage
+  // Flag read for the cut stage, shared with the status read
+  input  logic         read_flag_request,
   input  logic [8:0]   read_flag_slot,
   output logic         read_flag_pending,
   output logic         read_flag_closed,
@@ -263,25 +264,45 @@ module tai_session (
     end
   end
 
-  // The description is written with the pending flag
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (verdict_take && vset_slot == 9'(s) && !flag_pending[s] && !flag_closed[s]) begin
-        flag_desc[s] <= vset_desc;
-      end
+  // The description is written with the pending flag, through a clock gate per slot
+  for (genvar s = 0; s < SLOTS; s++) begin : g_desc
+    logic desc_write;
+    logic desc_gclk;
+
+    assign desc_write = verdict_take && vset_slot == 9'(s) && !flag_pending[s] && !flag_closed[s];
+
+    tai_clock_gate u_gate (
+      .clk     (clk),
+      .en      (desc_write),
+      .test_en (test_en),
+      .gclk    (desc_gclk)
+    );
+
+    logic [7:0] desc_q;
+
+    always_ff @(posedge desc_gclk) begin
+      desc_q <= vset_desc;
     end
+
+    assign flag_desc[s] = desc_q;
   end
 
-  assign read_flag_pending = flag_pending[read_flag_slot];
-  assign read_flag_closed = flag_closed[read_flag_slot];
-  assign read_flag_desc = flag_desc[read_flag_slot];
+  // One read port, the cut stage first and the status register in its free cycles
+  logic [8:0]  flag_read_slot;
+  logic [11:0] flag_read_word;
+
+  assign flag_read_slot = read_flag_request ? read_flag_slot : stat_slot;
+  assign flag_read_word = {flag_desc[flag_read_slot], flag_sync[flag_read_slot], flag_closed[flag_read_slot],
+                           flag_pending[flag_read_slot], flag_live[flag_read_slot]};
+  assign read_flag_pending = flag_read_word[1];
+  assign read_flag_closed = flag_read_word[2];
+  assign read_flag_desc = flag_read_word[11:4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stat_flags <= 16'd0;
-    end else begin
-      stat_flags <= {flag_desc[stat_slot], 4'd0, flag_sync[stat_slot], flag_closed[stat_slot],
-                     flag_pending[stat_slot], flag_live[stat_slot]};
+    end else if (!read_flag_request) begin
+      stat_flags <= {flag_read_word[11:4], 4'd0, flag_read_word[3:0]};
     end
   end
 
