@@ -282,8 +282,23 @@ module tai_ingress (
   assign tcp_payload = table_payload[tcp_tag];
   assign tcp_malformed = table_bad[tcp_tag] | table_short[tcp_tag];
 
-  assign cut_complete = table_end_known[cut_tag] |
-                        (table_header_known[cut_tag] & table_seen[cut_tag] >= 11'(table_header_length[cut_tag]));
+  // Register the headers-complete bit of every entry. It lags the table by a
+  // cycle, which only delays a waiting first beat, because an entry is reopened
+  // long before its new segment can reach the cut stage.
+  logic [TAGS-1:0] table_complete;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_complete <= '0;
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        table_complete[t] <= table_end_known[t] |
+                             (table_header_known[t] & table_seen[t] >= 11'(table_header_length[t]));
+      end
+    end
+  end
+
+  assign cut_complete = table_complete[cut_tag];
   assign cut_malformed = table_bad[cut_tag] | table_short[cut_tag] | ~table_seq_known[cut_tag];
   assign cut_seq = table_seq[cut_tag];
   assign cut_header_length = table_header_length[cut_tag];
