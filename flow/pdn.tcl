@@ -19,17 +19,22 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Bump straps, one grid of both rails at 25 um, so each rail repeats at 50 um
-# under its own bumps (VDD at 25 + 50 n um, VSS at 50 n um, on the die).
+# Bump straps. The bumps sit on one 50 um grid at (25 + 50 i, 25 + 50 j) um
+# on the die, VDD and VSS alternating. Under every bump column and row run a
+# VDD strap 4 um before the bump's centre and a VSS strap 4 um after it, so
+# that a 16 um pad covers a strap of each rail and feeds its own.
 set bump_pitch 50.0
 set strap_width 1.6
+set strap_step 8.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set core_box [[ord::get_db_block] getCoreArea]
-set die_to_core_x [expr {[$core_box xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set die_to_core_y [expr {[$core_box yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$bump_pitch / 2 - $strap_width}] \
-    -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - $die_to_core_y - $strap_width / 2}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$bump_pitch / 2 - $strap_width}] \
-    -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - $die_to_core_x - $strap_width / 2}] -starts_with POWER
+set core_x [expr {[$core_box xMin] / double($dbu)}]
+set core_y [expr {[$core_box yMin] / double($dbu)}]
+set first_strap [expr {$bump_pitch / 2 - $strap_step / 2}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_step - $strap_width}] \
+    -pitch $bump_pitch -offset [expr {$first_strap - $core_y}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_step - $strap_width}] \
+    -pitch $bump_pitch -offset [expr {$first_strap - $core_x}] -starts_with POWER
 
 # Vias; the cut pitches hold the deck's spacing on V6 to V8, which pdngen's
 # default arrays break above M6.
