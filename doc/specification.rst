@@ -9,10 +9,10 @@ alert sealed with AES-GCM under the session's own key, followed by a TCP reset.
 The firewall chip carries eight copies, one per port.
 
 The block is one flat level, ``grossular_tai``, built in ASAP7 for 1.0 GHz at
-the SS corner (0.63 V, 100 C). It holds about 50,000 placed instances (an
-estimate until the first synthesis gives the count) and ten SRAM macros. Its
-one parameter, ``GHASH_DIGIT``, sets the width of the GHASH multiplier digit
-(32 bits, with 16 and 64 also supported).
+the SS corner (0.63 V, 100 C). It holds ten SRAM macros and the standard
+cells counted under Sizes. Its one parameter, ``GHASH_DIGIT``, sets the width
+of the GHASH multiplier digit. The block is built with 16, and 32 and 64 are
+also supported.
 
 The ports, the register map, the TAP registers and the ordering rules at the
 ports are given in ``interface.rst``.
@@ -85,6 +85,12 @@ of the record after the second, which is more than the gap plus the fourth
 segment (2,920 bytes), so the fourth segment is tracked. The lost bytes come
 back later as a retransmission and pass untouched.
 
+The payload length is known only at a segment's last beat, so the tracker
+applies the gap rule while it walks. It lowers B by g at once, and the slot
+leaves sync at once when g is above B or header bytes are held, or later when
+a header position is reached inside the payload. The result equals that of the
+rule applied to the whole segment, which the session model checks.
+
 The record tracker walks the tracked bytes. While B is above 0, a byte is
 record body and B falls by one. When B reaches 0, the next 5 bytes are a record
 header (type, version, length), and the header may be split across segments by
@@ -101,26 +107,47 @@ verdict on a slot that is not valid sets pending too, and its cut then sends a
 reset only.
 
 Every segment of a pending slot that reaches the cut stage is diverted into an
-inject buffer instead of going straight to egress. The two buffers are used in
-turn and replayed in the order of diversion, so the order within a slot is
-kept. The cut point is the first payload position, within this segment's
-tracked range, at which a record ends (where a header would start). Two cases
-differ:
+inject buffer instead of going straight to egress. A malformed segment is never
+diverted. The two buffers are used in turn and replayed in the order of
+diversion, so the order within a slot is kept.
 
-* A segment that starts tracked at a header position with no held bytes has its
-  cut point at the payload start, so no payload is kept.
-* For a slot that is out of sync or not valid, the cut point is the payload
-  start. This includes the segment that takes the slot out of sync, and a
-  segment without payload.
+The cut point is the first payload position in the segment's tracked range at
+which a record header would start. Because it is a payload position, a record
+that ends on the segment's last payload byte gives no cut point in that
+segment. The cases are as follows, where S is the segment's sequence number and
+E the expected one:
 
-In a valid, in-sync slot, a segment without a cut point (a retransmission, a
-segment without payload, or one in which no record ends) is replayed
-unchanged, and the slot stays pending.
-A record that ends on the segment's last payload byte gives no cut point in
-that segment, so the next segment of the slot is cut at its payload start. With a cut point, the
-slot is closed and the replay sends, back to back, the cut segment, the alert
-segment (only when the slot was valid and in sync) and the reset segment. Every
-later segment of a closed slot is dropped, and nothing of it leaves at egress.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Segment
+     - Cut point
+     - Alert
+   * - A record ends inside the tracked range
+     - where the next header would start
+     - sent
+   * - The tracked range starts at a header position with no held bytes
+     - the first tracked byte, so nothing is kept when S = E, and E - S bytes
+       are kept for an overlapping segment
+     - sent
+   * - The slot is not valid or out of sync when the segment starts, with or
+       without payload
+     - the payload start
+     - none
+   * - The segment takes the slot out of sync
+     - the payload start
+     - none
+   * - Valid, in-sync slot, and no record ends in the tracked range (a
+       retransmission, a segment without payload, or a record ending on the
+       last payload byte)
+     - none, so the segment is replayed unchanged and the slot stays pending
+     - none
+
+With a cut point, the slot is closed and the replay sends, back to back, the
+cut segment, the alert segment (when the table gives one) and the reset
+segment. Every later segment of a closed slot is dropped, malformed ones
+included, and nothing of it leaves at egress.
 
 Segment formats
 ~~~~~~~~~~~~~~~
@@ -174,100 +201,159 @@ contends for the stages.
 =====  ======================  ===================================================
 Stage  Unit                    Work
 =====  ======================  ===================================================
-1      ``tai_ingress``         ingress skid register (``in_tready`` from a flop)
-2      ``tai_ingress``         header capture over up to four beats, state SRAM
-                               read at the first beat
-3      ``tai_session``         SRAM data, forward from later stages and the
-                               write-back buffer, slot compare for the tracker
-                               forward
+1      ``tai_ingress``         three-beat input buffer (``in_tready`` from a
+                               flop), header capture
+2      ``tai_ingress``         transaction register, state macro read as a first
+                               beat enters
+3      ``tai_session``         read data merged with the write-back buffer and
+                               with states completed since the read
 4      ``tai_tcp_tracker``     sequence compare, gap rule, payload window
 5      ``tai_record_tracker``  header walk, next-header position, forward from
-                               its own output register
-6      ``tai_cutter``          flag read, cut and drop, diversion, kept-byte sum
-7      ``tai_cutter``          checksum alignment, through register (``thr_*``)
+                               its own output register, write-back
+6      ``tai_cutter``          flags, cut and drop, diversion, kept-byte sum
+7      ``tai_cutter``          output register toward egress and the inject
+                               buffers
 8      ``tai_egress``          arbitration between through traffic and replay
 9      ``tai_egress``          output register and skid buffer
 =====  ======================  ===================================================
 
 The pipeline moves one beat per cycle. It stalls in these cases only:
 
-* one extra cycle for each extra record header in a beat,
-* one extra cycle for a one-beat segment, because ingress inserts a bubble, so
-  segments start at most every other cycle,
-* one ingress cycle for each context install,
-* at ingress, for a new segment of a slot whose install is waiting for the
-  slot to drain, so that the slot's traffic cannot hold the install off for
-  good,
-* while a replay holds the egress port, which the replay takes at a packet
-  boundary,
-* while a pending slot's segment is at the cut stage and both inject buffers
-  are busy,
-* while ``out_tready`` is low.
+* A beat that holds more than one record header takes one extra cycle in the
+  record tracker for each extra header.
+* After a one-beat segment, ingress leaves one empty cycle, so segments start
+  at most every other cycle. The empty cycle travels down the pipeline like a
+  beat and is never closed up by a stall. With at least 40 bytes of headers, a
+  one-beat segment is always malformed.
+* Each context install takes one ingress cycle.
+* While an install waits in the context register, the first beat of a new
+  segment of its slot is held in the input buffer until the install enters.
+  The buffer takes two more beats, and then ``in_tready`` falls, so all traffic
+  behind that segment waits. Without this hold, the slot's traffic could keep
+  the install out for good.
+* The first segment of a slot behind an install of that slot starts one cycle
+  after the install, at ingress and again at the cut stage, so that a verdict
+  waiting on the install is written before the segment reads the flags.
+* Ingress starts no segment and no install while three of the four write-back
+  buffer entries are full.
+* A beat waits one cycle at the TCP compare, and one at the record tracker,
+  when the segment's sequence number or data offset reached ingress after its
+  first beat had reached the compare. This happens only when ``in_tvalid``
+  falls inside the headers.
+* A pending slot's first beat waits at the cut stage until the segment's
+  headers have all arrived and the inject buffer next in turn is free.
+* A replay holds the egress port. The replay takes the port at every packet
+  boundary at which it is waiting.
+* ``out_tready`` is low.
 
-Stalls travel back one stage per cycle through skid registers, and each
-stage's enable drives the clock gates of its registers.
+Stalls travel back through skid registers, and each stage's enable drives the
+clock gates of its registers.
 
 Record-state loop
 ~~~~~~~~~~~~~~~~~
 
-The record and TCP state of each slot live in single-port macros and are read
-at a segment's first beat and written after its last. A following segment of
-the same slot can read before that write lands. When two segments of a slot
-follow each other, the older one's final state exists only when its last beat
-leaves the record tracker, one cycle before the younger one's first payload
-beat enters it. The forward is therefore made at the tracker's input from the
-tracker's own output register, with the slot compare one stage earlier. States
-that have left the tracker but are not yet written, in later stages or in the
-write-back buffer, are forwarded at the same point. A written state stays in
-the forward search until every segment that read the macro before that write
-has passed its forward point. The TCP state is forwarded in the same way at the
-sequence compare.
+The record and TCP state of each slot live in single-port macros. A segment
+reads them as its first beat enters stage 2, and an install does not read.
+The state is written back when the record tracker completes a segment's last
+beat or an install, so every segment writes back, even when nothing moved. The
+read has the macro port. Every write-back goes into a write-back buffer of
+four entries shared by both slot halves, and the oldest entry is written in
+any cycle in which its half is not read.
 
-The critical loop is register, forward select, byte select, 16-bit add and
-register. Two headers in one beat take two cycles.
+A later segment of the same slot can read before that write lands. A first
+beat therefore takes its state, newest first, from:
 
-A write-back that meets a read on the same macro waits in a small write-back
-buffer, which the forward searches like any newer state. A context install
-enters the state pipeline as a transaction of its own at ingress, so it is
-ordered with the segments around it. It waits while a segment of its slot is
-between ingress and the cut stage, and while an inject buffer or the alert
-engine holds its slot.
+#. the record tracker's output register, when the beat enters the tracker
+   behind the end of a segment or install of the same slot (the TCP state
+   likewise from the sequence compare's own output),
+#. every state of its slot that the tracker completes while the beat is
+   between its read and the tracker, which replaces the beat's read data,
+#. the write-back buffer, newest entry first, as the read data arrives,
+#. the read data.
 
-The pending and closed flags are read at the cut stage, not at ingress, and
-the previous cycle's cut is forwarded by slot compare. A segment right behind a
-cut segment of the same slot is therefore dropped.
+The second item keeps a written state visible to every segment that read the
+macro before the write, through any stall. The critical loop is register,
+forward select, byte select, 16-bit add and register. Two headers in one beat
+take two cycles.
+
+Installs and flags
+~~~~~~~~~~~~~~~~~~
+
+A context install enters the state pipeline at ingress as a one-cycle
+transaction of its own, so it is ordered with the segments around it. It sets
+the slot state as it passes the trackers, is written back like a last beat,
+and makes the slot valid, not pending and not closed at the cut stage. It
+enters only between segments, and only when all of these hold:
+
+* no beat of its slot is between ingress and the end of the cut stage, apart
+  from segments held at ingress behind it,
+* neither inject buffer and not the alert engine holds its slot,
+* no verdict of its slot accepted before it still waits at the verdict port,
+* the alert engine reads no key in that cycle,
+* the write-back buffer has room, as the stall list gives.
+
+``ctx_ready`` rises one cycle after the install has entered.
+
+The pending and closed flags and the description are read as a segment's
+first beat enters the cut stage. In every later cycle the install, cut and
+verdict written in the cycle before are applied to them by slot compare. A
+segment right behind a cut segment of the same slot is therefore dropped, and
+a segment right behind an install or a verdict of its slot sees it.
+
+A verdict is applied to the flags when it leaves the verdict port register. It
+waits there for exactly the installs of its slot that were accepted before it,
+and it is applied after the last of them has cleared the flags. A verdict that
+already waits when an install of its slot is accepted goes first, and the
+install then clears it.
 
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Two Murphi models, run by ``make model``, check these rules at the smallest
-size at which requests collide. ``session`` covers segments in order,
-retransmitted, overlapping and after a gap, verdicts, installs, cuts and core
-resets on two slots. ``pipeline`` follows the record-state pipeline cycle by
-cycle, with its forwards, the write-back buffer, install transactions and the
-flag forward at the cut stage, and only the stalls listed above. Both check
-ownership, data, order and deadlock. ``models.rst`` gives what each model
-leaves out, its run time, and the write-back buffer depth that the pipeline
-needs.
+Two Murphi models check these rules at the smallest size at which requests
+collide. ``models.rst`` gives their scope, what they leave out, their results
+and how to run them. The design decisions they forced are the second forward
+item above, the empty cycle after a one-beat segment kept through stalls, the
+flag forward at the cut stage, the ingress hold behind a waiting install, the
+verdict that waits for exactly the installs ahead of it, and the inject buffer
+that stays busy until the alert engine returns a discarded job. The pipeline
+model checks a write-back buffer of two entries per macro half without a
+stall. The RTL uses the shared four-entry buffer with the ingress stall at
+three entries, which only the testbenches cover.
 
 Inject buffers and alert engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each inject buffer holds 64 beats. The worst case is a 48-beat cut segment, a
 5-beat alert (120 bytes of headers and 24 of payload) and a 4-beat reset, 57
-beats in all. A buffer is busy from its first diverted beat to the end of its
-replay.
+beats in all.
 
-The alert engine (``tai_alert``) starts at the first diverted beat, because the
-slot, key, record sequence number and description are all known then. Only
-the alert's and the reset's TCP sequence numbers and checksums wait for the
-cut. The AES round takes two cycles with a register inside the S-box, and the
+The alert engine (``tai_alert``) takes one job at a time. A job starts when the
+first beat of a segment is diverted, if the slot is valid and in sync and the
+segment does not start after a gap, because the slot, key, record sequence
+number and description are all known then. Only the alert's and the reset's
+TCP sequence numbers and checksums wait for the cut. When the segment then has
+no cut point, the result is discarded. A buffer is busy from its first
+diverted beat to the end of its replay, and a buffer with a job replays only
+after the engine has returned that job's result, even one that is discarded.
+
+The AES round takes two cycles with a register inside the S-box, and the
 counter blocks E(J0) and E(J0+1) are interleaved, so both are done in 20
 cycles for AES-128 and 28 for AES-256. A GHASH product takes 128 / GHASH_DIGIT
-cycles, and the product of the additional data overlaps the AES. The engine's
-latency is about 50 cycles (an estimate from this count, to be measured), so
-two buffers sustain one alert every 64 cycles at a digit of 32 or 64, and one
-every 96 cycles at 16.
+cycles, and the product of the additional data overlaps the AES. The unit
+benches measure the figures below.
+
+================================================  ==========================
+Measurement                                       Cycles
+================================================  ==========================
+Alert engine, start to result, AES-256, at        52, 44 and 40
+``GHASH_DIGIT`` 16, 32 and 64
+Alert engine with AES-128                         8 fewer than AES-256
+Buffer busy, 48-beat segment cut to 1,452 bytes,  109
+44-cycle engine
+================================================  ==========================
+
+The ``workload`` run measures one alert every 51 cycles with verdicts queued
+on 1,536-byte segments.
 
 The S-boxes use the composite field GF(((2^2)^2)^2) as in "Fault Detection
 Structures of the S-boxes and the Inverse S-boxes for the Advanced Encryption
@@ -293,8 +379,8 @@ Macro                  Count  Contents                 Organization
 Each macro sits behind a ``tai_sram_WORDSxBITS`` wrapper that holds its BIST
 multiplexer and comparator. The key and IV macros of a slot half are read in
 the same cycle. A key write never falls in a cycle with a key read, and the
-write waits one cycle instead. The flags and descriptions of all 512 slots are
-flops (512 x 11 bits), so a verdict never competes with the pipeline for a
+install waits one cycle instead. The flags and descriptions of all 512 slots are
+flops (512 x 12 bits with the in-sync flag), so a verdict never competes with the pipeline for a
 macro port.
 
 Units
@@ -381,18 +467,20 @@ Macro                  Count  Size (um)       Area (um2)     Total (um2)
 Total                  10                                    18,497.6
 =====================  =====  ==============  =============  ============
 
-With about 8,000 um2 of standard cells (an estimate, which the first synthesis
-replaces), the core is (8,000 + 18,498) / 0.56 = 47,300 um2. At 1.6:1, long side
-east-west, that is 275 um by 172 um. The floorplan script computes the outline
-from the synthesized cell area in the same way, and a script of the project's
-own measures the utilization after global placement of the scan-inserted
-netlist.
+The first synthesis of the whole block gives 105,305 standard cells. Counted
+as the floorplan stage counts them, with every flop that goes on a chain taken
+as its scan version, they cover 15,474 um2. The core is then
+(15,474 + 18,498) / 0.56 = 60,700 um2, and about 61,000 um2 with the tap
+cells. At 1.6:1, long side east-west, that is 312 um by 195.5 um. The
+floorplan stage computes the outline in the same way from the synthesized
+netlist on every run, and a script of the project's own measures the
+utilization after global placement of the scan-inserted netlist.
 
-Two 84 um macro rows need 168 um of the 172 um height, which leaves 4 um for
-cells and channels. The north row of 256x256 macros therefore starts east of
-the state macros and never shares an x range with them. Under the north row
-88 um of height is left, and in the east the 46.8 um inject buffers leave about
-41 um above them.
+Two 84 um macro rows need 168 um of the 195.5 um height, which would leave
+27.5 um between them where they share an x range. The north row of 256x256
+macros therefore starts east of the state macros and never shares an x range
+with them. Under the north row 111.5 um of height is left, and in the east
+the 46.8 um inject buffers leave about 64 um above them.
 
 Regions
 ~~~~~~~
@@ -426,7 +514,7 @@ Power grid
 The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps under the
 bumps. The bumps sit on one 50 um grid shared by both rails, with VDD and VSS
 alternating along each row and column, so each rail has one bump per
-5,000 um2. The 47,300 um2 core holds about 19 bump sites, 9 or 10 a rail. Each
+5,000 um2. The die holds 24 bump sites, 12 a rail. Each
 bump lands on a 16 um pad over wide M9 straps, and the drop analysis feeds the
 rail only at points on the straps under its own bumps' pads.
 
@@ -454,24 +542,33 @@ the qualification, and the chain script inserts the flops between them.
 These flops are not on any chain, and the chain script refuses them by name:
 
 * every stage of every reset synchronizer,
-* the test-mode, BIST select and BIST start synchronizers in ``tai_test_ctrl``,
-* the key-clear sequencer, the key-clear flag and the reset-hold counter,
-* the TAP's own registers.
+* every flop of ``tai_test_ctrl``: the test-mode, BIST select and BIST start
+  synchronizers and their edge detectors, the reset-hold counter, the
+  key-clear sequencer and flag, the scan qualifier and the BIST status,
+* every flop of ``tai_tap``.
 
-The key-clear flag gates ``scan_en``. Every flop that can set or reset the flag
-is in this list, because on a chain it would load a 0 during shift, the
-qualified ``scan_en`` would fall and the shift would turn into a capture.
+The key-clear flag gates ``scan_en``. Every flop that feeds the qualified
+``scan_en``, or the core reset that clears the flag, is in this list, because
+on a chain it could load a 0 during shift, the qualified ``scan_en`` would fall
+and the shift would turn into a capture.
 
 Key clear and test mode
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 You enter test mode by setting bit 0 of the TAP's TEST_CTRL register. The
-synchronized rise in the ``clk`` domain starts the key clear, which clears in a
-few cycles every flop that holds key material: the context input register, the
+synchronized test mode starts the key clear, which clears for four ``clk``
+cycles every flop that holds key material: the context input register, the
 AES key, round key and state registers, H, the GHASH accumulator, the nonce and
-the tag mask. It then sets the key-clear flag, which you read as BIST_STATUS
-bit 14. ``scan_en`` and ``scan_out`` have no effect until the synchronized test
-mode and the flag are both set, so the first shift can only unload zeros.
+the tag mask. An install waiting in the context register is dropped. The key
+clear then sets the key-clear flag, which you read as BIST_STATUS bit 14.
+``scan_en`` and ``scan_out`` have no effect until the synchronized test mode
+and the flag are both set, so the first shift can only unload zeros.
+
+The key clear runs whenever the synchronized test mode is set and the flag is
+clear, not only at test-mode entry. A core reset clears the flag, so after a
+reset while test mode stays set (from ``rst_n``, or from a fall of BIST select)
+the key clear runs again as the reset ends, and scan stays blocked until the
+flag is set again.
 
 While test mode is set, ``ctx_ready`` is low, the context data is forced to
 zero ahead of the input register, and the key macros' read data is forced to
@@ -480,8 +577,7 @@ compares inside the wrapper, ahead of that gate.
 
 A fall of the synchronized test mode or BIST select holds the core in reset for
 32 ``clk`` cycles, the minimum core reset. That reset clears the flag, so the
-core never runs functionally from a scanned-in state, and the next entry runs
-the key clear again.
+core never runs functionally from a scanned-in state.
 
 A test session runs as follows:
 
@@ -500,8 +596,10 @@ synchronized rise of BIST start, and only while test mode, BIST select and the
 key-clear flag are all set. Its first element writes every word, so it never
 reads a live key. It stops at the first failure, and BIST_STATUS then gives the
 failing macro and its first failing address. At the end it sets done, and pass
-when no macro failed. March C- takes 10 operations per word, so the ten macros
-take 8 x 2,560 + 2 x 640 = 21,760 operations, about 22,000 cycles.
+when no macro failed. The data background is solid, one bit repeated over the
+word. March C- takes 10 operations per word, so the ten macros take
+8 x 2,560 + 2 x 640 = 21,760 operations, one a cycle. The unit bench measures
+done 21,763 ``clk`` cycles after the start.
 
 You run BIST by loading TEST_CTRL with test mode and BIST select set, reading
 BIST_STATUS until bit 14 is set, setting BIST start, and reading BIST_STATUS
@@ -542,26 +640,42 @@ because no ASAP7 scan flop has an asynchronous one.
      - The TAP moves to Test-Logic-Reset at once, and the release needs two
        ``tap_tck`` edges through its synchronizer.
 
-While a domain is in reset, none of its ports accepts a transfer:
-``in_tready``, ``ctx_ready`` and ``vrd_ready`` are low and ``out_tvalid`` is low
-during a core reset, and ``ring_out_valid`` is low during a ring reset. During
-a core reset the ring node still passes flits and answers requests for its
-node with an error.
+While a domain is in reset, none of its ports accepts a transfer. During a
+core reset ``in_tready``, ``ctx_ready`` and ``vrd_ready`` are low and
+``out_tvalid`` is low, masked from the first cycle of the reset, and during a
+ring reset ``ring_out_valid`` is low. During a core reset the ring node still
+passes flits and answers requests for its node with an error.
+
+Each reset ends a fixed number of edges after its input is released:
+
+==============  =============================================================
+Reset           End
+==============  =============================================================
+``rst_n``       The core reset ends on the third rising ``clk`` edge after
+                ``rst_n`` rises, and the ready outputs rise one edge later.
+``ring_rst_n``  The ring node leaves reset on the second rising ``ring_clk``
+                edge after ``ring_rst_n`` rises. A flit that arrives in the
+                first two ``ring_clk`` cycles after the rise is dropped, with
+                ``ring_out_valid`` low.
+``tap_trst_n``  The TAP stays in Test-Logic-Reset for two rising ``tap_tck``
+                edges after ``tap_trst_n`` rises and follows ``tap_tms`` from
+                the third.
+==============  =============================================================
 
 A reset of one domain alone does the following:
 
-* Core reset. Every segment, install and verdict in flight is lost, and a
-  packet partly sent on ``out_`` ends without ``tlast``. Every slot becomes not
-  valid, not pending and not closed, the registers return to their reset
-  values, and the key-clear flag clears. After the reset, the first beat accepted on ``in_``
-  starts a segment. The ring side answers requests as ``interface.rst`` states.
+* Core reset. Every segment, install and verdict inside the block is lost,
+  including an install or verdict already accepted at its port, and the
+  control plane must give them again. A replay in progress is cut short, and a
+  packet partly sent on ``out_`` ends without ``tlast``. Every slot becomes
+  not valid, not pending and not closed, so a slot that was closed passes its
+  later traffic untracked until its next install. The registers return to
+  their reset values and the key-clear flag clears. After the reset, the first
+  beat accepted on ``in_`` starts a segment. The ring side answers requests as
+  ``interface.rst`` states.
 * Ring reset. The core keeps running. An outstanding ring request is lost,
   with no response, and the ``clk`` side finishes any access it has started.
 * TAP reset. TEST_CTRL clears and the instruction becomes IDCODE. If test mode
   or BIST select was set, its fall holds the core in reset for 32 ``clk``
   cycles. Otherwise the core is not affected. Test-Logic-Reset entered through
   ``tap_tms`` has the same effect.
-
-A core reset while test mode stays set clears the key-clear flag. The key
-clear runs again when the reset ends, and scan stays blocked until the flag is
-set again.
