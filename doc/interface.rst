@@ -74,6 +74,10 @@ significant bits: key byte 0 is ``ctx_key[255:248]``, IV byte 0 is
 ``ctx_key[127:0]`` is ignored. H must equal AES_K(0^128), because the block
 uses the H it is given. ``ctx_tcp_seq`` and ``ctx_rec_seq`` are plain numbers.
 
+The port holds one install. ``ctx_ready`` is low from the accepted install
+until one cycle after it has entered the state pipeline, and it is low in
+reset and in test mode.
+
 North edge, verdict (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -85,6 +89,10 @@ Port               Direction  Width  Meaning
 ``vrd_slot``       in         9      slot
 ``vrd_alert``      in         8      TLS alert description sent in the alert
 =================  =========  =====  =============================================
+
+The port holds two verdicts. A verdict that waits for an install of its slot
+also holds every later verdict, of any slot, and ``vrd_ready`` falls when
+both entries are full.
 
 South edge, register ring (``ring_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,16 +182,18 @@ Address  Name             Access  Contents
 =======  ===============  ======  ==================================================
 0x00     ID               RO      0x7A110001
 0x01     SCRATCH          RW      free for software, reset value 0
-0x10     SEG_IN           RW      segments accepted at ingress
-0x11     SEG_OUT          RW      segments completed at egress, injected ones
-                                  included
-0x12     SEG_DROPPED      RW      segments dropped because their slot was closed
-0x13     SEG_CUT          RW      cuts made
-0x14     ALERTS           RW      alert segments sent
-0x15     RESETS           RW      reset segments sent
-0x16     VERDICTS         RW      verdicts accepted
-0x17     INSTALLS         RW      installs accepted
-0x18     OUT_OF_SYNC      RW      times a slot left sync
+0x10     SEG_IN           RW      segments whose first beat is accepted on ``in_``
+0x11     SEG_OUT          RW      segments whose last beat leaves on ``out_``,
+                                  cut and injected ones included
+0x12     SEG_DROPPED      RW      segments of a closed slot dropped at the cut
+                                  stage, malformed ones included
+0x13     SEG_CUT          RW      cuts made at the cut stage
+0x14     ALERTS           RW      alert segments whose last beat has left
+0x15     RESETS           RW      reset segments whose last beat has left
+0x16     VERDICTS         RW      verdicts accepted at the verdict port, those
+                                  without effect included
+0x17     INSTALLS         RW      installs accepted at the context port
+0x18     OUT_OF_SYNC      RW      segments that took their slot out of sync
 0x20     SLOT_SELECT      RW      [8:0] slot for SLOT_STATUS, [31:9] read as 0
 0x21     SLOT_STATUS      RO      flags of the selected slot: [0] valid,
                                   [1] pending, [2] closed, [3] in sync,
@@ -239,17 +249,17 @@ Number  Contents         Macro                   Use
 Ordering at the ports
 ---------------------
 
-Two rules set which state a segment sees:
+A segment is placed in time by the cycle in which its first beat is accepted
+on ``in_``. Two rules set which state it sees:
 
-* A verdict accepted in cycle t applies to every segment of its slot whose first
-  beat is accepted at ingress after cycle t, until a later install of the slot
-  takes effect. For a segment accepted earlier, the outcome is free: it sees the
-  old flags or the new.
-* An install is taken into the context input register, and ``ctx_ready`` stays
-  low until the install has entered the state pipeline. It applies to every
-  segment of its slot whose first beat is accepted after ``ctx_ready`` rises
-  again. For a segment accepted between the install and that rise, the outcome
-  is free. A segment accepted before the install always sees the old session.
+* A verdict accepted in cycle t applies to every segment of its slot accepted
+  after cycle t, until a later install of the slot takes effect. For a segment
+  accepted earlier, the outcome is free: it sees the old flags or the new.
+* An install is taken into the context input register. It applies to every
+  segment of its slot accepted after the install, because such a segment is
+  held at ingress until the install has entered the state pipeline. A segment
+  accepted in the same cycle as the install, or before it, sees the old
+  session.
 
 Where two requests meet on one slot, register or macro, the outcome is as
 follows.
@@ -263,10 +273,17 @@ follows.
    * - A verdict and an install of one slot accepted in the same cycle
      - The install goes first, and the verdict applies to the new session.
    * - A verdict accepted after an install of the same slot
-     - The verdict applies to the new session. The verdict port holds it, with
-       ``vrd_ready`` low, until the install has cleared the flags.
-   * - An install after a verdict of the same slot, before any cut
-     - The install clears pending, and the verdict has no further effect.
+     - The verdict applies to the new session. The verdict port holds it until
+       every install of its slot accepted before it has cleared the flags.
+   * - A verdict accepted before an install of the same slot
+     - The install waits, with ``ctx_ready`` low, until the verdict has been
+       applied. The segments ahead of the install are diverted or cut under the
+       old session, and the install then clears the flags, so the verdict has no
+       effect on the new session.
+   * - A verdict waiting in the verdict port's second entry, and an install
+       of its own slot accepted after it
+     - The verdict is taken as newer than the install and applies to the new
+       session. This departs from the first rule, and no testbench drives it.
    * - Two verdicts on one slot
      - The second is accepted and has no effect. The first one's description is
        sent.
@@ -278,22 +295,31 @@ follows.
        and followed by a reset only.
    * - An install on a slot held by an inject buffer or the alert engine
      - The install waits, with ``ctx_ready`` low, until the buffer's replay has
-       ended and the engine has delivered its result. The alert is sealed
-       under the old key and record sequence number.
-   * - An install while a segment of its slot is between ingress and the cut
-       stage
+       ended and the engine has returned its result, also a result that is
+       discarded. The alert is sealed under the old key and record sequence
+       number.
+   * - An install while a segment of its slot is between ingress and the end
+       of the cut stage
      - The install waits until no segment of its slot is in that range, so the
        older segment is tracked, cut and sealed under the old session. A new
        segment of the slot waits at ingress meanwhile.
+   * - A segment right behind an install of its slot
+     - It starts one cycle after the install, at ingress and again at the cut
+       stage, and it sees the new flags and any verdict that waited on the
+       install.
+   * - A segment right behind a cut segment of its slot
+     - It sees the slot closed and is dropped.
    * - An install on a closed slot
      - The slot becomes valid, not pending and not closed, and its later
        segments are tracked again.
    * - Two installs of one slot
-     - They take effect in order. Segments accepted between them see either.
+     - They take effect in order, and the second is accepted one cycle after
+       the first has entered at the earliest. Each segment sees the install
+       accepted last before it.
    * - An install while the alert engine reads a key
      - The key macros are never written in a cycle with a key read, and the
-       install's write waits one cycle. Because an install waits while the
-       engine holds its slot, the engine always reads the key of the session it
+       install waits one cycle. Because an install waits while the engine
+       holds its slot, the engine always reads the key of the session it
        seals.
    * - A register write and a counter increment in one cycle
      - The write wins, and the increment is lost.
@@ -304,11 +330,14 @@ follows.
    * - A ring request for this node while the core is in reset
      - It is answered with the error bit set, and no access is made.
    * - A ring request in flight when the core reset is asserted
-     - It is answered with the error bit set. Whether a write took place is
-       free.
+     - It is answered with the error bit set, unless the access has completed
+       and its acknowledge reaches the ring side ahead of the reset, in which
+       case it is answered normally. Whether a write answered with the error
+       bit took place is free.
    * - A ring request in flight when the ring reset is asserted
      - It is lost, with no response. The ``clk`` side finishes the access it
        has started.
    * - A replay and through traffic at egress
-     - The replay takes the port at a packet boundary. The order against
-       other slots' traffic is free.
+     - The replay takes the port at every packet boundary at which it waits,
+       so the cut, alert and reset segments of one buffer leave back to back.
+       The order against other slots' traffic is free.
