@@ -4,13 +4,18 @@ Grossular-TAI design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each row gives a failing case, its severity,
 the fix now in ``specification.rst`` and the run that covers it. Rows 13 to 18
-came from the same review of later changes to the architecture. No
-requirement was eased.
+came from the same review of later changes to the architecture. Rows 19 to 24
+are the counterexamples of the protocol models (``models.rst``), in the
+models' timing, where a beat accepted at ingress in cycle c reaches the
+tracker in cycle c + 5. No requirement was eased.
 
 In the last column, ``workload``, ``tracking``, ``cut_alert``, ``ordering``,
-``resets`` and ``ring_tap_bist`` are runs of the top-level testbench,
-``session`` and ``pipeline`` are the Murphi models, floorplan is the flow's
-floorplan stage with its check, and ir is the sign-off drop check.
+``resets``, ``ring_tap_bist`` and ``bist_fault`` are runs of the top-level
+testbench. ``session``, ``pipeline_data`` and ``pipeline_order`` are the model
+configurations, and a name in parentheses is the model variant that keeps the
+counterexample as an expected failure. The pipeline unit bench is
+``tests/unit/pipeline``, floorplan is the flow's floorplan stage with its
+check, and ir is the sign-off drop check.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +35,7 @@ floorplan stage with its check, and ir is the sign-off drop check.
      - A write-back that meets a read waits in a write-back buffer that the
        forward searches. Installs enter the state pipeline as transactions of
        their own.
-     - ``pipeline``, ``ordering``
+     - ``pipeline_data``, ``ordering``
    * - 2
      - Two 64-byte segments of slot 7 back to back. The second passed the
        bypass in cycle 4, but the first one's final state existed only at the
@@ -39,7 +44,7 @@ floorplan stage with its check, and ir is the sign-off drop check.
      - Forward at the tracker's input from its own output register, with the
        slot compare one stage ahead, and the TCP state likewise. The loop is
        budgeted with the forward select.
-     - ``pipeline``, ``ordering``
+     - ``pipeline_data``, ``ordering``
    * - 3
      - Slot 9 pending. Segment A, whose record ends in its second beat,
        enters at cycle 0 and B at cycle 2. B read pending at ingress, A was cut
@@ -48,14 +53,14 @@ floorplan stage with its check, and ir is the sign-off drop check.
      - high
      - Read the flags at the cut stage and forward the previous cycle's cut by
        slot compare.
-     - ``ordering``, ``pipeline``
+     - ``ordering``, ``pipeline_order`` (``cut_forward``)
    * - 4
      - A rekey of slot 9 with record sequence 0 wrote at cycle 3, and segment A,
        which had read 812, wrote 812 back at cycle 6. The next alert used the
        new key with the old number.
      - high
      - Installs are ordered with segments in the state pipeline (row 1).
-     - ``ordering``, ``pipeline``
+     - ``ordering``, ``pipeline_data``
    * - 5
      - On a chain the key-clear flag loaded its predecessor's 0 within two
        shifts of a 0011 flush. The qualified ``scan_en`` fell and every chain
@@ -97,15 +102,15 @@ floorplan stage with its check, and ir is the sign-off drop check.
        alert engine and replay, so two buffers gave one alert per 75 cycles.
      - medium
      - The alert engine starts at the diversion, and only the TCP fields wait
-       for the cut, so a buffer is busy for about 100 cycles.
+       for the cut. ``specification.rst`` gives the measured buffer time.
      - ``workload``, ``cut_alert``
    * - 10
      - A cut segment with the timestamp option has 52 bytes of headers. An
        alert without the option could be dropped, the reset then missed the
        receiver's window, and the connection stayed open.
      - medium
-     - The alert and reset copy the cut segment's headers with options. A
-       buffer then holds at most 57 beats.
+     - The alert and reset copy the cut segment's headers with options, and
+       the buffer size allows for them.
      - ``cut_alert``
    * - 11
      - The four state macros (14 mW) in about 70 by 84 um are 2.4 W/mm2. With
@@ -131,7 +136,7 @@ floorplan stage with its check, and ir is the sign-off drop check.
      - A written state stays in the forward search until every segment that
        read the macro before the write has passed its forward point. The TCP
        state is treated the same way.
-     - ``pipeline``, ``ordering``
+     - ``pipeline_data`` (``forward_none``), ``ordering``
    * - 14
      - Verdicts on slots 2 and 40 before either was cut. The flags had no
        storage for each pending slot's alert description, so one of the two
@@ -146,7 +151,7 @@ floorplan stage with its check, and ir is the sign-off drop check.
      - high
      - An install also waits while a segment of its slot is between ingress
        and the cut stage.
-     - ``ordering``, ``pipeline``
+     - ``ordering``, ``pipeline_order``
    * - 16
      - An install of slot 6 accepted at cycle 0 and a verdict of slot 6 at
        cycle 1. The verdict set pending before the install reached the flags,
@@ -154,7 +159,7 @@ floorplan stage with its check, and ir is the sign-off drop check.
      - high
      - The verdict port holds a verdict until an earlier install of the same
        slot has cleared the flags.
-     - ``ordering``, ``pipeline``
+     - ``ordering``, ``pipeline_order``
    * - 17
      - The core reset synchronizer and the reset-hold counter can assert the
        key-clear flag's reset. With either on a chain, a shift pattern could
@@ -171,3 +176,71 @@ floorplan stage with its check, and ir is the sign-off drop check.
      - VDD and VSS alternate on one shared 50 um grid, and only those bumps
        are drop sources.
      - ir, floorplan
+   * - 19
+     - Slot 5 pending, one-beat segments A at cycle 0 and B at cycle 3. A was
+       diverted, and the replay held the egress for cycles 8 and 9 while B
+       waited at the tracker. A's state, written in cycle 6, had dropped out
+       of a forward history of the last three writes before B's forward in
+       cycle 10, so B was tracked from the state before A. Forwarding only
+       from the tracker output and the write-back buffer failed already
+       without the stall.
+     - high
+     - Every state the tracker completes replaces the read data of each first
+       beat of its slot between the read and the tracker, for the record and
+       the TCP state.
+     - ``pipeline_data`` (``forward_none``, ``forward_history``),
+       ``ordering``, pipeline unit bench
+   * - 20
+     - One macro half: an install of slot 5 at cycle 0, a two-beat segment of
+       slot 5 at cycles 1 and 2, an install of slot 9 at cycle 3 and one-beat
+       segments of slot 5 at cycles 4, 6 and 8. Write-backs met reads faster
+       than the free cycles drained them, and a one-entry write-back buffer
+       overflowed.
+     - high
+     - The model needs two entries per macro half, because no stall exists
+       for a full buffer. The RTL has four entries shared by both halves, and
+       ingress starts no segment or install while three are full.
+     - ``pipeline_data`` (``writeback_one``), ``ordering``, pipeline unit
+       bench. The model checks two entries per half without the stall, so the
+       buffer as built is covered by the benches only.
+   * - 21
+     - Two one-beat segments, where a stall closed up the empty cycle that
+       ingress leaves after the first. Both reached the write-back in adjacent
+       cycles and overflowed the two-entry buffer.
+     - high
+     - The empty cycle after a one-beat segment moves through the pipeline
+       like a beat, and no stall closes it up.
+     - ``pipeline_data``, ``tracking``
+   * - 22
+     - An install of slot 5 waiting in the context register, a verdict of
+       slot 5, then a segment of slot 5 at ingress. The verdict waited behind
+       the install, the install waited for the segment, and the segment passed
+       without the verdict although it was accepted after it. One-beat
+       segments of slot 5 six cycles apart kept the install out for good.
+     - high
+     - While an install waits, ingress holds the first beat of a new segment
+       of its slot until the install has entered.
+     - ``pipeline_order`` (``ingress_hold``, ``install_wait``), ``session``
+       (``session_hold``), ``ordering``, pipeline unit bench
+   * - 23
+     - An install of slot 5, a verdict of slot 5, then a second install of
+       slot 5. A verdict released by the first install's clear was erased by
+       the second install. A verdict held again while any install of its slot
+       was ahead applied to the second session, although it was accepted
+       before the second install.
+     - high
+     - A verdict waits for exactly the installs of its slot accepted before
+       it and is applied after the last of them has cleared the flags. A
+       verdict already waiting when an install of its slot arrives goes first.
+     - ``pipeline_order``, ``ordering``, pipeline unit bench
+   * - 24
+     - An install and a verdict of slot 5, then a segment of slot 5 without
+       payload. It was diverted and the alert engine started, but the segment
+       had no cut point and was replayed unchanged. Its buffer was freed while
+       the engine still worked, and the discarded result reached a buffer that
+       was free or already held the next segment of slot 5, whose alert could
+       then carry the wrong record number.
+     - high
+     - A buffer with an alert job stays busy, and its replay waits, until the
+       engine has returned that job's result, even one that is discarded.
+     - ``session`` (``discard_wait``), ``cut_alert``
