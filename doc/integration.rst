@@ -24,15 +24,15 @@ South    ``ring_*``, ``tap_*``, ``scan_*``, ``clk``, ``rst_n``
 =======  ============================================================
 
 The outline is a 1.6:1 rectangle with its long side east-west. Its size comes
-from the floorplan stage of the flow (about 275 um by 172 um of core at the
-estimated cell area). Signals inside the block use M1 to M7, and M8 and M9
+from the floorplan stage of the flow (312 um by 195.5 um of core at the first
+synthesis). Signals inside the block use M1 to M7, and M8 and M9
 carry its power grid, so you must not route chip signals over a copy on M8 or
 M9.
 
 The block is fed from bumps directly above it. They sit on one 50 um grid with
 VDD and VSS alternating, and the chip's bump map must place a bump of the
 right rail on every site the block's LEF shows. The block's own limit for
-static drop is 2.4% at peak load. Drop in the package and in the chip's own
+static drop at peak load is derived in ``specification.rst``. Drop in the package and in the chip's own
 grid adds to it, so the chip must budget its share on top of the block's.
 
 Node ids and the ring
@@ -46,8 +46,9 @@ A node answers in the first idle incoming cycle after its access, so the ring
 master must leave idle cycles on the ring. A node takes one request at a time,
 and a second request for a busy node comes back to the master unchanged, where
 it can be sent again. A node in ring reset sends no flits, so every flit that
-passes it is lost. For that reason you should assert ``ring_rst_n`` on every
-node of a ring together.
+passes it is lost, and so is a flit that arrives while the node leaves reset,
+in the cycles that ``specification.rst`` gives. For that reason you should assert ``ring_rst_n`` on every
+node of a ring together and start the ring master's traffic after that.
 
 Clocks and resets
 -----------------
@@ -68,8 +69,11 @@ synchronizers resets synchronously. After a core reset:
   reset with the block,
 * a packet partly sent on ``out_`` when the reset came ends without
   ``tlast``, so the egress path must drop it,
-* every slot is not valid, so the control plane must install the contexts of
-  its live sessions again.
+* every slot is not valid, not pending and not closed, so the control plane
+  must install the contexts of its live sessions again,
+* a slot that was closed passes its later traffic untracked, and an install or
+  verdict already accepted at its port is lost, so the control plane must
+  give again every verdict it still wants applied.
 
 Port budgets
 ------------
