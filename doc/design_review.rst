@@ -122,7 +122,7 @@ check, and ir is the sign-off drop check.
        cell.
      - ir
    * - 12
-     - The north row and the state macros are both 84 um tall in a 172 um
+     - The north row and the state macros are both 84 um tall in the planned 172 um
        core, which leaves 4 um where they share an x range.
      - low
      - The north row starts east of the state macros.
