@@ -38,6 +38,7 @@ module tai_cutter (
   input  logic [6:0]   table_header_length,
 
   // Slot flags
+  input  logic         s3_valid,
   input  logic         s3_first,
   input  logic [8:0]   s3_slot,
   output logic         read_flag_request,
@@ -52,6 +53,9 @@ module tai_cutter (
   output logic         flag_cut,
   output logic         flag_lost,
   output logic [8:0]   flag_slot,
+  output logic         flag_verdict,
+  output logic [8:0]   flag_verdict_slot,
+  output logic [7:0]   flag_desc,
 
   // Through stream
   output logic         thr_valid,
@@ -92,13 +96,18 @@ module tai_cutter (
   localparam logic [1:0] DROP = 2'd1;
   localparam logic [1:0] DIVERT = 2'd2;
 
-  // Apply last cycle's flag writes to a flag set read before them
+  // The flag array is written from these registers, a cycle after the events.
+  // A flag set read from the array has them applied, so it is current.
   logic       written_install;
   logic       written_cut;
+  logic       written_lost;
   logic [8:0] written_slot;
   logic       written_verdict;
   logic [8:0] written_verdict_slot;
   logic [7:0] written_desc;
+  logic       event_install;
+  logic       event_cut;
+  logic       event_lost;
 
   function automatic logic [9:0] flags_now(input logic [9:0] flags, input logic [8:0] slot, input logic install,
                                            input logic cut, input logic [8:0] write_slot, input logic verdict,
@@ -126,34 +135,47 @@ module tai_cutter (
     if (rst) begin
       written_install <= 1'b0;
       written_cut <= 1'b0;
+      written_lost <= 1'b0;
       written_slot <= 9'd0;
       written_verdict <= 1'b0;
       written_verdict_slot <= 9'd0;
       written_desc <= 8'd0;
     end else begin
-      written_install <= flag_install;
-      written_cut <= flag_cut;
-      written_slot <= flag_slot;
+      written_install <= event_install;
+      written_cut <= event_cut;
+      written_lost <= event_lost;
+      written_slot <= c_slot;
       written_verdict <= verdict_take;
       written_verdict_slot <= verdict_slot;
       written_desc <= verdict_desc;
     end
   end
 
-  // Read the flags as a first beat enters stage 4, then keep them current
+  assign flag_install = written_install;
+  assign flag_cut = written_cut;
+  assign flag_lost = written_lost;
+  assign flag_slot = written_slot;
+  assign flag_verdict = written_verdict;
+  assign flag_verdict_slot = written_verdict_slot;
+  assign flag_desc = written_desc;
+
+  // Read a first beat's flags in stage 3 and keep them current
+  logic [9:0] flags3_now;
   logic [9:0] flags4;
   logic [9:0] flags4_now;
 
-  assign read_flag_request = s4_load & s3_first;
+  assign read_flag_request = s3_valid & s3_first;
   assign read_flag_slot = s3_slot;
+  assign flags3_now = flags_now({read_flag_pending, read_flag_closed, read_flag_desc}, s3_slot, written_install,
+                                written_cut, written_slot, written_verdict, written_verdict_slot, written_desc);
   assign flags4_now = flags_now(flags4, s4_slot, written_install, written_cut, written_slot, written_verdict,
                                 written_verdict_slot, written_desc);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       flags4 <= 10'd0;
-    end else if (read_flag_request) begin
-      flags4 <= {read_flag_pending, read_flag_closed, read_flag_desc};
+    end else if (s4_load && s3_first) begin
+      flags4 <= flags3_now;
     end else begin
       flags4 <= flags4_now;
     end
@@ -363,7 +385,8 @@ module tai_cutter (
   end
 
   // Mask the kept payload bytes of this beat
-  // The payload starts in beat 1 to 3 and a cut point found in this beat is
+  // The payload starts in beat 1 to 3, so a first beat keeps nothing and the
+  // bounds come from the segment registers. A cut point found in this beat is
   // its own byte index, so the bounds need no subtraction.
   logic [5:0]  keep_low;
   logic [5:0]  keep_high;
@@ -371,14 +394,14 @@ module tai_cutter (
   logic [15:0] words [16];
 
   always_comb begin
-    if (c_beat > {4'd0, header_length[6:5]}) begin
+    if (c_beat > {4'd0, seg_header_length[6:5]}) begin
       keep_low = 6'd0;
-    end else if (c_beat == {4'd0, header_length[6:5]}) begin
-      keep_low = {1'b0, header_length[4:0]};
+    end else if (c_beat == {4'd0, seg_header_length[6:5]}) begin
+      keep_low = {1'b0, seg_header_length[4:0]};
     end else begin
       keep_low = 6'd32;
     end
-    if (untracked || found) begin
+    if (c_first || seg_untracked || seg_found) begin
       keep_high = 6'd0;
     end else if (found_here) begin
       keep_high = {1'b0, c_cut_position};
@@ -462,13 +485,12 @@ module tai_cutter (
   assign diverted = mode == DIVERT;
   assign cut_made = diverted & c_last & (found | found_here | untracked | c_lost);
 
-  assign flag_install = move & c_install;
-  assign flag_cut = move & ~c_install & cut_made;
-  assign flag_lost = ev_oos;
-  assign flag_slot = c_slot;
+  assign event_install = move & c_install;
+  assign event_cut = move & ~c_install & cut_made;
+  assign event_lost = ev_oos;
 
   assign ev_dropped = move & segment_start & dropped;
-  assign ev_cut = flag_cut;
+  assign ev_cut = event_cut;
   assign ev_oos = move & ~c_install & c_last & ~dropped & c_lost;
 
   // Stage 5 register

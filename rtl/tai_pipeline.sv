@@ -233,6 +233,10 @@ module tai_pipeline (
   logic         flag_cut;
   logic         flag_lost;
   logic [8:0]   flag_slot;
+  logic         flag_verdict;
+  logic [8:0]   flag_verdict_slot;
+  logic [7:0]   flag_desc;
+  logic         push_install;
   logic         read_flag_request;
   logic [8:0]   read_flag_slot;
   logic         read_flag_pending;
@@ -300,6 +304,7 @@ module tai_pipeline (
 
   // Completed states are written back as the tracker shows them
   assign push_valid = ev4_valid;
+  assign push_install = s4_install;
   assign push_slot = ev4_slot;
   assign push_sync = ev4_sync;
   assign push_tcp_seq = ev4_tcp_seq;
@@ -374,6 +379,7 @@ module tai_pipeline (
     .s2_held           (s2_held),
     .s2_rec_seq        (s2_rec_seq),
     .push_valid        (push_valid),
+    .push_install      (push_install),
     .push_slot         (push_slot),
     .push_sync         (push_sync),
     .push_tcp_seq      (push_tcp_seq),
@@ -385,6 +391,9 @@ module tai_pipeline (
     .flag_cut          (flag_cut),
     .flag_lost         (flag_lost),
     .flag_slot         (flag_slot),
+    .flag_verdict      (flag_verdict),
+    .flag_verdict_slot (flag_verdict_slot),
+    .flag_desc_in      (flag_desc),
     .read_flag_request (read_flag_request),
     .read_flag_slot    (read_flag_slot),
     .read_flag_pending (read_flag_pending),
@@ -393,7 +402,6 @@ module tai_pipeline (
     .vset_valid        (vset_valid),
     .vset_ready        (vset_ready),
     .vset_slot         (vset_slot),
-    .vset_desc         (vset_desc),
     .verdict_take      (verdict_take),
     .inst_full         (inst_full),
     .inst_slot         (inst_slot),
@@ -562,6 +570,7 @@ module tai_pipeline (
     .table_malformed     (cut_malformed),
     .table_seq           (cut_seq),
     .table_header_length (cut_header_length),
+    .s3_valid            (s3_valid),
     .s3_first            (s3_first),
     .s3_slot             (s3_slot),
     .read_flag_request   (read_flag_request),
@@ -576,6 +585,9 @@ module tai_pipeline (
     .flag_cut            (flag_cut),
     .flag_lost           (flag_lost),
     .flag_slot           (flag_slot),
+    .flag_verdict        (flag_verdict),
+    .flag_verdict_slot   (flag_verdict_slot),
+    .flag_desc           (flag_desc),
     .thr_valid           (thr_valid),
     .thr_ready           (thr_ready),
     .thr_data            (thr_data),

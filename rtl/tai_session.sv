@@ -84,6 +84,7 @@ module tai_session (
 
   // Write-back of completed states
   input  logic         push_valid,
+  input  logic         push_install,
   input  logic [8:0]   push_slot,
   input  logic         push_sync,
   input  logic [31:0]  push_tcp_seq,
@@ -97,6 +98,9 @@ module tai_session (
   input  logic         flag_cut,
   input  logic         flag_lost,
   input  logic [8:0]   flag_slot,
+  input  logic         flag_verdict,
+  input  logic [8:0]   flag_verdict_slot,
+  input  logic [7:0]   flag_desc_in,
 
   // Flag read for the cut stage, shared with the status read
   input  logic         read_flag_request,
@@ -109,7 +113,6 @@ module tai_session (
   input  logic         vset_valid,
   output logic         vset_ready,
   input  logic [8:0]   vset_slot,
-  input  logic [7:0]   vset_desc,
   output logic         verdict_take,
 
   // Installs
@@ -245,14 +248,18 @@ module tai_session (
       flag_sync <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (flag_install && flag_slot == 9'(s)) begin
+        // Set valid with the installed state's write-back, because a segment
+        // that reads the state after it must also see the slot valid
+        if (push_valid && push_install && push_slot == 9'(s)) begin
           flag_live[s] <= 1'b1;
+        end
+        if (flag_install && flag_slot == 9'(s)) begin
           flag_pending[s] <= 1'b0;
           flag_closed[s] <= 1'b0;
         end else if (flag_cut && flag_slot == 9'(s)) begin
           flag_pending[s] <= 1'b0;
           flag_closed[s] <= 1'b1;
-        end else if (verdict_take && vset_slot == 9'(s) && !flag_pending[s] && !flag_closed[s]) begin
+        end else if (flag_verdict && flag_verdict_slot == 9'(s) && !flag_pending[s] && !flag_closed[s]) begin
           flag_pending[s] <= 1'b1;
         end
         if (flag_install && flag_slot == 9'(s)) begin
@@ -269,7 +276,7 @@ module tai_session (
     logic desc_write;
     logic desc_gclk;
 
-    assign desc_write = verdict_take && vset_slot == 9'(s) && !flag_pending[s] && !flag_closed[s];
+    assign desc_write = flag_verdict && flag_verdict_slot == 9'(s) && !flag_pending[s] && !flag_closed[s];
 
     tai_clock_gate u_gate (
       .clk     (clk),
@@ -281,7 +288,7 @@ module tai_session (
     logic [7:0] desc_q;
 
     always_ff @(posedge desc_gclk) begin
-      desc_q <= vset_desc;
+      desc_q <= flag_desc_in;
     end
 
     assign flag_desc[s] = desc_q;
