@@ -296,6 +296,18 @@ def build(seed):
     builder.stream_segment(73, 9000, 40)
     builder.wait(20)
 
+    # Again on a slot never installed, with a segment of another slot in between, so
+    # the slot's state read comes after its install is written back but before the
+    # install leaves the cut stage
+    builder.streams[75] = {"data": builder.streams[70]["data"], "base": 9000}
+    builder.touched.add(75)
+    builder.setting("H", 24)
+    builder.stream_segment(74, 50, 50)
+    builder.ordered(75, 9000, 13, 0x5B, 0)
+    builder.stream_segment(74, 100, 30)
+    builder.stream_segment(75, 9000, 40)
+    builder.wait(24)
+
     # Sequence number in the second beat, which arrives late
     builder.setting("P", 6)
     builder.open_stream(34, 0, 0, [7, 60, 3, 200])

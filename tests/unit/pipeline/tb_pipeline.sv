@@ -526,17 +526,17 @@ module tb_pipeline;
         @(posedge clk);
         #1;
         verdict_busy = 1;
+        vset_slot = 9'(slot);
+        vset_desc = 8'(value);
+        vset_valid = 1'b1;
         fork
           begin
             int ready;
-            vset_slot = 9'(slot);
-            vset_desc = 8'(value);
-            vset_valid = 1'b1;
             do begin
               @(negedge clk);
               ready = int'(vset_ready);
               if (ready != 0 && install_served != install_requests) begin
-                fail($sformatf("verdict of slot %0d taken ahead of its install", slot));
+                fail($sformatf("verdict of slot %0d taken ahead of its install", vset_slot));
               end
               @(posedge clk);
               #1;
