@@ -21,48 +21,33 @@ module tai_verdict (
     logic       main_valid_q;
     logic [8:0] main_slot_q;
     logic [7:0] main_desc_q;
-    logic       skid_valid_q;
-    logic [8:0] skid_slot_q;
-    logic [7:0] skid_desc_q;
     logic       accept;
-    logic       main_free;
-    logic       skid_valid_d;
+    logic       main_valid_d;
 
+    // Hold one verdict at a time
+    // A single entry keeps the order of a verdict against the installs of
+    // its slot decidable from one register, at one verdict every two cycles.
     assign vrd_ready = ready_q & ~rst;
     assign accept = vrd_valid & vrd_ready;
-    assign main_free = ~main_valid_q | vset_ready;
-
-    // A verdict that finds the output register occupied waits in the skid entry
-    assign skid_valid_d = skid_valid_q ? ~main_free : (accept & ~main_free);
+    assign main_valid_d = main_valid_q ? ~vset_ready : accept;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             ready_q <= 1'b0;
             main_valid_q <= 1'b0;
-            skid_valid_q <= 1'b0;
             ev_verdict <= 1'b0;
         end else begin
-            ready_q <= ~skid_valid_d;
-            skid_valid_q <= skid_valid_d;
+            ready_q <= ~main_valid_d;
+            main_valid_q <= main_valid_d;
             ev_verdict <= accept;
-            if (main_free) begin
-                main_valid_q <= skid_valid_q | accept;
-            end
         end
     end
 
-    // Load the output register and skid entry
+    // Load the verdict register
     always_ff @(posedge clk) begin
-        if (main_free & skid_valid_q) begin
-            main_slot_q <= skid_slot_q;
-            main_desc_q <= skid_desc_q;
-        end else if (main_free & accept) begin
+        if (accept) begin
             main_slot_q <= vrd_slot;
             main_desc_q <= vrd_alert;
-        end
-        if (accept & ~main_free) begin
-            skid_slot_q <= vrd_slot;
-            skid_desc_q <= vrd_alert;
         end
     end
 
