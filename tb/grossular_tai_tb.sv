@@ -7,7 +7,7 @@ module grossular_tai_tb;
   localparam int STIM_DEPTH = 16384;
   localparam int EGRESS_WIDTH = 300;
   localparam int EGRESS_DEPTH = 16384;
-  localparam int REGS_DEPTH = 256;
+  localparam int REGS_DEPTH = 8192;
   localparam int STAMP_DEPTH = 8192;
 
   localparam logic [5:0]  NODE_ID = 6'h2D;
@@ -32,6 +32,10 @@ module grossular_tai_tb;
   localparam int MARK_ALERT_END = 4;
   localparam int MARK_POWER_FROM = 5;
   localparam int MARK_POWER_TO = 6;
+  localparam int MARK_REGISTERS = 7;
+
+  localparam logic [7:0] REG_OP_WRITE = 8'd1;
+  localparam logic [7:0] REG_OP_BLOCK_END = 8'd3;
 
   localparam int DRAIN_QUIET_CYCLES = 24;
 
@@ -159,12 +163,14 @@ module grossular_tai_tb;
   int                      fence_pointer;
   int                      first_open;
   int                      expected_packets;
+  int                      regs_pointer;
   int                      exp_next [SLOTS];
   int                      exp_end [SLOTS];
 
   bit           bench_ready;
   bit           checking;
   bit           stop_traffic;
+  bit           registers_busy;
   bit           expect_quiet;
   bit           check_ctx_blocked;
   bit           check_scan_out;
@@ -311,6 +317,7 @@ module grossular_tai_tb;
     bench_ready = 1'b0;
     checking = 1'b0;
     stop_traffic = 1'b0;
+    registers_busy = 1'b0;
     expect_quiet = 1'b0;
     check_ctx_blocked = 1'b0;
     check_scan_out = 1'b1;
@@ -463,6 +470,7 @@ module grossular_tai_tb;
     expected_packets = int'(stim[stim_count][47:24]);
     fence_pointer = 0;
     first_open = 0;
+    regs_pointer = 0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       exp_next[slot] = int'(egress_index[slot][15:0]);
       exp_end[slot] = int'(egress_index[slot][15:0]) + int'(egress_index[slot][31:16]);
@@ -505,13 +513,20 @@ module grossular_tai_tb;
   endtask
 
   // Wait at a falling edge until a command may go, then its delay
+  // A wait counts only while no packet leaves and no register check runs
   task automatic wait_turn(int index);
     longint start;
+    longint progress;
     start = cycle;
+    progress = packets_out;
     while (!may_start(index) && !stop_traffic) begin
       @(negedge clk);
+      if (registers_busy || packets_out != progress) begin
+        start = cycle;
+        progress = packets_out;
+      end
       if (cycle - start == 20000) begin
-        mismatch($sformatf("stimulus word %0d still waiting after 20000 cycles: %0d of %0d packets out",
+        mismatch($sformatf("stimulus word %0d still waiting after 20000 quiet cycles: %0d of %0d packets out",
                            index, packets_out, expected_packets));
       end
     end
@@ -561,9 +576,8 @@ module grossular_tai_tb;
         mark_done(index, beat - index + 1);
         index = beat + 1;
       end else if (stim[index][3:0] == KIND_MARK) begin
-        if (!may_start(index)) begin
-          in_tvalid = 1'b0;
-        end
+        // Drop valid even when the mark may go at once, or a drain would repeat the last beat
+        in_tvalid = 1'b0;
         wait_turn(index);
         apply_mark(int'(stim[index][55:48]));
         mark_done(index, 1);
@@ -663,6 +677,11 @@ module grossular_tai_tb;
       MARK_POWER_TO: begin
         power_to_ns = $realtime;
         $display("workload: power window closes at %0d ns", $rtoi(power_to_ns));
+      end
+      MARK_REGISTERS: begin
+        registers_busy = 1'b1;
+        check_registers();
+        registers_busy = 1'b0;
       end
       default: begin
       end
@@ -1008,22 +1027,38 @@ module grossular_tai_tb;
     end
   endtask
 
+  // Run the register accesses up to the next block end
   task automatic check_registers();
+    logic [31:0] value;
     bit error;
     int checked;
+    int selected;
+    int i;
     checked = 0;
-    for (int i = 0; i < REGS_DEPTH && regs[i][7:0] != 8'd0; i++) begin
-      if (regs[i][7:0] == 8'd1) begin
+    selected = -1;
+    for (i = regs_pointer; i < REGS_DEPTH && regs[i][7:0] != 8'd0 && regs[i][7:0] != REG_OP_BLOCK_END; i++) begin
+      if (regs[i][7:0] == REG_OP_WRITE) begin
+        if (regs[i][15:8] == REG_SLOT_SELECT) begin
+          selected = int'(regs[i][24:16]);
+        end
         ring_write(regs[i][15:8], regs[i][47:16], error);
         if (error) begin
           mismatch($sformatf("register write %h answered with the error bit", regs[i][15:8]));
         end
+      end else if (regs[i][15:8] == REG_SLOT_STATUS) begin
+        ring_read(REG_SLOT_STATUS, value, error);
+        if (error || (value & regs[i][79:48]) != (regs[i][47:16] & regs[i][79:48])) begin
+          mismatch($sformatf("slot %0d: SLOT_STATUS %h (error %b), expected %h under mask %h",
+                             selected, value, error, regs[i][47:16], regs[i][79:48]));
+        end
+        checked++;
       end else begin
         ring_expect(regs[i][15:8], regs[i][47:16], regs[i][79:48]);
         checked++;
       end
     end
-    $display("case %s: %0d registers checked", case_name, checked);
+    regs_pointer = (i < REGS_DEPTH && regs[i][7:0] == REG_OP_BLOCK_END) ? i + 1 : i;
+    $display("case %s: %0d registers checked at cycle %0d", case_name, checked, cycle);
   endtask
 
   // TAP
@@ -1650,7 +1685,10 @@ module grossular_tai_tb;
     case (test_name)
       "workload": run_workload();
       "tracking": run_case("tracking", 1'b0);
-      "cut_alert": run_case("cut_alert", 1'b0);
+      "cut_alert": begin
+        run_case("cut_alert", 1'b0);
+        run_case("slots", 1'b1);
+      end
       "ordering": run_case("ordering", 1'b0);
       "resets": run_resets();
       "ring_tap_bist": run_ring_tap_bist();

@@ -31,6 +31,7 @@ MARK_ALERT_START = 3
 MARK_ALERT_END = 4
 MARK_POWER_FROM = 5
 MARK_POWER_TO = 6
+MARK_REGISTERS = 7
 
 STIM_HEX_DIGITS = 168
 EGRESS_HEX_DIGITS = 75
@@ -39,6 +40,7 @@ REGS_HEX_DIGITS = 20
 
 REG_WRITE = 1
 REG_READ = 2
+REG_BLOCK_END = 3
 
 TCP_OPTION_LENGTHS = (0, 12, 40)
 IP_OPTION_LENGTHS = (0, 40)
@@ -49,17 +51,21 @@ IP_OPTION_LENGTHS = (0, 40)
 def ip_options(length):
     if length == 0:
         return b""
-    # Record route with nine empty entries, then end of list
-    return bytes([7, 39, 4]) + bytes(36) + bytes([0])
+    # Record route with empty entries, then end of list
+    entries = (length - 4) // 4
+    return bytes([7, 3 + 4 * entries, 4]) + bytes(4 * entries) + bytes([0])
 
 
 def tcp_options(length, timestamp):
     if length == 0:
         return b""
+    if length < 12:
+        # Maximum segment size, then no-operation padding
+        return bytes([2, 4, 0x05, 0xB4]) + bytes([1] * (length - 4))
     stamp = bytes([1, 1, 8, 10]) + (timestamp & 0xFFFFFFFF).to_bytes(4, "big") + \
         ((timestamp * 7) & 0xFFFFFFFF).to_bytes(4, "big")
-    if length == 12:
-        return stamp
+    if length != 40:
+        return stamp + bytes([1] * (length - 12))
     sack = bytes([1, 1, 5, 26])
     for block in range(3):
         edge = (timestamp * 1000 + block * 3000) & 0xFFFFFFFF
@@ -257,6 +263,14 @@ class Case:
     def check_counters(self):
         for address, value in sorted(self.model.counter_values().items()):
             self.registers.append((REG_READ, address, value, 0xFFFFFFFF))
+
+    def checkpoint(self, slots):
+        """Drain, then read the status of the slots before anything else starts."""
+        self.mark(MARK_REGISTERS, WAIT_DRAIN | WAIT_ACCEPTED | WAIT_ENTERED)
+        self.history = {}
+        for slot in slots:
+            self.check_slot(slot)
+        self.registers.append((REG_BLOCK_END, 0, 0, 0))
 
     def check_slot(self, slot):
         state = self.model.slots[slot]
@@ -816,6 +830,101 @@ def case_registers():
     case.write()
 
 
+def case_slots():
+    case = Case("slots", 707)
+    rng = case.rng
+    every = list(range(512))
+
+    # Header lengths from 40 to 120 bytes, so the alert starts in every lane group
+    sessions = []
+    for slot in every:
+        ip_length = 4 * (slot % 11)
+        tcp_length = 4 * ((slot // 11) % 11)
+        session = Session(rng, slot, ip_length, tcp_length, record_lengths=(6, 40))
+        session.ensure(1)
+        sessions.append(session)
+
+    def shuffled():
+        order = list(sessions)
+        rng.shuffle(order)
+        return order
+
+    def restart(session):
+        session.offset = session.next_header_after(session.offset - 1)
+        case.install(session)
+
+    def lose_sync(session):
+        state = case.model.slots[session.slot]
+        gap = state.bytes_left + 1
+        length = rng.randint(1, 20)
+        case.segment(session.slot, session.packet(session.offset + gap, length))
+        session.offset += gap + length
+
+    # Idle slots read as reset, the edge slots among them
+    idle = [0, 1, 255, 256, 510, 511] + rng.sample(range(2, 510), 26)
+    case.checkpoint(sorted(set(idle)))
+
+    # Verdicts on slots without a session
+    orphans = [sessions[0], sessions[511]] + [sessions[slot] for slot in rng.sample(range(1, 511), 6)]
+    for session in orphans:
+        case.verdict(session.slot, rng.getrandbits(8))
+    for session in orphans:
+        plain_segment(case, session, rng.randint(0, 30))
+        plain_segment(case, session, rng.randint(1, 30))
+
+    # Open every slot, then two verdicts each, the second ignored
+    for session in shuffled():
+        case.install(session)
+    for session in shuffled():
+        plain_segment(case, session, rng.randint(1, 24))
+    case.drain()
+    for session in shuffled():
+        case.verdict(session.slot, rng.getrandbits(8))
+    for session in shuffled():
+        case.verdict(session.slot, rng.getrandbits(8))
+
+    # Install again over the pending flags; nothing is cut
+    for session in shuffled():
+        restart(session)
+    for session in shuffled():
+        plain_segment(case, session, rng.randint(1, 24))
+
+    # Take every third slot out of sync, then cut every slot and drop its next segment
+    for session in shuffled():
+        if session.slot % 3 == 0:
+            lose_sync(session)
+    case.drain()
+    for session in shuffled():
+        case.verdict(session.slot, rng.getrandbits(8))
+    for session in shuffled():
+        case.verdict(session.slot, rng.getrandbits(8))
+    for session in shuffled():
+        if session.slot % 3 == 0:
+            plain_segment(case, session, rng.randint(1, 24))
+        else:
+            cut_segment(case, session)
+    for session in shuffled():
+        plain_segment(case, session, rng.randint(1, 24))
+    case.drain()
+    for session in shuffled():
+        case.verdict(session.slot, rng.getrandbits(8))
+    case.checkpoint(every)
+
+    # Reopen every slot; now the other two thirds leave sync
+    for session in shuffled():
+        restart(session)
+    for session in shuffled():
+        if session.slot % 3 == 0:
+            plain_segment(case, session, rng.randint(1, 24))
+        else:
+            lose_sync(session)
+    case.drain()
+    case.check_counters()
+    for slot in every:
+        case.check_slot(slot)
+    case.write()
+
+
 def main():
     case_workload()
     case_tracking()
@@ -824,6 +933,7 @@ def main():
     case_resets("resets_a", 505)
     case_resets("resets_b", 506)
     case_registers()
+    case_slots()
     return 0
 
 
