@@ -131,26 +131,6 @@ module tai_cutter (
     return {pending, closed, value};
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      written_install <= 1'b0;
-      written_cut <= 1'b0;
-      written_lost <= 1'b0;
-      written_slot <= 9'd0;
-      written_verdict <= 1'b0;
-      written_verdict_slot <= 9'd0;
-      written_desc <= 8'd0;
-    end else begin
-      written_install <= event_install;
-      written_cut <= event_cut;
-      written_lost <= event_lost;
-      written_slot <= c_slot;
-      written_verdict <= verdict_take;
-      written_verdict_slot <= verdict_slot;
-      written_desc <= verdict_desc;
-    end
-  end
-
   assign flag_install = written_install;
   assign flag_cut = written_cut;
   assign flag_lost = written_lost;
@@ -298,6 +278,27 @@ module tai_cutter (
   assign {pending_now, closed_now, desc_now} = skid4_valid ? skid4_flags_now : flags4_now;
 
   assign table_tag = c_tag;
+
+  // Register the flag events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_install <= 1'b0;
+      written_cut <= 1'b0;
+      written_lost <= 1'b0;
+      written_slot <= 9'd0;
+      written_verdict <= 1'b0;
+      written_verdict_slot <= 9'd0;
+      written_desc <= 8'd0;
+    end else begin
+      written_install <= event_install;
+      written_cut <= event_cut;
+      written_lost <= event_lost;
+      written_slot <= c_slot;
+      written_verdict <= verdict_take;
+      written_verdict_slot <= verdict_slot;
+      written_desc <= verdict_desc;
+    end
+  end
 
   // Output buffer state, needed by the stall decision
   logic main_valid;
