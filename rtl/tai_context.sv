@@ -73,6 +73,9 @@ module tai_context (
     logic [31:0]  tcp_seq_q;
     logic [63:0]  rec_seq_q;
     logic         read_half_q;
+    logic         write_q;
+    logic         write_d;
+    logic         write_now;
     logic [255:0] ivh_word;
     logic [224:0] ivh_rdata;
 
@@ -80,21 +83,29 @@ module tai_context (
     assign ctx_ready = ready_q & ~rst & ~test_mode;
     assign accept = ctx_valid & ctx_ready;
 
-    // A key read owns the macros for its cycle, so the install waits one cycle
-    assign inst_valid = full_q & ~key_rd_req;
+    assign inst_valid = full_q;
     assign inst_full = full_q;
     assign enter = inst_valid & inst_ready;
 
     assign full_d = ~key_clear & (accept | (full_q & ~enter));
 
+    // Write the key store from registers in a later cycle
+    // The install's entry depends on the pipeline's slot checks, so the macro
+    // pins are driven from write_q instead; a key read keeps its cycle and the
+    // write waits, and the input register is not reloaded until it is done.
+    assign write_now = write_q & ~key_rd_req;
+    assign write_d = ~key_clear & (enter | (write_q & ~write_now));
+
     always_ff @(posedge clk) begin
         if (rst) begin
             ready_q <= 1'b0;
             full_q <= 1'b0;
+            write_q <= 1'b0;
             ev_install <= 1'b0;
         end else begin
-            ready_q <= ~full_d & ~test_mode;
+            ready_q <= ~full_d & ~write_d & ~test_mode;
             full_q <= full_d;
+            write_q <= write_d;
             ev_install <= accept;
         end
     end
@@ -139,12 +150,12 @@ module tai_context (
     // Write and read the key store
     assign ivh_word = {31'd0, key256_q, iv_q, hkey_q};
 
-    assign key0_ce = (enter & ~slot_q[8]) | (key_rd_req & ~key_rd_slot[8]);
-    assign key1_ce = (enter & slot_q[8]) | (key_rd_req & key_rd_slot[8]);
-    assign key0_we = enter & ~slot_q[8];
-    assign key1_we = enter & slot_q[8];
-    assign key0_addr = enter ? slot_q[7:0] : key_rd_slot[7:0];
-    assign key1_addr = enter ? slot_q[7:0] : key_rd_slot[7:0];
+    assign key0_ce = (write_now & ~slot_q[8]) | (key_rd_req & ~key_rd_slot[8]);
+    assign key1_ce = (write_now & slot_q[8]) | (key_rd_req & key_rd_slot[8]);
+    assign key0_we = write_now & ~slot_q[8];
+    assign key1_we = write_now & slot_q[8];
+    assign key0_addr = key_rd_req ? key_rd_slot[7:0] : slot_q[7:0];
+    assign key1_addr = key_rd_req ? key_rd_slot[7:0] : slot_q[7:0];
     assign key0_wdata = key_q;
     assign key1_wdata = key_q;
 

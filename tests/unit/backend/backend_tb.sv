@@ -372,13 +372,17 @@ module backend_tb;
                     | (inst_rec_seq != expected.rec_seq)) begin
                     fail("install fields differ");
                 end
-                stored_key[expected.slot] = expected.key;
-                stored_ivh[expected.slot] = {expected.key256, expected.iv, expected.hkey};
-                stored[expected.slot] = 1;
                 installs_entered++;
             end
         end
-        if (u_context.full_q & key_rd_req) begin
+        // Update the reference when the key store is written, which may be
+        // cycles after the install entered
+        if (key_we[0] | key_we[1]) begin
+            stored_key[{key_we[1], key_addr[key_we[1]]}] = key_wdata[key_we[1]];
+            stored_ivh[{key_we[1], key_addr[key_we[1]]}] = key_wdata[2 + key_we[1]][224:0];
+            stored[{key_we[1], key_addr[key_we[1]]}] = 1;
+        end
+        if (u_context.write_q & key_rd_req) begin
             blocked_by_read++;
         end
         read_pending <= key_rd_req & stored[key_rd_slot];
