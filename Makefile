@@ -75,9 +75,10 @@ timing: $(BUILD_DIR)/repair.odb
 	@for mode in $(AT_SPEED_MODES); do STAGE=repair MODE=$$mode $(RUN) timing_$$mode $(OPENROAD) flow/report.tcl || exit 1; done
 	@ODB=$(BUILD_DIR)/repair.odb $(OPENROAD) scripts/check_slvt.tcl
 
-# Placement picture, drawn off screen
+# Placement picture, drawn off screen large enough to show the cells, then shrunk
 picture: $(BUILD_DIR)/repair.odb
-	@STAGE=repair IMAGE=runs/placement.png QT_QPA_PLATFORM=offscreen $(RUN) picture $(OPENROAD) flow/image.tcl
+	@STAGE=repair IMAGE=$(BUILD_DIR)/reports/placement.png QT_QPA_PLATFORM=offscreen $(RUN) picture $(OPENROAD) flow/image.tcl
+	@convert $(BUILD_DIR)/reports/placement.png -resize 800x -colors 64 runs/placement.png
 
 # The flow through global placement with its checks, as CI runs it
 ci-flow: $(BUILD_DIR)/place.odb
