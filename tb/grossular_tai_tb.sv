@@ -38,6 +38,7 @@ module grossular_tai_tb;
   localparam logic [7:0] REG_OP_BLOCK_END = 8'd3;
 
   localparam int DRAIN_QUIET_CYCLES = 24;
+  localparam int READY_AFTER_RESET_CYCLES = 8;
 
   // Register addresses
   localparam logic [7:0] REG_ID = 8'h00;
@@ -180,6 +181,7 @@ module grossular_tai_tb;
   int           installs_accepted;
   int           installs_entered;
   int           rst_low_cycles;
+  longint       release_cycle;
 
   // Egress packet tracking
   bit           out_in_packet;
@@ -327,6 +329,7 @@ module grossular_tai_tb;
     installs_accepted = 0;
     installs_entered = 0;
     rst_low_cycles = 0;
+    release_cycle = 0;
     out_in_packet = 1'b0;
     packet_slot = '0;
     packet_injected = 1'b0;
@@ -373,6 +376,7 @@ module grossular_tai_tb;
         repeat (32) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
+        release_cycle = cycle;
       end
       begin
         #($urandom_range(900) / 100.0);
@@ -392,6 +396,18 @@ module grossular_tai_tb;
     @(negedge clk);
   endtask
 
+  // The ports open once the released reset has passed its synchronizer
+  task automatic check_ready_after_reset(string when);
+    while (!(in_tready && ctx_ready && vrd_ready) && cycle - release_cycle < READY_AFTER_RESET_CYCLES) begin
+      @(negedge clk);
+    end
+    $display("ports open by cycle %0d, %0d cycles after the release of %s", cycle, cycle - release_cycle, when);
+    if (!(in_tready && ctx_ready && vrd_ready)) begin
+      mismatch($sformatf("ports still closed %0d cycles after %s: in_tready %b ctx_ready %b vrd_ready %b",
+                         READY_AFTER_RESET_CYCLES, when, in_tready, ctx_ready, vrd_ready));
+    end
+  endtask
+
   task automatic core_reset(int cycles);
     @(negedge clk);
     #(period_ns * $urandom_range(40) / 100.0);
@@ -399,6 +415,7 @@ module grossular_tai_tb;
     repeat (cycles) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+    release_cycle = cycle;
   endtask
 
   // Random scan inputs; they must never reach scan_out in functional mode
@@ -895,6 +912,7 @@ module grossular_tai_tb;
     @(negedge clk);
     if (reset_first) begin
       core_reset(32);
+      check_ready_after_reset("a core reset");
     end
     begin_case(name);
     run_traffic();
@@ -1682,6 +1700,7 @@ module grossular_tai_tb;
     $display("test %s: clk period %0.3f ns, out_tready %0d%%", test_name, period_ns, ready_pct);
     reset_all();
     bench_ready = 1'b1;
+    check_ready_after_reset("the first resets");
     case (test_name)
       "workload": run_workload();
       "tracking": run_case("tracking", 1'b0);

@@ -516,15 +516,23 @@ def case_tracking():
         if step == 200:
             case.segment(long_session.slot, long_session.packet(1460 * 2, 1460))
 
+    # Malformed copies of the next segment of each slot must leave its state alone
+    for index, session in enumerate(sessions):
+        case.segment(session.slot, malformed_copy(session, index))
+
     # Close every tracked session to check its state
     case.drain()
     for session in sessions + [long_session]:
         case.verdict(session.slot, rng.getrandbits(8))
+    for index, session in enumerate(sessions[::3]):
+        case.segment(session.slot, malformed_copy(session, index))
     for session in sessions + [long_session]:
         if case.model.slots[session.slot].in_sync:
             cut_segment(case, session)
         else:
             plain_segment(case, session, 20)
+    for index, session in enumerate(sessions[1::3]):
+        case.segment(session.slot, malformed_copy(session, index))
     for session in untracked[:2]:
         case.verdict(session.slot, rng.getrandbits(8))
         plain_segment(case, session, 100)
@@ -549,6 +557,22 @@ def malformed_packet(rng, number):
         packet[32] = 0x40
     else:
         packet = packet[:24]
+    return bytes(packet)
+
+
+def malformed_copy(session, number):
+    """The session's next segment, spoiled so that it must pass untracked."""
+    packet = bytearray(session.packet(session.offset, 100))
+    ihl = (packet[0] & 0x0F) * 4
+    kind = number % 4
+    if kind == 0:
+        packet[0] = 0x60 | (packet[0] & 0x0F)
+    elif kind == 1:
+        packet[9] = 17
+    elif kind == 2:
+        packet[ihl + 12] = 0x40
+    else:
+        packet = packet[:ihl + 16]
     return bytes(packet)
 
 
