@@ -142,14 +142,14 @@ module tai_session (
   logic [WB_DEPTH-1:0] wb_gclk;
   logic [1:0]   wb_head;
   logic [1:0]   wb_tail;
-  logic [2:0]   wb_count;
+  logic [WB_DEPTH-1:0] wb_fill;
   logic         wb_write;
   logic         wb_half;
 
   // Write when the head's macros are not read this cycle
   assign wb_half = wb_slot[wb_head][8];
-  assign wb_write = wb_count != 3'd0 && !(read_req && read_slot[8] == wb_half);
-  assign write_block = wb_count >= 3'(WB_DEPTH - 1);
+  assign wb_write = wb_fill[0] && !(read_req && read_slot[8] == wb_half);
+  assign write_block = wb_fill[WB_DEPTH-2];
 
   for (genvar e = 0; e < WB_DEPTH; e++) begin : g_wb
     logic [8:0]   slot_q;
@@ -187,7 +187,7 @@ module tai_session (
     if (rst) begin
       wb_head <= 2'd0;
       wb_tail <= 2'd0;
-      wb_count <= 3'd0;
+      wb_fill <= '0;
     end else begin
       if (push_valid) begin
         wb_tail <= wb_tail + 2'd1;
@@ -195,7 +195,12 @@ module tai_session (
       if (wb_write) begin
         wb_head <= wb_head + 2'd1;
       end
-      wb_count <= wb_count + {2'd0, push_valid} - {2'd0, wb_write};
+      // Keep the fill level as a thermometer code
+      if (push_valid && !wb_write) begin
+        wb_fill <= {wb_fill[WB_DEPTH-2:0], 1'b1};
+      end else if (!push_valid && wb_write) begin
+        wb_fill <= {1'b0, wb_fill[WB_DEPTH-1:1]};
+      end
     end
   end
 
@@ -381,7 +386,7 @@ module tai_session (
     base_held = read_rec_word[24:17];
     base_rec_seq = read_rec_word[88:25];
     for (int k = 0; k < WB_DEPTH; k++) begin
-      if (3'(k) < wb_count && wb_slot[2'(wb_head + 2'(k))] == read_slot_q) begin
+      if (wb_fill[k] && wb_slot[2'(wb_head + 2'(k))] == read_slot_q) begin
         base_sync = wb_sync[2'(wb_head + 2'(k))];
         base_tcp_seq = wb_tcp_seq[2'(wb_head + 2'(k))];
         base_position = wb_position[2'(wb_head + 2'(k))];

@@ -370,8 +370,11 @@ module tb_pipeline;
       if (ev_oos) begin
         $display("out of sync: slot %0d at cycle %0d", dut.u_cutter.s4_slot, cycle);
       end
-      if (int'(dut.u_session.wb_count) > write_buffer_peak) begin
-        write_buffer_peak = int'(dut.u_session.wb_count);
+      if ($countones(dut.u_session.wb_fill) > write_buffer_peak) begin
+        write_buffer_peak = $countones(dut.u_session.wb_fill);
+      end
+      if (dut.u_session.push_valid && !dut.u_session.wb_write && dut.u_session.wb_fill[3]) begin
+        fail("write-back buffer overflow");
       end
     end
   end
@@ -686,9 +689,6 @@ module tb_pipeline;
     $display("FIGURE through_latency_cycles %0d (%0d segments at full rate)", latency_peak, latency_count);
     if (latency_peak != 7) begin
       fail($sformatf("through latency %0d, expected 7", latency_peak));
-    end
-    if (write_buffer_peak > 4) begin
-      fail("write-back buffer overflow");
     end
     if (errors == 0) begin
       $display("PASS");
