@@ -45,10 +45,12 @@ the files:
    python3 tests/cases/gen_cases.py
 
 The output is the same bit for bit on every run. Segments carry real IPv4 and
-TCP headers with 0 or 40 bytes of IP options (record route) and 0, 12
-(timestamps) or 40 bytes (timestamps and SACK) of TCP options, and TLS 1.3
-records of random lengths, including zero-length records, headers split across
-segments and several headers in one beat.
+TCP headers and TLS 1.3 records of random lengths, including zero-length
+records, headers split across segments and several headers in one beat. Most
+cases use 0 or 40 bytes of IP options (record route) and 0, 12 (timestamps) or
+40 bytes (timestamps and SACK) of TCP options. The ``slots`` case uses every
+multiple of 4 up to 40 bytes for both, padding the TCP options with a maximum
+segment size option or no-operation bytes.
 
 ===================  ====================================================
 File                 Contents
@@ -72,13 +74,19 @@ Bits       Field       Meaning
                        started
 [23:8]     delay       idle cycles before the command or beat
 [47:24]    argument    packets out before a drain, or a word index
-[55:48]    mark        window marker of the workload run
+[55:48]    mark        window marker of the workload run (1 to 6), or 7
+                       to run the next block of register checks
 =========  ==========  ==================================================
 
 The payload follows from bit 64. A beat carries ``tdata``, ``tkeep``,
 ``tlast``, the slot and a first-beat flag. An install carries every ``ctx_``
 field, and a verdict its slot and description. The end word gives the number
 of packets the case sends.
+
+Each line of ``NAME.regs.hex`` holds an operation in [7:0] (1 write, 2 masked
+read, 3 end of a block), the address in [15:8], the value in [47:16] and the
+mask in [79:48]. A mark 7 runs the next block while every port waits, and the
+block after the last mark runs when the case ends.
 
 Commands of the three ports run concurrently. A command with wait bits set is a
 fence, and no later command of any port starts before it is accepted. The
@@ -124,12 +132,17 @@ checks these rules on every cycle:
   idle cycle. ``ring_out_valid`` is low in ring reset.
 * ``scan_out`` is 0 outside test mode while ``scan_in`` toggles at random.
 * ``ctx_ready`` stays low in test mode.
+* ``in_tready``, ``ctx_ready`` and ``vrd_ready`` are high within 8 ``clk``
+  cycles of the ``rst_n`` release at the start of a run and after a core reset
+  between cases. The release passes a two-stage synchronizer, and only a fall of
+  test mode or BIST select may hold the core in reset longer.
 
 At the end of each case the testbench waits for the expected packets, checks
 that every slot has sent all of its beats, and reads the counters and selected
 SLOT_STATUS values over the ring. A mismatch prints its details and ends the
-run with ``BENCH FAIL``. A watchdog ends a run that passes 400,000 ``clk``
-cycles (``+watchdog_cycles``).
+run with ``BENCH FAIL``. So does a command that waits 20,000 cycles in which
+no packet leaves and no register check runs. A watchdog ends a run that passes
+400,000 ``clk`` cycles (``+watchdog_cycles``).
 
 Runs
 ~~~~
@@ -146,17 +159,22 @@ Run                     What it checks
                         headers in a beat, retransmission, overlap, gaps that
                         keep and lose sync, the 16,406-byte record with a
                         lost segment sent later, segments without payload,
-                        slots without a session and malformed segments. Every
-                        session is closed at the end, so each alert's cut
-                        point and record sequence number check its tracked
-                        state.
+                        slots without a session and malformed segments.
+                        Malformed copies of a tracked slot's next segment
+                        (IP version 6, protocol 17, data offset 4, headers
+                        cut short) are sent before the verdict, while the
+                        slot is pending and after the cut. Every session is
+                        closed at the end, so each alert's cut point and
+                        record sequence number check its tracked state.
 ``cut_alert``           Cuts with every combination of IP and TCP options,
                         AES-128 and AES-256, a record sequence number that
                         wraps, FIN cleared, long cut segments with
                         back-to-back verdicts, reset only for a slot without
                         a session and one out of sync, an H that is not
                         AES_K(0), verdicts on pending and closed slots,
-                        retransmission and no payload while pending.
+                        retransmission and no payload while pending. A core
+                        reset follows, then the ``slots`` case on all 512
+                        slots (below).
 ``ordering``            A verdict and then two same-slot segments back to
                         back (the second is dropped, one alert). A rekey
                         during a 48-beat segment, then a verdict. An install
@@ -189,6 +207,32 @@ Run                     What it checks
 ``+ready_pct=N`` drops ``out_tready`` at random in all but N percent of the
 cycles. The sign-off configuration repeats ``tracking``, ``cut_alert`` and
 ``ordering`` with it. ``+max_errors=N`` lets a run go on past the first mismatch.
+
+Slot sweep
+~~~~~~~~~~
+
+The ``slots`` case touches every slot, because each slot has its own flags and
+description, and a fault can sit on one slot alone. It first reads SLOT_STATUS
+of 32 idle slots (0, 1, 255, 256, 510 and 511 among them), which must read as
+after reset. Verdicts then go to 8 slots without a session, slots 0 and 511
+among them, and each is followed by a segment that is cut with a reset only and
+a segment that is dropped.
+
+Every slot is then installed, sent a segment and given two verdicts, the
+second of which must have no effect. A second install clears the pending
+flags, and the next segment of every slot passes unchanged. Every third slot
+then leaves sync, and every slot gets two verdicts and is cut, with an alert
+where it is in sync and a reset only where it is not. The next segment of
+every slot is dropped, and one more verdict on each closed slot must have no
+effect. At this point SLOT_STATUS is read for all 512 slots, and each must hold
+the description of its first verdict. Last, every slot is installed again, the
+other two thirds leave sync, and the 512 values are read once more.
+
+The sessions carry 0 to 40 bytes of IP options and 0 to 40 bytes of TCP
+options in steps of 4, so the header lengths run from 40 to 120 bytes and the
+alert payload starts at every 4-byte offset within a beat, in both inject
+buffers. The case runs for about 140,000 ``clk`` cycles, most of them in its
+2,100 register accesses of about 50 cycles each.
 
 Figures
 ~~~~~~~
