@@ -1,7 +1,7 @@
 First placement
 ===============
 
-This run took the whole RTL at ``GHASH_DIGIT`` = 32 through synthesis, the
+This run took the whole RTL at ``GHASH_DIGIT`` = 16 through synthesis, the
 floorplan, the power grid, taps, scan replacement, global placement and repair
 at the slow and fast corners (``make timing``). It decided the synthesis
 script and the order of the placement steps, and it gives the first placed
@@ -20,7 +20,7 @@ most of them in the 512-entry slot flag array of ``tai_session`` and the
 
 The first synthesis gave ABC a load model, and ABC then added 11,471 buffers
 that placement removed again. Without the load model ABC adds none, and repair
-buffers the placed nets instead:
+buffers the placed nets instead (both at ``GHASH_DIGIT`` = 32):
 
 ===========================  ==========  ==========
 Synthesis                    ABC loads   no loads
@@ -30,8 +30,8 @@ Cell area (um2)              15,185      14,415
 ``BUFx2``                    11,471      0
 ===========================  ==========  ==========
 
-The GHASH digit moves the count by a few percent only (same RTL, first
-script):
+The GHASH digit moves the count by a few percent only (same RTL, with the ABC
+load model). No digit comes near 50,000, and 16 comes nearest:
 
 =============  ==========  ===============
 Digit          Cells       Cell area (um2)
