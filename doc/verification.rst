@@ -196,8 +196,11 @@ Run                     What it checks
                         nodes, counter writes with wrap and a write while
                         the counter counts. TAP IDCODE, BYPASS and TEST_CTRL,
                         test-mode entry with the key-clear flag, BIST on
-                        good memories, test-mode exit and a TAP reset in test
-                        mode, each followed by checked traffic.
+                        good memories, a core reset with test mode held
+                        (``scan_out`` stays 0 with ``scan_en`` high during the
+                        reset, and the key-clear flag is set again after it),
+                        test-mode exit and a TAP reset in test mode, each
+                        followed by checked traffic.
 ``bist_fault``          BIST with ``+sram_fault=INSTANCE:ADDRESS`` (decimal
                         address). The failing macro number is taken from the
                         instance name (``rec0`` to ``buf1``), and the status

@@ -1182,6 +1182,29 @@ module grossular_tai_tb;
     $display("test mode left, BIST_STATUS %h at cycle %0d", status, cycle);
   endtask
 
+  // Reset the core with test mode held; scan stays shut until the key clear has run again
+  task automatic core_reset_in_test_mode();
+    logic [14:0] status;
+    @(negedge clk);
+    scan_en = 1'b1;
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    for (int i = 0; i < 30; i++) begin
+      @(negedge clk);
+      if (scan_out !== 16'h0000 || ctx_ready) begin
+        mismatch($sformatf("core reset in test mode: scan_out %h, ctx_ready %b", scan_out, ctx_ready));
+      end
+    end
+    rst_n = 1'b1;
+    repeat (40) @(negedge clk);
+    scan_en = 1'b0;
+    tap_bist_status(status);
+    if (!status[14]) begin
+      mismatch($sformatf("key-clear flag not set again after a core reset in test mode (status %h)", status));
+    end
+    $display("core reset in test mode, BIST_STATUS %h at cycle %0d", status, cycle);
+  endtask
+
   // Run March C- from the TAP; return the final status
   task automatic run_bist(output logic [14:0] status);
     longint start;
@@ -1603,6 +1626,7 @@ module grossular_tai_tb;
     if (!status[1] || !status[14]) begin
       mismatch($sformatf("BIST on good memories: status %h, expected done, pass and key-clear", status));
     end
+    core_reset_in_test_mode();
     ctx_valid = 1'b0;
     leave_test_mode();
     ring_expect(REG_ID, REGISTER_ID, 32'hFFFF_FFFF);
