@@ -19,7 +19,8 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 KEY := scripts/stage_key.sh
 RUN := scripts/run_stage.sh
 
-.PHONY: synth floorplan pdn place repair timing picture ci-flow check-tests FORCE
+.PHONY: synth floorplan pdn place repair stitch timing picture ci-flow check-tests FORCE
+.PHONY: ci unit model cases netlist-sims
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -70,6 +71,17 @@ $(BUILD_DIR)/repair.key: $(BUILD_DIR)/place.odb FORCE
 $(BUILD_DIR)/repair.odb: $(BUILD_DIR)/repair.key
 	@$(RUN) repair $(OPENROAD) flow/repair.tcl
 
+# Scan chains on the placed database, with their own check
+# The chains are stitched beside repair for now, from the same placed database.
+stitch: $(BUILD_DIR)/stitch.odb
+
+$(BUILD_DIR)/stitch.key: $(BUILD_DIR)/place.odb FORCE
+	@$(KEY) $@ flow/stitch.tcl flow/platform.tcl flow/scan_rules.tcl $<
+
+$(BUILD_DIR)/stitch.odb: $(BUILD_DIR)/stitch.key
+	@$(RUN) stitch $(OPENROAD) flow/stitch.tcl
+	@ODB=$@ CHAINS=$(BUILD_DIR)/chains.txt $(OPENROAD) scripts/check_chains.tcl
+
 # Placed timing of the at-speed modes at the slow corner
 timing: $(BUILD_DIR)/repair.odb
 	@for mode in $(AT_SPEED_MODES); do STAGE=repair MODE=$$mode $(RUN) timing_$$mode $(OPENROAD) flow/report.tcl || exit 1; done
@@ -91,5 +103,31 @@ ci-flow: $(BUILD_DIR)/place.odb
 # Each check must fail on its bad input
 check-tests: $(BUILD_DIR)/place.odb
 	@tests/checks/run.sh
+
+# Test simulations on the stitched netlist (long: about 45 minutes in all)
+netlist-sims: $(BUILD_DIR)/stitch.odb
+	@scripts/sim_scan_shift.sh
+	@scripts/sim_bist.sh
+	@scripts/sim_key_clear.sh
+	@scripts/sim_reset_x.sh
+
+# Unit testbenches
+unit:
+	@tests/unit/crypto/run.sh
+	@tests/unit/backend/run.sh
+	@tests/unit/infra/run.sh
+	@tests/unit/pipeline/run.sh
+
+# Generated test cases
+cases:
+	@python3 tests/cases/gen_cases.py
+
+# Murphi protocol models, outside CI
+model:
+	@$(MAKE) -C model/murphi model counterexamples
+
+# Everything CI runs, ending in a count of passed and failed steps
+ci:
+	@scripts/ci.sh
 
 FORCE:
