@@ -918,8 +918,9 @@ def case_slots():
         if session.slot % 3 == 0:
             lose_sync(session)
     case.drain()
+    described = {session.slot: rng.getrandbits(8) for session in sessions}
     for session in shuffled():
-        case.verdict(session.slot, rng.getrandbits(8))
+        case.verdict(session.slot, described[session.slot])
     for session in shuffled():
         case.verdict(session.slot, rng.getrandbits(8))
     for session in shuffled():
@@ -942,6 +943,11 @@ def case_slots():
             plain_segment(case, session, rng.randint(1, 24))
         else:
             lose_sync(session)
+
+    # Flip every description bit against the sweep above
+    case.drain()
+    for session in shuffled():
+        case.verdict(session.slot, described[session.slot] ^ 0xFF)
     case.drain()
     case.check_counters()
     for slot in every:
