@@ -5,6 +5,8 @@ Runs
 Run                    Stage        WNS (ps)    TNS (ps)        Hold    Overflow  DRC  Area (um2)
 =====================  ===========  ==========  ==============  ======  ========  ===  ===========
 `First placement`_     repair       -467        -2,780,266      n/a     n/a       n/a  17,100
+`Second placement`_    repair       -239        -185,971        n/a     n/a       n/a  15,690
 =====================  ===========  ==========  ==============  ======  ========  ===  ===========
 
 .. _First placement: first_placement.rst
+.. _Second placement: second_placement.rst
