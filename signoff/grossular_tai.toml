@@ -27,19 +27,19 @@ sdc = ["constraints/bist.sdc"]
 # Macros and their simulation models
 [[macro]]
 name = "fakeram_256x128"
-model = ["rtl/models/fakeram_256x128.sv"]
+model = ["rtl/models/tai_sram_model.sv", "rtl/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.sv"]
+model = ["rtl/models/tai_sram_model.sv", "rtl/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x256"
-model = ["rtl/models/fakeram7_256x256.sv"]
+model = ["rtl/models/tai_sram_model.sv", "rtl/models/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["rtl/models/fakeram7_64x256.sv"]
+model = ["rtl/models/tai_sram_model.sv", "rtl/models/fakeram7_64x256.sv"]
 
 # Scan chains
 [[inserted]]

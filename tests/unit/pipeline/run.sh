@@ -13,6 +13,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_pipeline -Mdir "$work/obj" -o tb_pipeline \
   "$root/tests/models/ICGx1_ASAP7_75t_R.sv" \
   "$root/rtl/tai_clock_gate.sv" \
+  "$root/rtl/models/tai_sram_model.sv" \
   "$root/rtl/models/fakeram_256x128.sv" \
   "$root/rtl/models/fakeram_256x64.sv" \
   "$root/rtl/tai_sram_256x128.sv" \
