@@ -111,6 +111,34 @@ module grossular_tai #(
     .bist_status (bist_status)
   );
 
+  // Reset copies for the back-end units
+  // The other units register their own copy. Keep each one, or synthesis
+  // merges them with the other copies into one flop.
+  logic rst_copy_context;
+  logic rst_copy_verdict;
+  logic rst_copy_inject;
+  logic rst_copy_egress;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy_context <= rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy_verdict <= rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy_inject <= rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy_egress <= rst;
+  end
+
   // Scan outputs
   // The chains are stitched between scan_in and this gate after placement,
   // so a chain tail never reaches the pin before the key clear has run.
@@ -316,7 +344,7 @@ module grossular_tai #(
 
   tai_context u_context (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_copy_context),
     .test_en       (test_en),
     .test_mode     (test_mode),
     .key_clear     (key_clear),
@@ -366,7 +394,7 @@ module grossular_tai #(
 
   tai_verdict u_verdict (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_copy_verdict),
     .vrd_valid  (vrd_valid_open),
     .vrd_ready  (vrd_ready_core),
     .vrd_slot   (vrd_slot),
@@ -530,7 +558,7 @@ module grossular_tai #(
 
   tai_inject u_inject (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_copy_inject),
     .test_en      (test_en),
     .div_free     (div_free),
     .div_valid    (div_valid),
@@ -581,7 +609,7 @@ module grossular_tai #(
   // Egress
   tai_egress u_egress (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_copy_egress),
     .test_en      (test_en),
     .thr_valid    (thr_valid),
     .thr_ready    (thr_ready),

@@ -13,6 +13,15 @@ module tai_aes (
     output logic [127:0] result
 );
 
+    // Local copy of the core reset
+    // Keep it, or synthesis merges the copies of every unit into one flop.
+    logic rst_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        rst_copy <= rst;
+    end
+
     function automatic logic [7:0] xtime(input logic [7:0] a);
         return {a[6:0], 1'b0} ^ (a[7] ? 8'h1b : 8'h00);
     endfunction
@@ -96,7 +105,7 @@ module tai_aes (
 
     // Add the round key
     always_ff @(posedge clk) begin
-        if (rst | key_clear) begin
+        if (rst_copy | key_clear) begin
             state_q <= '0;
         end else if (active_q) begin
             state_q <= round_in ^ round_key;
@@ -108,7 +117,7 @@ module tai_aes (
     assign last_count = wide_q ? 5'd28 : 5'd20;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst_copy) begin
             active_q <= 1'b0;
             count_q <= '0;
             wide_q <= 1'b0;

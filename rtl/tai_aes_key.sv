@@ -11,6 +11,15 @@ module tai_aes_key (
     output logic [127:0] round_key
 );
 
+    // Local copy of the core reset
+    // Keep it, or synthesis merges the copies of every unit into one flop.
+    logic rst_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        rst_copy <= rst;
+    end
+
     logic [127:0] low_q;
     logic [127:0] high_q;
     logic         wide_q;
@@ -50,7 +59,7 @@ module tai_aes_key (
     // For AES-128 both halves hold the same round key, so the S-box input is
     // always the last word of the high half and needs no mux.
     always_ff @(posedge clk) begin
-        if (rst | key_clear) begin
+        if (rst_copy | key_clear) begin
             low_q <= '0;
             high_q <= '0;
         end else if (load) begin
@@ -65,7 +74,7 @@ module tai_aes_key (
     // Step the round constant
     // AES-256 rotates and adds a constant on every other round key only.
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst_copy) begin
             wide_q <= 1'b0;
             rotate_q <= 1'b1;
             rcon_q <= 8'h01;

@@ -28,6 +28,15 @@ module tai_alert #(
     output logic [8:0]   busy_slot
 );
 
+    // Local copy of the core reset
+    // Keep it, or synthesis merges the copies of every unit into one flop.
+    logic rst_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        rst_copy <= rst;
+    end
+
     localparam logic [39:0]  RECORD_HEADER = 40'h17_03_03_00_13;
     localparam logic [127:0] LENGTH_BLOCK = {64'd40, 64'd24};
 
@@ -63,7 +72,7 @@ module tai_alert #(
 
     // Step through key read, AES and the last two products
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst_copy) begin
             state_q <= IDLE;
             header_start_q <= 1'b0;
         end else begin
@@ -109,7 +118,7 @@ module tai_alert #(
 
     // Capture the request
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst_copy) begin
             slot_q <= '0;
             seq_q <= '0;
             desc_q <= '0;
@@ -120,13 +129,13 @@ module tai_alert #(
         end
     end
 
-    assign start_ready = (state_q == IDLE) & ~rst;
+    assign start_ready = (state_q == IDLE) & ~rst_copy;
     assign key_rd_req = state_q == REQUEST;
     assign key_rd_slot = slot_q;
 
     // Form the nonce and keep H
     always_ff @(posedge clk) begin
-        if (rst | key_clear) begin
+        if (rst_copy | key_clear) begin
             nonce_q <= '0;
             hash_key_q <= '0;
         end else if (state_q == KEYS) begin
@@ -157,7 +166,7 @@ module tai_alert #(
 
     // Keep the tag mask and the ciphertext
     always_ff @(posedge clk) begin
-        if (rst | key_clear) begin
+        if (rst_copy | key_clear) begin
             mask_q <= '0;
             cipher_q <= '0;
         end else begin
@@ -206,7 +215,7 @@ module tai_alert #(
 
     // Seal the tag
     always_ff @(posedge clk) begin
-        if (rst | key_clear) begin
+        if (rst_copy | key_clear) begin
             tag_q <= '0;
         end else if (state_q == HASH_LENGTHS && ghash_done) begin
             tag_q <= ghash_result ^ mask_q;

@@ -26,6 +26,15 @@ module tai_csr (
   output logic        acc_error
 );
 
+  // Local copy of the core reset
+  // Keep it, or synthesis merges the copies of every unit into one flop.
+  logic rst_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy <= rst;
+  end
+
   localparam logic [31:0] ID_VALUE = 32'h7A110001;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -60,7 +69,7 @@ module tai_csr (
   // Count events, a write in the same cycle wins
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_copy) begin
         counter[i] <= '0;
       end else if (counter_write[i]) begin
         counter[i] <= acc_wdata;
@@ -71,7 +80,7 @@ module tai_csr (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       scratch <= '0;
       stat_slot <= '0;
     end else if (acc_valid && acc_write) begin
@@ -102,7 +111,7 @@ module tai_csr (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       acc_done <= 1'b0;
       acc_rdata <= '0;
       acc_error <= 1'b0;

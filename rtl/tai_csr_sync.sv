@@ -22,6 +22,15 @@ module tai_csr_sync (
   input  logic        acc_error
 );
 
+  // Local copy of the core reset
+  // Keep it, or synthesis merges the copies of every unit into one flop.
+  logic rst_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy <= rst;
+  end
+
   logic        ring_pending;
   logic        ring_req;
   logic        ring_write;
@@ -45,7 +54,7 @@ module tai_csr_sync (
   ) u_core_reset_sync (
     .clk (ring_clk),
     .rst (ring_rst),
-    .d   (rst),
+    .d   (rst_copy),
     .q   (ring_core_reset_sync)
   );
 
@@ -103,14 +112,14 @@ module tai_csr_sync (
 
   tai_sync u_req_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (rst_copy),
     .d   (ring_req),
     .q   (core_req_sync)
   );
 
   // Start only on a rise seen after reset, so a request raised before the core reset is never served
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       core_req_last <= 1'b1;
       core_busy <= 1'b0;
       core_ack <= 1'b0;

@@ -92,6 +92,15 @@ module tai_cutter (
   output logic         ev_oos
 );
 
+  // Local copy of the core reset
+  // Keep it, or synthesis merges the copies of every unit into one flop.
+  logic rst_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy <= rst;
+  end
+
   localparam logic [1:0] PASS = 2'd0;
   localparam logic [1:0] DROP = 2'd1;
   localparam logic [1:0] DIVERT = 2'd2;
@@ -152,7 +161,7 @@ module tai_cutter (
                                 written_verdict_slot, written_desc);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       flags4 <= 10'd0;
     end else if (s4_load && s3_first) begin
       flags4 <= flags3_now;
@@ -220,7 +229,7 @@ module tai_cutter (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       skid4_valid <= 1'b0;
       skid4_flags <= 10'd0;
     end else begin
@@ -281,7 +290,7 @@ module tai_cutter (
 
   // Register the flag events
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       written_install <= 1'b0;
       written_cut <= 1'b0;
       written_lost <= 1'b0;
@@ -370,7 +379,7 @@ module tai_cutter (
   assign cut_at = found ? seg_cut_at : {c_beat, c_cut_position};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       seg_mode <= PASS;
       seg_untracked <= 1'b0;
       seg_found <= 1'b0;
@@ -521,7 +530,7 @@ module tai_cutter (
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       s5_valid <= 1'b0;
     end else if (!out_hold) begin
       s5_valid <= s5_load;
@@ -592,7 +601,7 @@ module tai_cutter (
   assign s6_push = ~out_hold & s5_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       sum_a <= 16'd0;
       sum_b <= 16'd0;
     end else if (s6_push && s5_divert) begin
@@ -642,7 +651,7 @@ module tai_cutter (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
       recent_divert <= 1'b0;

@@ -14,6 +14,15 @@ module tai_ghash #(
     output logic [127:0] result
 );
 
+    // Local copy of the core reset
+    // Keep it, or synthesis merges the copies of every unit into one flop.
+    logic rst_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        rst_copy <= rst;
+    end
+
     localparam int STEPS = 128 / GHASH_DIGIT;
     localparam logic [2:0] LAST_STEP = 3'(STEPS - 1);
 
@@ -78,7 +87,7 @@ module tai_ghash #(
 
     // Load the operand, then step one digit a cycle
     always_ff @(posedge clk) begin
-        if (rst | key_clear) begin
+        if (rst_copy | key_clear) begin
             operand_q <= '0;
             accumulator_q <= '0;
         end else if (start) begin
@@ -92,7 +101,7 @@ module tai_ghash #(
 
     // Count the digits
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst_copy) begin
             stepping_q <= 1'b0;
             done_q <= 1'b0;
             step_q <= '0;

@@ -68,6 +68,15 @@ module tai_ingress (
   output logic         ev_seg_in
 );
 
+  // Local copy of the core reset
+  // Keep it, or synthesis merges the copies of every unit into one flop.
+  logic rst_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy <= rst;
+  end
+
   localparam int DEPTH = 3;
   localparam int TAGS = 8;
 
@@ -94,7 +103,7 @@ module tai_ingress (
                                   inst_full & ~take_install & in_tuser == inst_slot;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       in_behind <= 1'b0;
     end else if (accept) begin
       in_behind <= behind_now;
@@ -111,7 +120,7 @@ module tai_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       in_packet <= 1'b0;
       in_beat <= 6'd0;
       in_tag <= 3'd0;
@@ -200,7 +209,7 @@ module tai_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       end_pending <= 1'b0;
       end_tag <= 3'd0;
       end_add <= 1'b0;
@@ -288,7 +297,7 @@ module tai_ingress (
   logic [TAGS-1:0] table_complete;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       table_complete <= '0;
     end else begin
       for (int t = 0; t < TAGS; t++) begin
@@ -369,7 +378,7 @@ module tai_ingress (
 
   // Drop the marks once the install has entered or gone
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       buffer_behind <= '0;
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
@@ -383,7 +392,7 @@ module tai_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       count <= 2'd0;
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
@@ -429,7 +438,7 @@ module tai_ingress (
 
   // A one-beat segment leaves an empty cycle behind it
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       front_active <= 1'b0;
       front_single <= 1'b0;
       install_last <= 1'b0;
@@ -455,7 +464,7 @@ module tai_ingress (
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       s1_valid <= 1'b0;
       s1_install <= 1'b0;
       s1_first <= 1'b0;

@@ -20,6 +20,15 @@ module tai_mbist (
   output logic [7:0] fail_address
 );
 
+  // Local copy of the core reset
+  // Keep it, or synthesis merges the copies of every unit into one flop.
+  logic rst_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy <= rst;
+  end
+
   localparam logic [3:0] LAST_MACRO = 4'd9;
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
   localparam int DRAIN_CYCLES = 3;
@@ -66,7 +75,7 @@ module tai_mbist (
 
   // Step through macros, elements and addresses
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       state <= IDLE;
       macro <= '0;
       element <= '0;
@@ -125,7 +134,7 @@ module tai_mbist (
 
   // Drive the macro ports from registers
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       bist_en <= 1'b0;
       bist_we <= '0;
       bist_cmp <= '0;
@@ -152,7 +161,7 @@ module tai_mbist (
 
   // Track the address of each read until its compare returns
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       macro_delayed <= '0;
       address_delayed <= '0;
       macro_compared <= '0;

@@ -69,6 +69,15 @@ module tai_record_tracker (
   output logic         segment_held_start
 );
 
+  // Local copy of the core reset
+  // Keep it, or synthesis merges the copies of every unit into one flop.
+  logic rst_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy <= rst;
+  end
+
   // Segment state
   logic         seg_live;
   logic         seg_sync;
@@ -218,7 +227,7 @@ module tai_record_tracker (
   assign finish = ((s4_load & s3_last) | (again & s4_last)) & ~(walk & again_next);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       s4_valid <= 1'b0;
       again <= 1'b0;
       ev4_valid <= 1'b0;
@@ -248,7 +257,7 @@ module tai_record_tracker (
 
   // Note the first record end of each beat
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       s4_cut <= 1'b0;
       s4_cut_position <= 5'd0;
     end else if (again || s4_load) begin
@@ -263,7 +272,7 @@ module tai_record_tracker (
 
   // Update the segment state
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       seg_live <= 1'b0;
       seg_sync <= 1'b0;
       seg_lost <= 1'b0;

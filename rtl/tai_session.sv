@@ -129,8 +129,18 @@ module tai_session (
   output logic [15:0]  stat_flags
 );
 
+  // Local copy of the core reset
+  // Keep it, or synthesis merges the copies of every unit into one flop.
+  logic rst_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy <= rst;
+  end
+
   localparam int WB_DEPTH = 4;
   localparam int SLOTS = 512;
+  localparam int GROUP_SLOTS = 64;
 
   // Write-back buffer
   logic [8:0]   wb_slot [WB_DEPTH];
@@ -184,7 +194,7 @@ module tai_session (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       wb_head <= 2'd0;
       wb_tail <= 2'd0;
       wb_fill <= '0;
@@ -245,35 +255,54 @@ module tai_session (
 
   assign verdict_take = vset_valid & vset_ready;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      flag_live <= '0;
-      flag_pending <= '0;
-      flag_closed <= '0;
-      flag_sync <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        // Set valid with the installed state's write-back, because a segment
-        // that reads the state after it must also see the slot valid
-        if (push_valid && push_install && push_slot == 9'(s)) begin
-          flag_live[s] <= 1'b1;
-        end
-        if (flag_install && flag_slot == 9'(s)) begin
-          flag_pending[s] <= 1'b0;
-          flag_closed[s] <= 1'b0;
-        end else if (flag_cut && flag_slot == 9'(s)) begin
-          flag_pending[s] <= 1'b0;
-          flag_closed[s] <= 1'b1;
-        end else if (flag_verdict && flag_verdict_slot == 9'(s) && !flag_pending[s] && !flag_closed[s]) begin
-          flag_pending[s] <= 1'b1;
-        end
-        if (flag_install && flag_slot == 9'(s)) begin
-          flag_sync[s] <= 1'b1;
-        end else if (flag_lost && flag_slot == 9'(s)) begin
-          flag_sync[s] <= 1'b0;
+  // Flag groups of 64 slots, each reset from its own copy of the core reset
+  for (genvar g = 0; g < SLOTS / GROUP_SLOTS; g++) begin : g_flag_group
+    logic                   rst_copy_group;
+    logic [GROUP_SLOTS-1:0] live_q;
+    logic [GROUP_SLOTS-1:0] pending_q;
+    logic [GROUP_SLOTS-1:0] closed_q;
+    logic [GROUP_SLOTS-1:0] sync_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_copy_group <= rst;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_copy_group) begin
+        live_q <= '0;
+        pending_q <= '0;
+        closed_q <= '0;
+        sync_q <= '0;
+      end else begin
+        for (int i = 0; i < GROUP_SLOTS; i++) begin
+          // Set valid with the installed state's write-back, because a segment
+          // that reads the state after it must also see the slot valid
+          if (push_valid && push_install && push_slot == 9'(g * GROUP_SLOTS + i)) begin
+            live_q[i] <= 1'b1;
+          end
+          if (flag_install && flag_slot == 9'(g * GROUP_SLOTS + i)) begin
+            pending_q[i] <= 1'b0;
+            closed_q[i] <= 1'b0;
+          end else if (flag_cut && flag_slot == 9'(g * GROUP_SLOTS + i)) begin
+            pending_q[i] <= 1'b0;
+            closed_q[i] <= 1'b1;
+          end else if (flag_verdict && flag_verdict_slot == 9'(g * GROUP_SLOTS + i) && !pending_q[i] && !closed_q[i]) begin
+            pending_q[i] <= 1'b1;
+          end
+          if (flag_install && flag_slot == 9'(g * GROUP_SLOTS + i)) begin
+            sync_q[i] <= 1'b1;
+          end else if (flag_lost && flag_slot == 9'(g * GROUP_SLOTS + i)) begin
+            sync_q[i] <= 1'b0;
+          end
         end
       end
     end
+
+    assign flag_live[g * GROUP_SLOTS +: GROUP_SLOTS] = live_q;
+    assign flag_pending[g * GROUP_SLOTS +: GROUP_SLOTS] = pending_q;
+    assign flag_closed[g * GROUP_SLOTS +: GROUP_SLOTS] = closed_q;
+    assign flag_sync[g * GROUP_SLOTS +: GROUP_SLOTS] = sync_q;
   end
 
   // The description is written with the pending flag, through a clock gate per slot
@@ -311,7 +340,7 @@ module tai_session (
   assign read_flag_desc = flag_read_word[11:4];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       stat_flags <= 16'd0;
     end else if (!read_flag_request) begin
       stat_flags <= {flag_read_word[11:4], 4'd0, flag_read_word[3:0]};
@@ -324,7 +353,7 @@ module tai_session (
   logic verdict_ahead;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       verdict_ahead <= 1'b0;
     end else if (vset_valid && vset_ready) begin
       verdict_ahead <= 1'b0;
@@ -345,7 +374,7 @@ module tai_session (
 
   // Hold a newer verdict back while an install of its slot is ahead of the flags
   always_comb begin
-    vset_ready = !rst && !(inst_full && !verdict_ahead && inst_slot == vset_slot);
+    vset_ready = !rst_copy && !(inst_full && !verdict_ahead && inst_slot == vset_slot);
     for (int i = 0; i < 5; i++) begin
       if (install_valid[i] && install_slot[9*i +: 9] == vset_slot) begin
         vset_ready = 1'b0;
@@ -365,7 +394,7 @@ module tai_session (
   logic [32:0]  read_tcp_word;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       read_pending <= 1'b0;
       read_slot_q <= 9'd0;
     end else begin
@@ -473,7 +502,7 @@ module tai_session (
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       s2_valid <= 1'b0;
     end else if (front_run) begin
       s2_valid <= s1_valid;

@@ -19,6 +19,15 @@ module tai_sram_64x256 (
   output logic           bist_fail
 );
 
+  // Local copy of the core reset
+  // Keep it, or synthesis merges the copies of every unit into one flop.
+  logic rst_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy <= rst;
+  end
+
   logic           macro_ce;
   logic           macro_we;
   logic [5:0]     macro_addr;
@@ -46,7 +55,7 @@ module tai_sram_64x256 (
 
   // Compare the word read in the last cycle
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       compare_valid <= 1'b0;
       compare_expect <= 1'b0;
       bist_fail <= 1'b0;

@@ -79,6 +79,15 @@ module tai_tcp_tracker (
   output logic [63:0]  s3_rec_seq
 );
 
+  // Local copy of the core reset
+  // Keep it, or synthesis merges the copies of every unit into one flop.
+  logic rst_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy <= rst;
+  end
+
   assign table_tag = s2_tag;
 
   // Expected sequence number of the segment, forwarded on its first beat
@@ -164,7 +173,7 @@ module tai_tcp_tracker (
   assign compare_wait = segment_beat & ~s2_first & ~offset_known & fields_known;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       offset_known <= 1'b0;
       offset_gap <= 1'b0;
       offset <= 18'd0;
@@ -250,7 +259,7 @@ module tai_tcp_tracker (
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_copy) begin
       s3_valid <= 1'b0;
     end else if (track_take) begin
       s3_valid <= s2_valid & ~compare_wait;

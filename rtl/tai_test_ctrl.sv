@@ -41,6 +41,7 @@ module tai_test_ctrl (
   logic       mode_fall;
   logic [5:0] reset_hold_count;
   logic       core_reset;
+  logic       rst_copy_last;
   logic [2:0] key_clear_count;
 
   logic       done_sync;
@@ -109,8 +110,17 @@ module tai_test_ctrl (
     rst <= core_reset;
   end
 
-  // Block the ports from the first cycle of a reset, ahead of the registered core reset
-  assign port_block = core_reset | rst;
+  // Every unit gets its own registered copy of rst, so that no flop drives
+  // the whole core. Each copy is a flop whose name begins with rst_copy: in
+  // the unit, in each group of slot flags, or at the top for the back-end
+  // units. The copies reset functional logic only and may go on the chains.
+  // The key-clear flag below stays on core_reset.
+  always_ff @(posedge clk) begin
+    rst_copy_last <= rst;
+  end
+
+  // Block the ports from the first cycle of a reset until the unit copies have released
+  assign port_block = core_reset | rst | rst_copy_last;
 
   // Clear key material whenever test mode is set without the flag
   always_ff @(posedge clk) begin
