@@ -46,6 +46,10 @@ record tracker and at the inject lane record (-159 ps in repair's own
 estimate). A registered copy of the BIST select in each wrapper is the next
 fix.
 
+The crossings check of the sign-off command (``signoff run --only crossings``
+on this database, with the listed crossings) passed all 14 items in the four
+modes.
+
 Not checked
 -----------
 
