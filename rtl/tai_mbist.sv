@@ -132,28 +132,28 @@ module tai_mbist (
     end
   end
 
-  // Drive the macro ports from registers
+  // Decode the next macro operation
+  // Each wrapper registers these, so the outputs stay one cycle ahead of the
+  // operation, and the issued address below is in step with the macro ports.
+  always_comb begin
+    bist_we = '0;
+    bist_cmp = '0;
+    if (state == RUN && !bist_go && !failed) begin
+      bist_we[macro] = op_write;
+      bist_cmp[macro] = op_read;
+    end
+  end
+
+  assign bist_en = bist_select;
+  assign bist_addr = address;
+  assign bist_wdata = element[0];
+  assign bist_expect = ~element[0];
+
   always_ff @(posedge clk) begin
     if (rst_copy) begin
-      bist_en <= 1'b0;
-      bist_we <= '0;
-      bist_cmp <= '0;
-      bist_addr <= '0;
-      bist_wdata <= 1'b0;
-      bist_expect <= 1'b0;
       macro_issued <= '0;
       address_issued <= '0;
     end else begin
-      bist_en <= bist_select;
-      bist_we <= '0;
-      bist_cmp <= '0;
-      if (state == RUN && !bist_go && !failed) begin
-        bist_we[macro] <= op_write;
-        bist_cmp[macro] <= op_read;
-      end
-      bist_addr <= address;
-      bist_wdata <= element[0];
-      bist_expect <= ~element[0];
       macro_issued <= macro;
       address_issued <= address;
     end

@@ -36,11 +36,53 @@ module tai_sram_256x128 (
   logic           compare_valid;
   logic           compare_expect;
 
+  // Register the BIST port here, so the controller drives no macro mux itself
+  logic           bist_active;
+  logic           bist_write;
+  logic           bist_read;
+  logic [7:0]     bist_address;
+  logic           bist_read_expect;
+
+  always_ff @(posedge clk) begin
+    if (rst_copy) begin
+      bist_active <= 1'b0;
+      bist_write <= 1'b0;
+      bist_read <= 1'b0;
+      bist_address <= '0;
+      bist_read_expect <= 1'b0;
+    end else begin
+      bist_active <= bist_en;
+      bist_write <= bist_we;
+      bist_read <= bist_cmp;
+      bist_address <= bist_addr;
+      bist_read_expect <= bist_expect;
+    end
+  end
+
   // Select the BIST port
-  assign macro_ce = bist_en ? (bist_we | bist_cmp) : ce;
-  assign macro_we = bist_en ? bist_we : we;
-  assign macro_addr = bist_en ? bist_addr : addr;
-  assign macro_wdata = bist_en ? {128{bist_wdata}} : wdata;
+  assign macro_ce = bist_active ? (bist_write | bist_read) : ce;
+  assign macro_we = bist_active ? bist_write : we;
+  assign macro_addr = bist_active ? bist_address : addr;
+
+  // Select the write data in lanes of 32 bits, each from its own copy of the
+  // select and fill bit, so no flop drives the whole data bus
+  for (genvar lane = 0; lane < 128 / 32; lane++) begin : g_lane
+    logic lane_active;
+    logic lane_fill;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst_copy) begin
+        lane_active <= 1'b0;
+        lane_fill <= 1'b0;
+      end else begin
+        lane_active <= bist_en;
+        lane_fill <= bist_wdata;
+      end
+    end
+
+    assign macro_wdata[32*lane +: 32] = lane_active ? {32{lane_fill}} : wdata[32*lane +: 32];
+  end
 
   fakeram_256x128 u_macro (
     .clk     (clk),
@@ -60,8 +102,8 @@ module tai_sram_256x128 (
       compare_expect <= 1'b0;
       bist_fail <= 1'b0;
     end else begin
-      compare_valid <= bist_en & bist_cmp;
-      compare_expect <= bist_expect;
+      compare_valid <= bist_active & bist_read;
+      compare_expect <= bist_read_expect;
       bist_fail <= compare_valid & (macro_rdata != {128{compare_expect}});
     end
   end
