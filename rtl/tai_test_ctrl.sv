@@ -120,7 +120,10 @@ module tai_test_ctrl (
   end
 
   // Block the ports from the first cycle of a reset until the unit copies have released
-  assign port_block = core_reset | rst | rst_copy_last;
+  // Only the reset synchronizer is taken without a register. A mode fall
+  // blocks the ports from the next cycle, with rst, which is still a cycle
+  // ahead of the unit copies, so the port paths start at flops.
+  assign port_block = reset_in | rst | rst_copy_last;
 
   // Clear key material whenever test mode is set without the flag
   always_ff @(posedge clk) begin
