@@ -42,7 +42,6 @@ module tai_cutter (
   input  logic         s3_first,
   input  logic [8:0]   s3_slot,
   output logic         read_flag_request,
-  output logic [8:0]   read_flag_slot,
   input  logic         read_flag_pending,
   input  logic         read_flag_closed,
   input  logic [7:0]   read_flag_desc,
@@ -154,7 +153,6 @@ module tai_cutter (
   logic [9:0] flags4_now;
 
   assign read_flag_request = s3_valid & s3_first;
-  assign read_flag_slot = s3_slot;
   assign flags3_now = flags_now({read_flag_pending, read_flag_closed, read_flag_desc}, s3_slot, written_install,
                                 written_cut, written_slot, written_verdict, written_verdict_slot, written_desc);
   assign flags4_now = flags_now(flags4, s4_slot, written_install, written_cut, written_slot, written_verdict,
@@ -267,6 +265,39 @@ module tai_cutter (
   logic         closed_now;
   logic [7:0]   desc_now;
 
+  // Copies of the skid valid bit for the wide selects
+  // The data is selected in lanes of 32 bits, each lane from its own copy,
+  // because one flop cannot drive 400 multiplexers and the checksum behind
+  // them in one cycle. The copies must match skid4_valid in every cycle.
+  logic       skid4_valid_next;
+  logic       skid4_wide_valid;
+
+  assign skid4_valid_next = skid4_load | (skid4_valid & ~move);
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst_copy) begin
+      skid4_wide_valid <= 1'b0;
+    end else begin
+      skid4_wide_valid <= skid4_valid_next;
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_skid4_lane
+    logic lane_valid;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst_copy) begin
+        lane_valid <= 1'b0;
+      end else begin
+        lane_valid <= skid4_valid_next;
+      end
+    end
+
+    assign c_data[32*lane +: 32] = lane_valid ? skid4_data[32*lane +: 32] : s4_data[32*lane +: 32];
+  end
+
   assign c_valid = skid4_valid | (s4_valid & ~again);
   assign c_install = skid4_valid ? skid4_install : s4_install;
   assign c_first = skid4_valid ? skid4_first : s4_first;
@@ -274,15 +305,14 @@ module tai_cutter (
   assign c_tag = skid4_valid ? skid4_tag : s4_tag;
   assign c_slot = skid4_valid ? skid4_slot : s4_slot;
   assign c_beat = skid4_valid ? skid4_beat : s4_beat;
-  assign c_data = skid4_valid ? skid4_data : s4_data;
-  assign c_keep = skid4_valid ? skid4_keep : s4_keep;
+  assign c_keep = skid4_wide_valid ? skid4_keep : s4_keep;
   assign c_cut = skid4_valid ? skid4_cut : s4_cut;
   assign c_cut_position = skid4_valid ? skid4_cut_position : s4_cut_position;
   assign c_live = skid4_valid ? skid4_live : segment_live;
   assign c_sync = skid4_valid ? skid4_sync : segment_sync;
   assign c_lost = skid4_valid ? skid4_lost : segment_lost;
-  assign c_tcp_start = skid4_valid ? skid4_tcp_start : segment_tcp_start;
-  assign c_rec_start = skid4_valid ? skid4_rec_start : segment_rec_start;
+  assign c_tcp_start = skid4_wide_valid ? skid4_tcp_start : segment_tcp_start;
+  assign c_rec_start = skid4_wide_valid ? skid4_rec_start : segment_rec_start;
   assign c_held_start = skid4_valid ? skid4_held_start : segment_held_start;
   assign {pending_now, closed_now, desc_now} = skid4_valid ? skid4_flags_now : flags4_now;
 

@@ -238,7 +238,8 @@ module tai_pipeline (
   logic [7:0]   flag_desc;
   logic         push_install;
   logic         read_flag_request;
-  logic [8:0]   read_flag_slot;
+  logic [7:0]   s3_slot_group;
+  logic [63:0]  s3_slot_index;
   logic         read_flag_pending;
   logic         read_flag_closed;
   logic [7:0]   read_flag_desc;
@@ -395,7 +396,8 @@ module tai_pipeline (
     .flag_verdict_slot (flag_verdict_slot),
     .flag_desc_in      (flag_desc),
     .read_flag_request (read_flag_request),
-    .read_flag_slot    (read_flag_slot),
+    .read_flag_group   (s3_slot_group),
+    .read_flag_index   (s3_slot_index),
     .read_flag_pending (read_flag_pending),
     .read_flag_closed  (read_flag_closed),
     .read_flag_desc    (read_flag_desc),
@@ -462,6 +464,8 @@ module tai_pipeline (
     .s3_last             (s3_last),
     .s3_tag              (s3_tag),
     .s3_slot             (s3_slot),
+    .s3_slot_group       (s3_slot_group),
+    .s3_slot_index       (s3_slot_index),
     .s3_beat             (s3_beat),
     .s3_bytes            (s3_bytes),
     .s3_data             (s3_data),
@@ -574,7 +578,6 @@ module tai_pipeline (
     .s3_first            (s3_first),
     .s3_slot             (s3_slot),
     .read_flag_request   (read_flag_request),
-    .read_flag_slot      (read_flag_slot),
     .read_flag_pending   (read_flag_pending),
     .read_flag_closed    (read_flag_closed),
     .read_flag_desc      (read_flag_desc),

@@ -104,7 +104,8 @@ module tai_session (
 
   // Flag read for the cut stage, shared with the status read
   input  logic         read_flag_request,
-  input  logic [8:0]   read_flag_slot,
+  input  logic [7:0]   read_flag_group,
+  input  logic [63:0]  read_flag_index,
   output logic         read_flag_pending,
   output logic         read_flag_closed,
   output logic [7:0]   read_flag_desc,
@@ -329,12 +330,33 @@ module tai_session (
   end
 
   // One read port, the cut stage first and the status register in its free cycles
-  logic [8:0]  flag_read_slot;
+  // The cut stage's slot comes as registered one-hot group and index lines,
+  // because the bits of a binary slot would each select half the array.
+  logic [7:0]  read_group;
+  logic [63:0] read_index;
   logic [11:0] flag_read_word;
 
-  assign flag_read_slot = read_flag_request ? read_flag_slot : stat_slot;
-  assign flag_read_word = {flag_desc[flag_read_slot], flag_sync[flag_read_slot], flag_closed[flag_read_slot],
-                           flag_pending[flag_read_slot], flag_live[flag_read_slot]};
+  assign read_group = read_flag_request ? read_flag_group : 8'd1 << stat_slot[8:6];
+  assign read_index = read_flag_request ? read_flag_index : 64'd1 << stat_slot[5:0];
+
+  always_comb begin
+    flag_read_word = '0;
+    for (int g = 0; g < SLOTS / GROUP_SLOTS; g++) begin
+      logic [11:0] group_word;
+      group_word = '0;
+      for (int i = 0; i < GROUP_SLOTS; i++) begin
+        if (read_index[i]) begin
+          group_word = group_word | {flag_desc[g * GROUP_SLOTS + i], flag_sync[g * GROUP_SLOTS + i],
+                                     flag_closed[g * GROUP_SLOTS + i], flag_pending[g * GROUP_SLOTS + i],
+                                     flag_live[g * GROUP_SLOTS + i]};
+        end
+      end
+      if (read_group[g]) begin
+        flag_read_word = flag_read_word | group_word;
+      end
+    end
+  end
+
   assign read_flag_pending = flag_read_word[1];
   assign read_flag_closed = flag_read_word[2];
   assign read_flag_desc = flag_read_word[11:4];
@@ -393,14 +415,32 @@ module tai_session (
   logic [88:0]  read_rec_word;
   logic [32:0]  read_tcp_word;
 
+  logic [7:0]   read_group_q;
+  logic [63:0]  read_index_q;
+  logic         read_live;
+
+  // Keep the read slot also as one-hot group and index lines for the valid flag
   always_ff @(posedge clk) begin
     if (rst_copy) begin
       read_pending <= 1'b0;
       read_slot_q <= 9'd0;
+      read_group_q <= 8'd1;
+      read_index_q <= 64'd1;
     end else begin
       read_pending <= read_req;
       if (read_req) begin
         read_slot_q <= read_slot;
+        read_group_q <= 8'd1 << read_slot[8:6];
+        read_index_q <= 64'd1 << read_slot[5:0];
+      end
+    end
+  end
+
+  always_comb begin
+    read_live = 1'b0;
+    for (int g = 0; g < SLOTS / GROUP_SLOTS; g++) begin
+      if (read_group_q[g] && |(read_index_q & flag_live[g * GROUP_SLOTS +: GROUP_SLOTS])) begin
+        read_live = 1'b1;
       end
     end
   end
@@ -446,7 +486,7 @@ module tai_session (
 
   always_comb begin
     if (read_pending) begin
-      now1_live = flag_live[read_slot_q];
+      now1_live = read_live;
       now1_sync = base_sync;
       now1_tcp_seq = base_tcp_seq;
       now1_position = base_position;

@@ -60,6 +60,8 @@ module tai_tcp_tracker (
   output logic         s3_last,
   output logic [2:0]   s3_tag,
   output logic [8:0]   s3_slot,
+  output logic [7:0]   s3_slot_group,
+  output logic [63:0]  s3_slot_index,
   output logic [5:0]   s3_beat,
   output logic [5:0]   s3_bytes,
   output logic [255:0] s3_data,
@@ -272,6 +274,8 @@ module tai_tcp_tracker (
     s3_last <= s2_last;
     s3_tag <= s2_tag;
     s3_slot <= s2_slot;
+    s3_slot_group <= 8'd1 << s2_slot[8:6];
+    s3_slot_index <= 64'd1 << s2_slot[5:0];
     s3_beat <= s2_beat;
     s3_bytes <= s2_bytes;
     s3_data <= s2_data;
