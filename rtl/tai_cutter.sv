@@ -168,6 +168,23 @@ module tai_cutter (
     end
   end
 
+  // Next record number for a segment that starts inside a held header
+  // The increment works on the tracker's register, ahead of the skid select,
+  // and the held-header bit only picks the result.
+  logic [63:0] segment_rec_next;
+  logic [63:0] rec_carry;
+
+  always_comb begin
+    rec_carry = {segment_rec_start[62:0], 1'b1};
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int i = 63; i >= span; i--) begin
+        rec_carry[i] = rec_carry[i] & rec_carry[i-span];
+      end
+    end
+  end
+
+  assign segment_rec_next = segment_rec_start ^ rec_carry;
+
   // Skid entry for a stage 4 beat the cut stage could not take
   // The tracker learns of a stall one cycle late, so the beat it moves into
   // stage 4 in a stall cycle pushes the waiting one here.
@@ -189,6 +206,7 @@ module tai_cutter (
   logic         skid4_lost;
   logic [31:0]  skid4_tcp_start;
   logic [63:0]  skid4_rec_start;
+  logic [63:0]  skid4_rec_next;
   logic         skid4_held_start;
   logic [9:0]   skid4_flags;
   logic [9:0]   skid4_flags_now;
@@ -223,6 +241,7 @@ module tai_cutter (
     skid4_lost <= segment_lost;
     skid4_tcp_start <= segment_tcp_start;
     skid4_rec_start <= segment_rec_start;
+    skid4_rec_next <= segment_rec_next;
     skid4_held_start <= segment_held_start;
   end
 
@@ -261,6 +280,7 @@ module tai_cutter (
   logic [31:0]  c_tcp_start;
   logic [63:0]  c_rec_start;
   logic         c_held_start;
+  logic [63:0]  c_rec_next;
   logic         pending_now;
   logic         closed_now;
   logic [7:0]   desc_now;
@@ -313,6 +333,7 @@ module tai_cutter (
   assign c_lost = skid4_valid ? skid4_lost : segment_lost;
   assign c_tcp_start = skid4_wide_valid ? skid4_tcp_start : segment_tcp_start;
   assign c_rec_start = skid4_wide_valid ? skid4_rec_start : segment_rec_start;
+  assign c_rec_next = skid4_wide_valid ? skid4_rec_next : segment_rec_next;
   assign c_held_start = skid4_valid ? skid4_held_start : segment_held_start;
   assign {pending_now, closed_now, desc_now} = skid4_valid ? skid4_flags_now : flags4_now;
 
@@ -493,29 +514,6 @@ module tai_cutter (
     end
   end
 
-  // First-beat fields of a diverted segment
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] behind;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        alert_now;
-  logic [63:0] seq_now;
-
-  assign behind = c_tcp_start - table_seq;
-  assign alert_now = c_live & c_sync & ~behind[31];
-  // Add the held-header start with a prefix increment
-  logic [63:0] seq_carry;
-
-  always_comb begin
-    seq_carry = {c_rec_start[62:0], c_held_start};
-    for (int span = 1; span < 64; span = span * 2) begin
-      for (int i = 63; i >= span; i--) begin
-        seq_carry[i] = seq_carry[i] & seq_carry[i-span];
-      end
-    end
-  end
-
-  assign seq_now = c_rec_start ^ seq_carry;
-
   // Flag writes and events
   logic dropped;
   logic diverted;
@@ -527,11 +525,22 @@ module tai_cutter (
 
   assign event_install = move & c_install;
   assign event_cut = move & ~c_install & cut_made;
-  assign event_lost = ev_oos;
+  assign event_lost = move & ~c_install & c_last & ~dropped & c_lost;
 
-  assign ev_dropped = move & segment_start & dropped;
-  assign ev_cut = event_cut;
-  assign ev_oos = move & ~c_install & c_last & ~dropped & c_lost;
+  // Count from the registered events, a cycle late, so the counters hang on no decision
+  logic dropped_event;
+
+  always_ff @(posedge clk) begin
+    if (rst_copy) begin
+      dropped_event <= 1'b0;
+    end else begin
+      dropped_event <= move & segment_start & dropped;
+    end
+  end
+
+  assign ev_dropped = dropped_event;
+  assign ev_cut = written_cut;
+  assign ev_oos = written_lost;
 
   // Stage 5 register
   logic         s5_gclk;
@@ -541,8 +550,9 @@ module tai_cutter (
   logic [255:0] s5_data;
   logic [31:0]  s5_keep;
   logic [63:0]  s5_seq;
+  logic         s5_live_sync;
+  logic [31:0]  s5_tcp_start;
   logic [7:0]   s5_desc;
-  logic         s5_alert;
   logic [31:0]  s5_tcp_seq;
   logic [6:0]   s5_header_length;
   logic         s5_cut;
@@ -574,9 +584,10 @@ module tai_cutter (
     s5_slot <= c_slot;
     s5_data <= c_data;
     s5_keep <= c_keep;
-    s5_seq <= seq_now;
+    s5_seq <= c_held_start ? c_rec_next : c_rec_start;
     s5_desc <= desc_now;
-    s5_alert <= alert_now;
+    s5_live_sync <= c_live & c_sync;
+    s5_tcp_start <= c_tcp_start;
     s5_tcp_seq <= table_seq;
     s5_header_length <= header_length;
     s5_cut <= cut_made;
@@ -639,6 +650,15 @@ module tai_cutter (
       sum_b <= total_b;
     end
   end
+
+  // Alert flag of a diverted segment, formed behind the stage 5 register
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] behind;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        s5_alert;
+
+  assign behind = s5_tcp_start - s5_tcp_seq;
+  assign s5_alert = s5_live_sync & ~behind[31];
 
   // Output buffer, a main entry and a skid entry
   localparam int ENTRY = 256 + 32 + 1 + 9 + 64 + 8 + 1 + 32 + 7 + 1 + 11 + 16 + 2;

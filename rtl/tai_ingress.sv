@@ -92,7 +92,15 @@ module tai_ingress (
   assign accept = in_tvalid & in_tready;
   assign tag_now = in_packet ? in_tag : in_tag + 3'd1;
   assign beat_now = in_packet ? in_beat : 6'd0;
-  assign ev_seg_in = accept & ~in_packet;
+
+  // Count a new segment a cycle after its first beat
+  always_ff @(posedge clk) begin
+    if (rst_copy) begin
+      ev_seg_in <= 1'b0;
+    end else begin
+      ev_seg_in <= accept & ~in_packet;
+    end
+  end
 
   // A segment that arrives while an install of its slot waits goes behind the install
   logic         take_install;

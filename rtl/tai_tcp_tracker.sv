@@ -228,7 +228,6 @@ module tai_tcp_tracker (
   logic        ahead_segment;
   logic        ahead_start;
   logic        moves;
-  logic [31:0] final_tcp_seq;
 
   assign ahead_own = ahead_of(table_seq_end, ev3_tcp_seq);
   assign ahead_ahead = ahead_of(table_seq_end, ev4_tcp_seq);
@@ -248,7 +247,12 @@ module tai_tcp_tracker (
   end
 
   assign moves = table_end_known & table_payload & ~table_malformed & ahead_start;
-  assign final_tcp_seq = moves ? table_seq_end : start_tcp_seq;
+
+  // Keep both candidates for the final number and choose behind the register,
+  // so the move decision drives one flop instead of 32 multiplexers
+  logic        s3_moves;
+  logic [31:0] s3_seq_end;
+  logic [31:0] s3_seq_stay;
 
   // Stage 3 register
   logic s3_gclk;
@@ -292,8 +296,12 @@ module tai_tcp_tracker (
       s3_gap <= offset_gap;
       s3_offset <= offset;
     end
-    s3_tcp_final <= s2_install ? s2_tcp_seq : final_tcp_seq;
+    s3_moves <= moves & ~s2_install;
+    s3_seq_end <= table_seq_end;
+    s3_seq_stay <= s2_install ? s2_tcp_seq : start_tcp_seq;
   end
+
+  assign s3_tcp_final = s3_moves ? s3_seq_end : s3_seq_stay;
 
   // Keep the stage 3 lane current
   logic hit_lane;
