@@ -120,10 +120,19 @@ module tai_ingress (
     end
   end
 
+  // Count the bytes from the end of the keep bits
+  // The keep bits are contiguous from byte 0, so the count is the index of
+  // the last set bit plus one, found from the edges in a few OR levels.
+  logic [31:0] keep_edge;
+
+  assign keep_edge = in_tkeep & ~{1'b0, in_tkeep[31:1]};
+
   always_comb begin
     in_bytes = 6'd0;
     for (int i = 0; i < 32; i++) begin
-      in_bytes = in_bytes + {5'd0, in_tkeep[i]};
+      if (keep_edge[i]) begin
+        in_bytes = in_bytes | 6'(i + 1);
+      end
     end
   end
 
@@ -499,8 +508,27 @@ module tai_ingress (
       s1_tag <= buffer_tag[read_pointer];
       s1_beat <= buffer_beat[read_pointer];
       s1_bytes <= buffer_bytes[read_pointer];
-      s1_data <= buffer_data[read_pointer];
       s1_keep <= buffer_keep[read_pointer];
+    end
+  end
+
+  // Load the data also for an install, whose data no stage reads, so the
+  // install decision does not select all 256 bits. Each lane of 64 bits is
+  // selected by its own copy of the read pointer (same update as read_pointer).
+  for (genvar lane = 0; lane < 4; lane++) begin : g_data_lane
+    logic [1:0] lane_pointer;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst_copy) begin
+        lane_pointer <= 2'd0;
+      end else if (take) begin
+        lane_pointer <= lane_pointer == 2'(DEPTH - 1) ? 2'd0 : lane_pointer + 2'd1;
+      end
+    end
+
+    always_ff @(posedge s1_gclk) begin
+      s1_data[64*lane +: 64] <= buffer_data[lane_pointer][64*lane +: 64];
     end
   end
 
