@@ -152,7 +152,23 @@ module tai_record_tracker (
   logic signed [17:0] next_next;
   logic               lost_here;
 
-  assign data_in = again ? s4_data : s3_data;
+  // Select the data in lanes of 32 bits, each lane from its own copy of again
+  // (same update as again), because one flop cannot drive all 256 selects
+  for (genvar lane = 0; lane < 8; lane++) begin : g_data_lane
+    logic lane_again;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst_copy) begin
+        lane_again <= 1'b0;
+      end else begin
+        lane_again <= walk & again_next;
+      end
+    end
+
+    assign data_in[32*lane +: 32] = lane_again ? s4_data[32*lane +: 32] : s3_data[32*lane +: 32];
+  end
+
   assign data_back = {data_in, 8'h00};
   assign bytes_in = again ? s4_bytes : s3_bytes;
   assign low_in = again ? s4_low : s3_low;

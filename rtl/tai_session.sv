@@ -448,19 +448,38 @@ module tai_session (
   assign read_rec_word = read_slot_q[8] ? rec1_rdata[88:0] : rec0_rdata[88:0];
   assign read_tcp_word = read_slot_q[8] ? tcp1_rdata[32:0] : tcp0_rdata[32:0];
 
+  // The youngest waiting entry of the slot wins. The entries are compared in
+  // place and ranked by age, so the head pointer selects no data.
+  logic [WB_DEPTH-1:0] wb_match;
+  logic [WB_DEPTH-1:0] wb_win;
+
+  always_comb begin
+    for (int e = 0; e < WB_DEPTH; e++) begin
+      wb_match[e] = wb_fill[2'(2'(e) - wb_head)] && wb_slot[e] == read_slot_q;
+    end
+    for (int e = 0; e < WB_DEPTH; e++) begin
+      wb_win[e] = wb_match[e];
+      for (int f = 0; f < WB_DEPTH; f++) begin
+        if (wb_match[f] && 2'(2'(f) - wb_head) > 2'(2'(e) - wb_head)) begin
+          wb_win[e] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     base_sync = read_tcp_word[32];
     base_tcp_seq = read_tcp_word[31:0];
     base_position = read_rec_word[16:0];
     base_held = read_rec_word[24:17];
     base_rec_seq = read_rec_word[88:25];
-    for (int k = 0; k < WB_DEPTH; k++) begin
-      if (wb_fill[k] && wb_slot[2'(wb_head + 2'(k))] == read_slot_q) begin
-        base_sync = wb_sync[2'(wb_head + 2'(k))];
-        base_tcp_seq = wb_tcp_seq[2'(wb_head + 2'(k))];
-        base_position = wb_position[2'(wb_head + 2'(k))];
-        base_held = wb_held[2'(wb_head + 2'(k))];
-        base_rec_seq = wb_rec_seq[2'(wb_head + 2'(k))];
+    for (int e = 0; e < WB_DEPTH; e++) begin
+      if (wb_win[e]) begin
+        base_sync = wb_sync[e];
+        base_tcp_seq = wb_tcp_seq[e];
+        base_position = wb_position[e];
+        base_held = wb_held[e];
+        base_rec_seq = wb_rec_seq[e];
       end
     end
   end
