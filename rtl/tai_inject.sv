@@ -191,24 +191,65 @@ module tai_inject (
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int b = 0; b < 2; b++) begin
-            if (first_beat & (write_buf == 1'(b))) begin
-                slot_q[b] <= div_slot;
-                seq_q[b] <= div_seq;
-                desc_q[b] <= div_desc;
-                alert_q[b] <= div_alert;
-                tcp_seq_q[b] <= div_tcp_seq;
-                hdr_len_q[b] <= div_hdr_len;
-                ihl_q[b] <= div_data[3:0];
-            end
-            if (last_beat & (write_buf == 1'(b))) begin
-                cut_q[b] <= div_cut;
-                kept_q[b] <= div_kept;
-                kept_sum_q[b] <= div_kept_sum;
-                bytes_q[b] <= {write_addr, 5'd0} + {5'd0, last_count};
-            end
+    // The fields are loaded through clock gates, because the diverted
+    // stream's valid arrives late from the cut stage's output buffer.
+    for (genvar b = 0; b < 2; b++) begin : g_fields
+        logic        first_gclk;
+        logic        last_gclk;
+        logic [8:0]  slot_b;
+        logic [63:0] seq_b;
+        logic [7:0]  desc_b;
+        logic        alert_b;
+        logic [31:0] tcp_seq_b;
+        logic [6:0]  hdr_len_b;
+        logic [3:0]  ihl_b;
+        logic        cut_b;
+        logic [10:0] kept_b;
+        logic [15:0] kept_sum_b;
+        logic [10:0] bytes_b;
+
+        tai_clock_gate u_cg_first (
+            .clk     (clk),
+            .en      (first_beat & (write_buf == 1'(b))),
+            .test_en (test_en),
+            .gclk    (first_gclk)
+        );
+
+        tai_clock_gate u_cg_last (
+            .clk     (clk),
+            .en      (last_beat & (write_buf == 1'(b))),
+            .test_en (test_en),
+            .gclk    (last_gclk)
+        );
+
+        always_ff @(posedge first_gclk) begin
+            slot_b <= div_slot;
+            seq_b <= div_seq;
+            desc_b <= div_desc;
+            alert_b <= div_alert;
+            tcp_seq_b <= div_tcp_seq;
+            hdr_len_b <= div_hdr_len;
+            ihl_b <= div_data[3:0];
         end
+
+        always_ff @(posedge last_gclk) begin
+            cut_b <= div_cut;
+            kept_b <= div_kept;
+            kept_sum_b <= div_kept_sum;
+            bytes_b <= {write_addr, 5'd0} + {5'd0, last_count};
+        end
+
+        assign slot_q[b] = slot_b;
+        assign seq_q[b] = seq_b;
+        assign desc_q[b] = desc_b;
+        assign alert_q[b] = alert_b;
+        assign tcp_seq_q[b] = tcp_seq_b;
+        assign hdr_len_q[b] = hdr_len_b;
+        assign ihl_q[b] = ihl_b;
+        assign cut_q[b] = cut_b;
+        assign kept_q[b] = kept_b;
+        assign kept_sum_q[b] = kept_sum_b;
+        assign bytes_q[b] = bytes_b;
     end
 
     for (genvar b = 0; b < 2; b++) begin : g_hold
@@ -557,6 +598,14 @@ module tai_inject (
     assign sel_flags_word = rp_flags_word_q;
     assign sel_ip_base = ones_add(rp_ip_acc_q[31:16], rp_ip_acc_q[15:0]);
 
+    // Reduce both records and select the result, which keeps the buffer
+    // select off the front of the reduction
+    logic [95:0] record_reduced [2];
+
+    for (genvar b = 0; b < 2; b++) begin : g_record_reduce
+        assign record_reduced[b] = reduce16(word_order(record_q[b]));
+    end
+
     // Every stage recomputes each cycle from the selected buffer, whose
     // fields hold still from the replay start to its end, so the chain is
     // settled SetupCycles after the start.
@@ -565,7 +614,7 @@ module tai_inject (
         f1_tcp_base_q <= add3(rp_tcp_acc_q[31:16], rp_tcp_acc_q[15:0], 16'd6);
         f1_seq_sum_q <= ones_add(sel_tcp_seq[31:16], sel_tcp_seq[15:0]);
         f1_cut_words_q <= ones_add(sel_flags_word & 16'hFFFE, rp_urgent_q);
-        f1_record_q <= reduce16(word_order(record_q[rp_buf_q]));
+        f1_record_q <= rp_buf_q ? record_reduced[1] : record_reduced[0];
         f1_cut_len_q <= {5'd0, sel_hdr_len} + {1'b0, sel_kept};
         f1_tcp_hdr_q <= sel_hdr_len - {1'b0, sel_ihl, 2'b00};
         f1_seq_alert_q <= sel_tcp_seq + {21'd0, sel_kept};
@@ -807,8 +856,23 @@ module tai_inject (
     end
 
     // Select the field values of the packet kind
-    assign read_data = rp_buf_q ? buf1_rdata : buf0_rdata;
-    assign record_sel = record_q[rp_buf_q];
+    // Select the read data and record in lanes of 64 bits, each lane from
+    // its own copy of the buffer select, which must match rp_buf_q
+    for (genvar lane = 0; lane < 4; lane++) begin : g_read_lane
+        logic lane_buf;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                lane_buf <= 1'b0;
+            end else if (start_replay) begin
+                lane_buf <= rep_turn_q;
+            end
+        end
+
+        assign read_data[64*lane +: 64] = lane_buf ? buf1_rdata[64*lane +: 64] : buf0_rdata[64*lane +: 64];
+        assign record_sel[64*lane +: 64] = lane_buf ? record_q[1][64*lane +: 64] : record_q[0][64*lane +: 64];
+    end
 
     always_comb begin
         total_len = {4'd0, f1_cut_len_q};
