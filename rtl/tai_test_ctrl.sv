@@ -114,7 +114,9 @@ module tai_test_ctrl (
   // the whole core. Each copy is a flop whose name begins with rst_copy: in
   // the unit, in each group of slot flags, or at the top for the back-end
   // units. The copies reset functional logic only and may go on the chains.
-  // The key-clear flag below stays on core_reset.
+  // The key-clear flag below stays on core_reset. Keep the last copy here,
+  // or synthesis merges it with a unit copy far from the ports.
+  (* keep *)
   always_ff @(posedge clk) begin
     rst_copy_last <= rst;
   end
