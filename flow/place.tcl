@@ -19,7 +19,9 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 -min_di
 global_placement -timing_driven -routability_driven -density 0.60 -keep_resize_below_overflow 0
 
 # Legalize
-detailed_placement
+# A flop left in a channel between macros can be far from a free site, so let
+# cells travel up to 100 um, as in the repair stage.
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 
 write_db $build/place.odb
