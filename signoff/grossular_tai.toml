@@ -56,8 +56,8 @@ reason = "each reset pin is asserted asynchronously and released through a two-s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_start_reg", "u_mbist.done_reg", "u_test_ctrl.kc_flag_reg", "u_test_ctrl.rst_reg", "u_csr_sync.ring_req_reg", "u_csr_sync.core_ack_reg"]
-gated_by = ["u_test_ctrl.rst_reg", "u_test_ctrl.scan_qual_reg"]
+from = ["u_tap.bist_start_reg", "u_mbist.done_reg", "u_test_ctrl.kc_flag_reg", "u_csr_sync.rst_copy_reg", "u_csr_sync.ring_req_reg", "u_csr_sync.core_ack_reg"]
+gated_by = ["u_test_ctrl.rst_reg", "u_csr_sync.rst_copy_reg", "u_test_ctrl.scan_qual_reg"]
 reason = "level signals held for many cycles of the receiving clock: BIST start into clk (test mode and BIST select are held by case analysis in every mode), BIST done and the key-clear flag into tap_tck, the core reset into ring_clk, and the request and acknowledge of the register handshake"
 
 [[crossing]]

@@ -4,27 +4,27 @@ Grossular-TAI is the TLS record tracker and alert injector of a decryption-inspe
 
 ![Placement](runs/placement.png)
 
-The picture is the globally placed and repaired block of the run [Second placement](runs/second_placement.rst): the key and IV/H macros in the north row, the state macros south-west, the inject buffers south-east.
+The picture is the globally placed and repaired block of the run [Third placement](runs/third_placement.rst): the key and IV/H macros in the north row, the state macros south-west, the inject buffers south-east.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, model, constraints and the flow through global placement exist and run, but timing is open and the flow stops before the clock tree. The bench, coverage and mutant figures come from commit `b5fc77e`, the placed figures from the RTL of commit `d73f906` (run Second placement), and the netlist test runs from the stitched netlist of the first placement.
+The design is **not signed off**. RTL, testbench, model, constraints and the flow through global placement exist and run, but timing is open and the flow stops before the clock tree. The bench, coverage and mutant figures come from commit `12e60c5` (the CI run of `make ci`), the placed figures from the RTL of commit `12e60c5` (run Third placement), and the netlist test runs from the stitched netlist of the first placement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Through traffic | 1 beat per cycle (1,000 beats per kcycle) | 1,000 | bench `workload` |
 | Through latency | at most 9 cycles | 9 | bench `workload` |
 | Alert interval | at most 64 cycles (`GHASH_DIGIT` 16 to 64) | 51 at `GHASH_DIGIT` = 16 | bench `workload` |
-| Core clock at SS | WNS no worse than -50 ps after placement | -239 ps (TNS -186 ns, 2,422 endpoints) | [Second placement](runs/second_placement.rst) |
-| Size | about 50,000 placed instances (estimate) | 99,605 placed instances with taps, 18,931 scan flops | [Second placement](runs/second_placement.rst) |
-| Starting utilization | 56% | 55.94% after global placement | [Second placement](runs/second_placement.rst) |
-| SLVT share | at most 28% of instances | 2.2% | [Second placement](runs/second_placement.rst) |
+| Core clock at SS | WNS no worse than -50 ps after placement | -430 ps (TNS -12.4 ns) | [Third placement](runs/third_placement.rst) |
+| Size | about 50,000 placed instances (estimate) | 93,526 placed instances, 19,473 scan flops | [Third placement](runs/third_placement.rst) |
+| Starting utilization | 56% | 55.94% after global placement | [Third placement](runs/third_placement.rst) |
+| SLVT share | at most 28% of instances | 2.1% | [Third placement](runs/third_placement.rst) |
 | Scan chains | 16, lengths within 1% | 16 chains of 1,155 and 1,156 flops, 3 lockup latches | stitch on the first placement |
 | Test runs on the netlist | under 50,000 cycles each | 1,408 (shift), 23,710 (BIST), 3,019 (key clear), 1,179 (reset) | stitched placed netlist, before the clock tree |
 | Setup and hold in every mode at SS and FF | closed on the routed block | not run | the flow stops before the clock tree |
 | Hold buffers | under 8% of cell area | not run | |
 | Static IR drop | 2.4% per rail at peak load | not run | |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 15 of 20 (another draw, `--seed 2`, on an earlier commit: 24 of 30 and 18 of 20) | `signoff run --only mutants` |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 15 of 20 (another draw, `--seed 2`, on commit `b5fc77e`: 24 of 30 and 18 of 20) | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | passes | `signoff run --only coverage` |
 
 What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose ten runs pass, constraints for the four modes, the flow through global placement with its checks, scan chain stitching and the test simulations on the placed netlist. What is open: placed timing, the clock tree, routing, GDS and every sign-off item that needs them, and the items in `signoff/pending`.
