@@ -47,8 +47,10 @@ module tai_ingress (
   output logic [2:0]   buffer_valid,
   output logic [26:0]  buffer_slot,
 
-  // Header table read port of the TCP compare
-  input  logic [2:0]   tcp_tag,
+  // Header table read port of the TCP compare, selected by one-hot copies of
+  // the stage 2 tag: one for the sequence numbers, one for the other fields
+  input  logic [7:0]   tcp_select_seq,
+  input  logic [7:0]   tcp_select_misc,
   output logic         tcp_seq_known,
   output logic [31:0]  tcp_seq,
   output logic         tcp_header_known,
@@ -298,15 +300,29 @@ module tai_ingress (
     end
   end
 
-  // Read ports
-  assign tcp_seq_known = table_seq_known[tcp_tag];
-  assign tcp_seq = table_seq[tcp_tag];
-  assign tcp_header_known = table_header_known[tcp_tag];
-  assign tcp_header_length = table_header_length[tcp_tag];
-  assign tcp_end_known = table_end_known[tcp_tag];
-  assign tcp_seq_end = table_seq_end[tcp_tag];
-  assign tcp_payload = table_payload[tcp_tag];
-  assign tcp_malformed = table_bad[tcp_tag] | table_short[tcp_tag];
+  // Read ports. The TCP compare's port is an AND-OR of the entries under a
+  // registered one-hot select, which keeps the tag decode and its fanout out
+  // of the cycle that subtracts the sequence numbers.
+  always_comb begin
+    tcp_seq_known = 1'b0;
+    tcp_seq = '0;
+    tcp_header_known = 1'b0;
+    tcp_header_length = '0;
+    tcp_end_known = 1'b0;
+    tcp_seq_end = '0;
+    tcp_payload = 1'b0;
+    tcp_malformed = 1'b0;
+    for (int t = 0; t < TAGS; t++) begin
+      tcp_seq = tcp_seq | (table_seq[t] & {32{tcp_select_seq[t]}});
+      tcp_seq_end = tcp_seq_end | (table_seq_end[t] & {32{tcp_select_seq[t]}});
+      tcp_seq_known = tcp_seq_known | (table_seq_known[t] & tcp_select_misc[t]);
+      tcp_header_known = tcp_header_known | (table_header_known[t] & tcp_select_misc[t]);
+      tcp_header_length = tcp_header_length | (table_header_length[t] & {7{tcp_select_misc[t]}});
+      tcp_end_known = tcp_end_known | (table_end_known[t] & tcp_select_misc[t]);
+      tcp_payload = tcp_payload | (table_payload[t] & tcp_select_misc[t]);
+      tcp_malformed = tcp_malformed | ((table_bad[t] | table_short[t]) & tcp_select_misc[t]);
+    end
+  end
 
   // Register the headers-complete bit of every entry. It lags the table by a
   // cycle, which only delays a waiting first beat, because an entry is reopened

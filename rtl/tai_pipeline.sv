@@ -123,7 +123,8 @@ module tai_pipeline (
   logic [26:0]  buffer_slot;
 
   // Header table ports
-  logic [2:0]   tcp_tag;
+  logic [7:0]   tcp_select_seq;
+  logic [7:0]   tcp_select_misc;
   logic         tcp_seq_known;
   logic [31:0]  tcp_seq;
   logic         tcp_header_known;
@@ -173,7 +174,8 @@ module tai_pipeline (
     .s1_inst_rec_seq   (s1_inst_rec_seq),
     .buffer_valid      (buffer_valid),
     .buffer_slot       (buffer_slot),
-    .tcp_tag           (tcp_tag),
+    .tcp_select_seq    (tcp_select_seq),
+    .tcp_select_misc   (tcp_select_misc),
     .tcp_seq_known     (tcp_seq_known),
     .tcp_seq           (tcp_seq),
     .tcp_header_known  (tcp_header_known),
@@ -368,6 +370,8 @@ module tai_pipeline (
     .s2_first          (s2_first),
     .s2_last           (s2_last),
     .s2_tag            (s2_tag),
+    .s2_select_seq     (tcp_select_seq),
+    .s2_select_misc    (tcp_select_misc),
     .s2_slot           (s2_slot),
     .s2_beat           (s2_beat),
     .s2_bytes          (s2_bytes),
@@ -436,7 +440,6 @@ module tai_pipeline (
     .s2_position         (s2_position),
     .s2_held             (s2_held),
     .s2_rec_seq          (s2_rec_seq),
-    .table_tag           (tcp_tag),
     .table_seq_known     (tcp_seq_known),
     .table_seq           (tcp_seq),
     .table_header_known  (tcp_header_known),

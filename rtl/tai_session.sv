@@ -70,6 +70,8 @@ module tai_session (
   output logic         s2_first,
   output logic         s2_last,
   output logic [2:0]   s2_tag,
+  output logic [7:0]   s2_select_seq,
+  output logic [7:0]   s2_select_misc,
   output logic [8:0]   s2_slot,
   output logic [5:0]   s2_beat,
   output logic [5:0]   s2_bytes,
@@ -578,6 +580,15 @@ module tai_session (
     s2_bytes <= s1_bytes;
     s2_data <= s1_data;
     s2_keep <= s1_keep;
+  end
+
+  // One-hot copies of the stage 2 tag for the header table's TCP read port,
+  // one for the sequence numbers and one for the other fields. Keep them, or
+  // synthesis merges the copies.
+  (* keep *)
+  always_ff @(posedge s2_gclk) begin
+    s2_select_seq <= 8'd1 << s1_tag;
+    s2_select_misc <= 8'd1 << s1_tag;
   end
 
   // Keep the stage 2 lane current

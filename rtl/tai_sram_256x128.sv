@@ -65,23 +65,29 @@ module tai_sram_256x128 (
   assign macro_addr = bist_active ? bist_address : addr;
 
   // Select the write data in lanes of 32 bits, each from its own copy of the
-  // select and fill bit, so no flop drives the whole data bus
+  // select, and fill every 4 bits from a copy of their own. Where the write
+  // data is constant the select and fill reduce to one gate per fill copy,
+  // which then drives at most 4 macro pins; with one fill bit a lane, repair
+  // strung 30 buffers after one gate driving 31 pins (430 ps over the cycle).
   for (genvar lane = 0; lane < 128 / 32; lane++) begin : g_lane
     logic lane_active;
-    logic lane_fill;
+    logic [7:0] lane_fill;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst_copy) begin
         lane_active <= 1'b0;
-        lane_fill <= 1'b0;
+        lane_fill <= '0;
       end else begin
         lane_active <= bist_en;
-        lane_fill <= bist_wdata;
+        lane_fill <= {8{bist_wdata}};
       end
     end
 
-    assign macro_wdata[32*lane +: 32] = lane_active ? {32{lane_fill}} : wdata[32*lane +: 32];
+    for (genvar bit_group = 0; bit_group < 8; bit_group++) begin : g_fill
+      assign macro_wdata[32*lane + 4*bit_group +: 4] =
+          lane_active ? {4{lane_fill[bit_group]}} : wdata[32*lane + 4*bit_group +: 4];
+    end
   end
 
   fakeram_256x128 u_macro (

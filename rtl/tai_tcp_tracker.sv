@@ -24,7 +24,6 @@ module tai_tcp_tracker (
   input  logic [63:0]  s2_rec_seq,
 
   // Header table
-  output logic [2:0]   table_tag,
   input  logic         table_seq_known,
   input  logic [31:0]  table_seq,
   input  logic         table_header_known,
@@ -89,8 +88,6 @@ module tai_tcp_tracker (
   always_ff @(posedge clk) begin
     rst_copy <= rst;
   end
-
-  assign table_tag = s2_tag;
 
   // Expected sequence number of the segment, forwarded on its first beat
   logic [31:0] segment_tcp_seq;
