@@ -149,7 +149,7 @@ module grossular_tai #(
   logic [9:0] bist_we;
   logic [9:0] bist_cmp;
   logic [7:0] bist_addr;
-  logic       bist_wdata;
+  logic [9:0] bist_wdata;
   logic       bist_expect;
   logic [9:0] bist_fail;
 
@@ -197,28 +197,28 @@ module grossular_tai #(
     .clk (clk), .rst (rst),
     .ce (rec0_ce), .we (rec0_we), .addr (rec0_addr), .wdata (rec0_wdata), .rdata (rec0_rdata),
     .bist_en (bist_en), .bist_we (bist_we[0]), .bist_cmp (bist_cmp[0]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[0])
+    .bist_wdata (bist_wdata[0]), .bist_expect (bist_expect), .bist_fail (bist_fail[0])
   );
 
   tai_sram_256x128 u_sram_rec1 (
     .clk (clk), .rst (rst),
     .ce (rec1_ce), .we (rec1_we), .addr (rec1_addr), .wdata (rec1_wdata), .rdata (rec1_rdata),
     .bist_en (bist_en), .bist_we (bist_we[1]), .bist_cmp (bist_cmp[1]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[1])
+    .bist_wdata (bist_wdata[1]), .bist_expect (bist_expect), .bist_fail (bist_fail[1])
   );
 
   tai_sram_256x64 u_sram_tcp0 (
     .clk (clk), .rst (rst),
     .ce (tcp0_ce), .we (tcp0_we), .addr (tcp0_addr), .wdata (tcp0_wdata), .rdata (tcp0_rdata),
     .bist_en (bist_en), .bist_we (bist_we[2]), .bist_cmp (bist_cmp[2]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[2])
+    .bist_wdata (bist_wdata[2]), .bist_expect (bist_expect), .bist_fail (bist_fail[2])
   );
 
   tai_sram_256x64 u_sram_tcp1 (
     .clk (clk), .rst (rst),
     .ce (tcp1_ce), .we (tcp1_we), .addr (tcp1_addr), .wdata (tcp1_wdata), .rdata (tcp1_rdata),
     .bist_en (bist_en), .bist_we (bist_we[3]), .bist_cmp (bist_cmp[3]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[3])
+    .bist_wdata (bist_wdata[3]), .bist_expect (bist_expect), .bist_fail (bist_fail[3])
   );
 
   // Key, IV and hash subkey memories
@@ -248,7 +248,7 @@ module grossular_tai #(
     .ce (key0_ce), .we (key0_we), .addr (key0_addr), .wdata (key0_wdata), .rdata (key0_rdata),
     .rd_zero (test_mode),
     .bist_en (bist_en), .bist_we (bist_we[4]), .bist_cmp (bist_cmp[4]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[4])
+    .bist_wdata (bist_wdata[4]), .bist_expect (bist_expect), .bist_fail (bist_fail[4])
   );
 
   tai_sram_256x256 u_sram_key1 (
@@ -256,7 +256,7 @@ module grossular_tai #(
     .ce (key1_ce), .we (key1_we), .addr (key1_addr), .wdata (key1_wdata), .rdata (key1_rdata),
     .rd_zero (test_mode),
     .bist_en (bist_en), .bist_we (bist_we[5]), .bist_cmp (bist_cmp[5]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[5])
+    .bist_wdata (bist_wdata[5]), .bist_expect (bist_expect), .bist_fail (bist_fail[5])
   );
 
   tai_sram_256x256 u_sram_ivh0 (
@@ -264,7 +264,7 @@ module grossular_tai #(
     .ce (ivh0_ce), .we (ivh0_we), .addr (ivh0_addr), .wdata (ivh0_wdata), .rdata (ivh0_rdata),
     .rd_zero (test_mode),
     .bist_en (bist_en), .bist_we (bist_we[6]), .bist_cmp (bist_cmp[6]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[6])
+    .bist_wdata (bist_wdata[6]), .bist_expect (bist_expect), .bist_fail (bist_fail[6])
   );
 
   tai_sram_256x256 u_sram_ivh1 (
@@ -272,7 +272,7 @@ module grossular_tai #(
     .ce (ivh1_ce), .we (ivh1_we), .addr (ivh1_addr), .wdata (ivh1_wdata), .rdata (ivh1_rdata),
     .rd_zero (test_mode),
     .bist_en (bist_en), .bist_we (bist_we[7]), .bist_cmp (bist_cmp[7]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[7])
+    .bist_wdata (bist_wdata[7]), .bist_expect (bist_expect), .bist_fail (bist_fail[7])
   );
 
   // Inject buffers
@@ -291,14 +291,14 @@ module grossular_tai #(
     .clk (clk), .rst (rst),
     .ce (buf0_ce), .we (buf0_we), .addr (buf0_addr), .wdata (buf0_wdata), .rdata (buf0_rdata),
     .bist_en (bist_en), .bist_we (bist_we[8]), .bist_cmp (bist_cmp[8]), .bist_addr (bist_addr[5:0]),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[8])
+    .bist_wdata (bist_wdata[8]), .bist_expect (bist_expect), .bist_fail (bist_fail[8])
   );
 
   tai_sram_64x256 u_sram_buf1 (
     .clk (clk), .rst (rst),
     .ce (buf1_ce), .we (buf1_we), .addr (buf1_addr), .wdata (buf1_wdata), .rdata (buf1_rdata),
     .bist_en (bist_en), .bist_we (bist_we[9]), .bist_cmp (bist_cmp[9]), .bist_addr (bist_addr[5:0]),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[9])
+    .bist_wdata (bist_wdata[9]), .bist_expect (bist_expect), .bist_fail (bist_fail[9])
   );
 
   // Port handshakes in reset

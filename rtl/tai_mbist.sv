@@ -10,7 +10,7 @@ module tai_mbist (
   output logic [9:0] bist_we,
   output logic [9:0] bist_cmp,
   output logic [7:0] bist_addr,
-  output logic       bist_wdata,
+  output logic [9:0] bist_wdata,
   output logic       bist_expect,
   input  logic [9:0] bist_fail,
 
@@ -132,6 +132,24 @@ module tai_mbist (
     end
   end
 
+  // Keep a copy of the fill bit (element[0]) for each macro, updated with the
+  // element, because one flop driving every wrapper's fill copies missed the
+  // cycle after placement. Keep them, or synthesis merges the copies.
+  logic [9:0] fill_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst_copy || bist_go) begin
+      fill_copy <= '0;
+    end else if (state == RUN && !failed && !(two_ops && !second_op) && element_end) begin
+      if (element != LAST_ELEMENT) begin
+        fill_copy <= {10{~element[0]}};
+      end else if (macro != LAST_MACRO) begin
+        fill_copy <= '0;
+      end
+    end
+  end
+
   // Decode the next macro operation
   // Each wrapper registers these, so the outputs stay one cycle ahead of the
   // operation, and the issued address below is in step with the macro ports.
@@ -146,7 +164,7 @@ module tai_mbist (
 
   assign bist_en = bist_select;
   assign bist_addr = address;
-  assign bist_wdata = element[0];
+  assign bist_wdata = fill_copy;
   assign bist_expect = ~element[0];
 
   always_ff @(posedge clk) begin

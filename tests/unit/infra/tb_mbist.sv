@@ -10,7 +10,7 @@ module tb_mbist;
   logic [9:0]   bist_we;
   logic [9:0]   bist_cmp;
   logic [7:0]   bist_addr;
-  logic         bist_wdata;
+  logic [9:0]   bist_wdata;
   logic         bist_expect;
   logic [9:0]   bist_fail;
   logic         done;
@@ -58,26 +58,26 @@ module tb_mbist;
   tai_sram_256x128 u_sram_record0 (
     .clk (clk), .rst (rst), .ce (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (unused_rdata[0][127:0]),
     .bist_en (bist_en), .bist_we (bist_we[0]), .bist_cmp (bist_cmp[0]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[0])
+    .bist_wdata (bist_wdata[0]), .bist_expect (bist_expect), .bist_fail (bist_fail[0])
   );
 
   tai_sram_256x128 u_sram_record1 (
     .clk (clk), .rst (rst), .ce (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (unused_rdata[1][127:0]),
     .bist_en (bist_en), .bist_we (bist_we[1]), .bist_cmp (bist_cmp[1]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[1])
+    .bist_wdata (bist_wdata[1]), .bist_expect (bist_expect), .bist_fail (bist_fail[1])
   );
 
   // TCP state, macros 2 and 3
   tai_sram_256x64 u_sram_tcp0 (
     .clk (clk), .rst (rst), .ce (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (unused_rdata[2][63:0]),
     .bist_en (bist_en), .bist_we (bist_we[2]), .bist_cmp (bist_cmp[2]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[2])
+    .bist_wdata (bist_wdata[2]), .bist_expect (bist_expect), .bist_fail (bist_fail[2])
   );
 
   tai_sram_256x64 u_sram_tcp1 (
     .clk (clk), .rst (rst), .ce (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (unused_rdata[3][63:0]),
     .bist_en (bist_en), .bist_we (bist_we[3]), .bist_cmp (bist_cmp[3]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[3])
+    .bist_wdata (bist_wdata[3]), .bist_expect (bist_expect), .bist_fail (bist_fail[3])
   );
 
   // Keys, macros 4 and 5, the first one also driven from its functional port
@@ -85,14 +85,14 @@ module tb_mbist;
     .clk (clk), .rst (rst), .ce (key_ce), .we (key_we), .addr (key_addr), .wdata (key_wdata), .rdata (key_rdata),
     .rd_zero (rd_zero),
     .bist_en (bist_en), .bist_we (bist_we[4]), .bist_cmp (bist_cmp[4]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[4])
+    .bist_wdata (bist_wdata[4]), .bist_expect (bist_expect), .bist_fail (bist_fail[4])
   );
 
   tai_sram_256x256 u_sram_key1 (
     .clk (clk), .rst (rst), .ce (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (unused_rdata[4]),
     .rd_zero (1'b1),
     .bist_en (bist_en), .bist_we (bist_we[5]), .bist_cmp (bist_cmp[5]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[5])
+    .bist_wdata (bist_wdata[5]), .bist_expect (bist_expect), .bist_fail (bist_fail[5])
   );
 
   // IV and H, macros 6 and 7
@@ -100,27 +100,27 @@ module tb_mbist;
     .clk (clk), .rst (rst), .ce (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (unused_rdata[5]),
     .rd_zero (1'b1),
     .bist_en (bist_en), .bist_we (bist_we[6]), .bist_cmp (bist_cmp[6]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[6])
+    .bist_wdata (bist_wdata[6]), .bist_expect (bist_expect), .bist_fail (bist_fail[6])
   );
 
   tai_sram_256x256 u_sram_ivh1 (
     .clk (clk), .rst (rst), .ce (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (unused_rdata[6]),
     .rd_zero (1'b1),
     .bist_en (bist_en), .bist_we (bist_we[7]), .bist_cmp (bist_cmp[7]), .bist_addr (bist_addr),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[7])
+    .bist_wdata (bist_wdata[7]), .bist_expect (bist_expect), .bist_fail (bist_fail[7])
   );
 
   // Inject buffers, macros 8 and 9
   tai_sram_64x256 u_sram_inject0 (
     .clk (clk), .rst (rst), .ce (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (unused_rdata[7]),
     .bist_en (bist_en), .bist_we (bist_we[8]), .bist_cmp (bist_cmp[8]), .bist_addr (bist_addr[5:0]),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[8])
+    .bist_wdata (bist_wdata[8]), .bist_expect (bist_expect), .bist_fail (bist_fail[8])
   );
 
   tai_sram_64x256 u_sram_inject1 (
     .clk (clk), .rst (rst), .ce (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (unused_rdata[8]),
     .bist_en (bist_en), .bist_we (bist_we[9]), .bist_cmp (bist_cmp[9]), .bist_addr (bist_addr[5:0]),
-    .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[9])
+    .bist_wdata (bist_wdata[9]), .bist_expect (bist_expect), .bist_fail (bist_fail[9])
   );
 
   task automatic check(input logic condition, input string label);

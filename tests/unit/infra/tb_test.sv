@@ -31,7 +31,7 @@ module tb_test;
   logic [9:0]   bist_we;
   logic [9:0]   bist_cmp;
   logic [7:0]   bist_addr;
-  logic         bist_wdata;
+  logic [9:0]   bist_wdata;
   logic         bist_expect;
   logic [9:0]   bist_fail;
   logic         bist_done;
@@ -125,7 +125,7 @@ module tb_test;
     tai_sram_256x128 u_sram (
       .clk (clk), .rst (rst), .ce (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (unused_rdata[i][127:0]),
       .bist_en (bist_en), .bist_we (bist_we[i]), .bist_cmp (bist_cmp[i]), .bist_addr (bist_addr),
-      .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[i])
+      .bist_wdata (bist_wdata[i]), .bist_expect (bist_expect), .bist_fail (bist_fail[i])
     );
   end
 
@@ -133,7 +133,7 @@ module tb_test;
     tai_sram_256x64 u_sram (
       .clk (clk), .rst (rst), .ce (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (unused_rdata[2 + i][63:0]),
       .bist_en (bist_en), .bist_we (bist_we[2 + i]), .bist_cmp (bist_cmp[2 + i]), .bist_addr (bist_addr),
-      .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[2 + i])
+      .bist_wdata (bist_wdata[2 + i]), .bist_expect (bist_expect), .bist_fail (bist_fail[2 + i])
     );
   end
 
@@ -142,7 +142,7 @@ module tb_test;
       .clk (clk), .rst (rst), .ce (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (unused_rdata[4 + i]),
       .rd_zero (test_mode),
       .bist_en (bist_en), .bist_we (bist_we[4 + i]), .bist_cmp (bist_cmp[4 + i]), .bist_addr (bist_addr),
-      .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[4 + i])
+      .bist_wdata (bist_wdata[4 + i]), .bist_expect (bist_expect), .bist_fail (bist_fail[4 + i])
     );
   end
 
@@ -150,7 +150,7 @@ module tb_test;
     tai_sram_64x256 u_sram (
       .clk (clk), .rst (rst), .ce (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (unused_rdata[8 + i]),
       .bist_en (bist_en), .bist_we (bist_we[8 + i]), .bist_cmp (bist_cmp[8 + i]), .bist_addr (bist_addr[5:0]),
-      .bist_wdata (bist_wdata), .bist_expect (bist_expect), .bist_fail (bist_fail[8 + i])
+      .bist_wdata (bist_wdata[8 + i]), .bist_expect (bist_expect), .bist_fail (bist_fail[8 + i])
     );
   end
 
