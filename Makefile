@@ -8,6 +8,7 @@ export GHASH_DIGIT ?= 16
 export ABC_DELAY_PS ?= 600
 export BUILD_DIR := build/flow
 export TMPDIR := /tmp
+PYTHON_EXE ?= python3
 
 export RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
@@ -20,6 +21,7 @@ KEY := scripts/stage_key.sh
 RUN := scripts/run_stage.sh
 
 .PHONY: synth floorplan pdn place repair stitch timing picture ci-flow check-tests FORCE
+.PHONY: cts grt route eco final gds final-checks final-sims signoff views
 .PHONY: ci unit model cases netlist-sims
 
 synth: $(BUILD_DIR)/synth.v
@@ -65,14 +67,13 @@ $(BUILD_DIR)/place.key: $(BUILD_DIR)/scan.odb FORCE
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.key
 	@$(RUN) place $(OPENROAD) flow/place.tcl
 
-$(BUILD_DIR)/repair.key: $(BUILD_DIR)/place.odb FORCE
+$(BUILD_DIR)/repair.key: $(BUILD_DIR)/stitch.odb FORCE
 	@$(KEY) $@ flow/repair.tcl flow/platform.tcl $(SDC_FILES) $<
 
 $(BUILD_DIR)/repair.odb: $(BUILD_DIR)/repair.key
 	@$(RUN) repair $(OPENROAD) flow/repair.tcl
 
-# Scan chains on the placed database, with their own check
-# The chains are stitched beside repair for now, from the same placed database.
+# Scan chains on the placed database, with their own check, before repair
 stitch: $(BUILD_DIR)/stitch.odb
 
 $(BUILD_DIR)/stitch.key: $(BUILD_DIR)/place.odb FORCE
@@ -81,6 +82,94 @@ $(BUILD_DIR)/stitch.key: $(BUILD_DIR)/place.odb FORCE
 $(BUILD_DIR)/stitch.odb: $(BUILD_DIR)/stitch.key
 	@$(RUN) stitch $(OPENROAD) flow/stitch.tcl
 	@ODB=$@ CHAINS=$(BUILD_DIR)/chains.txt $(OPENROAD) scripts/check_chains.tcl
+
+# Clock tree with setup and hold repair, global route with repair, detailed
+# route, then fill and the final views
+cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/cts.key: $(BUILD_DIR)/repair.odb FORCE
+	@$(KEY) $@ flow/cts.tcl flow/clock_rules.tcl flow/platform.tcl $(SDC_FILES) $<
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.key
+	@$(RUN) cts $(OPENROAD) flow/cts.tcl
+
+$(BUILD_DIR)/grt.key: $(BUILD_DIR)/cts.odb FORCE
+	@$(KEY) $@ flow/grt.tcl flow/clock_rules.tcl flow/platform.tcl $(SDC_FILES) $<
+
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.key
+	@$(RUN) grt $(OPENROAD) flow/grt.tcl
+
+$(BUILD_DIR)/route.key: $(BUILD_DIR)/grt.odb FORCE
+	@$(KEY) $@ flow/drt.tcl flow/platform.tcl $<
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.key
+	@$(RUN) route $(OPENROAD) flow/drt.tcl
+
+$(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.odb FORCE
+	@$(KEY) $@ flow/eco.tcl flow/clock_rules.tcl flow/platform.tcl $(SDC_FILES) $<
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.key
+	@$(RUN) eco $(OPENROAD) flow/eco.tcl
+
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/eco.odb FORCE
+	@$(KEY) $@ flow/final.tcl flow/platform.tcl $<
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key
+	@FINAL_FROM=eco $(RUN) final $(OPENROAD) flow/final.tcl
+
+# Stream the final DEF with the cells' layouts; the SRAMs have none and stay
+# black boxes
+KLAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_256x256 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+CELL_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(BUILD_DIR)/klayout.lyt \
+	    --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD_DIR)
+	@GDS_ALLOW_EMPTY='fakeram.*' $(RUN) gds klayout -zz -rd design_name=grossular_tai \
+	    -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py
+
+# The project's own checks on the final database, the clock tree at both
+# corners
+final-checks: $(BUILD_DIR)/final.odb
+	@ODB=$(BUILD_DIR)/final.odb CHAINS=$(BUILD_DIR)/chains.txt $(OPENROAD) scripts/check_chains.tcl
+	@ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_hold_buffers.tcl
+	@ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_slvt.tcl
+	@for corner in slow fast; do ODB=$(BUILD_DIR)/final.odb CORNER=$$corner $(OPENROAD) scripts/check_clock_tree.tcl | grep -E '^Clock tree' || exit 1; done
+
+# Test simulations on the final netlist
+final-sims: $(BUILD_DIR)/final.odb
+	@NETLIST=$(BUILD_DIR)/final.v SIM_DIR=build/netsim/final scripts/sim_scan_shift.sh
+	@NETLIST=$(BUILD_DIR)/final.v SIM_DIR=build/netsim/final scripts/sim_bist.sh
+	@NETLIST=$(BUILD_DIR)/final.v SIM_DIR=build/netsim/final scripts/sim_key_clear.sh
+	@NETLIST=$(BUILD_DIR)/final.v SIM_DIR=build/netsim/final scripts/sim_reset_x.sh
+
+# Everything from the sources to GDS, the own checks and simulations, then
+# the sign-off run, recorded in runs/signoff.csv
+signoff: $(BUILD_DIR)/final.gds final-checks final-sims
+	@signoff run signoff/grossular_tai.toml -j $(NUM_THREADS) --record --out build/signoff/grossular_tai
+
+# Hand-off views of the final layout, under build/views
+VIEWS_DIR := build/views
+views: $(BUILD_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	@VIEWS_DIR=$(VIEWS_DIR) $(RUN) views_common $(OPENROAD) flow/views_common.tcl
+	@for corner in slow fast; do VIEWS_DIR=$(VIEWS_DIR) CORNER=$$corner $(RUN) views_$$corner $(OPENROAD) flow/views.tcl || exit 1; done
+	@cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/grossular_tai.gds
+	@cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/grossular_tai.v
+	@cp $(BUILD_DIR)/chains.txt $(VIEWS_DIR)/grossular_tai.chains
+	@for mode in $(MODES); do cp constraints/$$mode.sdc $(VIEWS_DIR)/; done
+	@cp constraints/common.sdc constraints/ports.sdc $(VIEWS_DIR)/
+	@echo "Views: written to $(VIEWS_DIR)"
 
 # Placed timing of the at-speed modes at the slow corner
 timing: $(BUILD_DIR)/repair.odb

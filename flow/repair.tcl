@@ -4,7 +4,7 @@ source flow/platform.tcl
 set build $::env(BUILD_DIR)
 
 read_views {slow fast}
-read_db $build/place.odb
+read_db $build/stitch.odb
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -7,8 +7,10 @@ Run                    Stage        WNS (ps)    TNS (ps)        Hold    Overflow
 `First placement`_     repair       -467        -2,780,266      n/a     n/a       n/a  17,100
 `Second placement`_    repair       -239        -185,971        n/a     n/a       n/a  15,690
 `Third placement`_     repair       -430        -12,402         n/a     n/a       n/a  15,485
+`Fourth placement`_    repair       -17.8       -88.5           n/a     n/a       n/a  15,552
 =====================  ===========  ==========  ==============  ======  ========  ===  ===========
 
 .. _First placement: first_placement.rst
 .. _Second placement: second_placement.rst
 .. _Third placement: third_placement.rst
+.. _Fourth placement: fourth_placement.rst

@@ -1,0 +1,81 @@
+# Clock tree, then setup and hold repair against the built tree
+
+source flow/platform.tcl
+source flow/clock_rules.tcl
+set build $::env(BUILD_DIR)
+
+read_views {slow fast}
+read_db $build/repair.odb
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The tree is routed on M5 and above: the platform's clock estimate is for a
+# much more resistive layer, which makes the builder buffer far too often.
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+
+# Take the macros' clock pins off the tree. The builder would put all ten on
+# one tree of their own, clocked well before the registers that they talk
+# to; they go on the register tree's nearest leaves afterwards.
+set macro_clock_pins [macro_clock_iterms $block]
+set clock_net [[lindex $macro_clock_pins 0] getNet]
+foreach iterm $macro_clock_pins {
+    $iterm disconnect
+}
+puts "Clock: [llength $macro_clock_pins] macro clock pins taken off [$clock_net getName]"
+
+repair_clock_inverters
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -repair_clock_nets
+
+# Hang each macro on the ungated register tree, level with its nearest leaf
+set leaves [ungated_leaf_nets $block $clock_net]
+puts "Clock: [llength $leaves] ungated leaf nets"
+set index 0
+foreach iterm $macro_clock_pins {
+    puts "Clock: [hang_macro_clock $iterm $leaves $index]"
+    incr index
+}
+
+detailed_placement -max_displacement {2000 400}
+write_db $build/cts_tree.odb
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup first, then hold at both corners. Hold is repaired with the scan
+# enable free, so that the chains' shift paths are repaired as well as the
+# functional ones; the delay cells are allowed for hold alone.
+repair_timing -setup -repair_tns 100
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $dont_use_cells
+set_dont_use $hold_cells
+
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts [format "Timing: cts, setup WNS %.1f ps, hold WNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+write_db $build/cts.odb

@@ -1,0 +1,21 @@
+# Detailed route
+
+source flow/platform.tcl
+set build $::env(BUILD_DIR)
+
+read_views slow
+read_db $build/grt.odb
+if {![grt::have_routes]} {
+    error "the database holds no global routes"
+}
+
+detailed_route \
+    -output_drc $build/reports/route_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -droute_end_iter 64 \
+    -drc_report_iter_step 5 \
+    -verbose 1
+set markers [detailed_route_num_drvs]
+puts "Route: detailed route left $markers violations"
+write_db $build/route.odb

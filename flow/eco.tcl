@@ -1,0 +1,110 @@
+# Timing ECO on the routed database
+
+source flow/platform.tcl
+source flow/clock_rules.tcl
+set build $::env(BUILD_DIR)
+
+read_views {slow fast}
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_dont_use $hold_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Extract the routed wires, one rule set for both corners
+proc extract_both_corners {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+extract_both_corners $build/eco_before.spef
+
+# Repair only what the routed timing still misses, with the scan enable free
+# for hold as in the earlier stages
+proc slack_summary {label} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "Timing: %s, setup WNS %.1f ps, hold WNS %.1f ps" $label $setup $hold]
+    return [list $setup $hold]
+}
+lassign [slack_summary "routed, before the ECO"] setup hold
+unset_case_analysis [get_ports scan_en]
+set hold_free [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set_case_analysis 0 [get_ports scan_en]
+if {$setup >= 0 && $hold >= 0 && $hold_free >= 0} {
+    puts "ECO: nothing to repair"
+    write_db $build/eco.odb
+    exit
+}
+
+# Note every cell's place and master, to find what the repair touches
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+unset_dont_use $hold_cells
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $hold_cells
+
+# Keep unchanged cells where they are while the new ones are legalized
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Drop the wires of every net on a new, moved or resized cell
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[info exists before($name)] && $before($name) eq $now} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: $changed cells new or changed, [dict size $touched] nets rerouted"
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+detailed_route \
+    -output_drc $build/reports/eco_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -droute_end_iter 64 \
+    -verbose 1
+puts "Route: ECO detailed route left [detailed_route_num_drvs] violations"
+
+extract_both_corners $build/eco_after.spef
+slack_summary "routed, after the ECO"
+write_db $build/eco.odb

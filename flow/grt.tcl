@@ -1,0 +1,53 @@
+# Global route, then repair against the routed wires
+
+source flow/platform.tcl
+source flow/clock_rules.tcl
+set build $::env(BUILD_DIR)
+
+read_views {slow fast}
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_dont_use $hold_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Keep a quarter of each layer's tracks for the detailed router, and more on
+# M2, where the cell pins crowd
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-M7 0.25
+
+pin_access
+# Without -allow_congestion the router stops on any overflow; keep the
+# database for the congestion map before failing
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose} message]} {
+    write_db $build/grt_failed.odb
+    error "global route: $message"
+}
+puts "Route: global route without overflow"
+
+# Repair against the global routes' parasitics, then route what moved
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -repair_tns 100
+unset_dont_use $hold_cells
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $hold_cells
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts [format "Timing: grt, setup WNS %.1f ps, hold WNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+write_db $build/grt.odb
