@@ -3,9 +3,9 @@ Grossular-TAI design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each row gives a failing case, its severity,
-the fix now in ``specification.rst`` and the run that covers it. Rows 13 to 18
+the fix now in *Grossular-TAI specification* and the run that covers it. Rows 13 to 18
 came from the same review of later changes to the architecture. Rows 19 to 24
-are the counterexamples of the protocol models (``models.rst``), in the
+are the counterexamples of the protocol models (*Protocol models*), in the
 models' timing, where a beat accepted at ingress in cycle c reaches the
 tracker in cycle c + 5. No requirement was eased.
 
@@ -102,7 +102,7 @@ check, and ir is the sign-off drop check.
        alert engine and replay, so two buffers gave one alert per 75 cycles.
      - medium
      - The alert engine starts at the diversion, and only the TCP fields wait
-       for the cut. ``specification.rst`` gives the measured buffer time.
+       for the cut. *Grossular-TAI specification* gives the measured buffer time.
      - ``workload``, ``cut_alert``
    * - 10
      - A cut segment with the timestamp option has 52 bytes of headers. An

@@ -5,8 +5,8 @@ The firewall chip carries eight copies of ``grossular_tai``, one per 200G
 port. Every copy is the same hardened layout, and the copies differ only in
 the value tied to ``ring_node_id``. These notes cover what you provide around
 each copy and how you use the views, the scan chains and the TAP. The ports
-and registers are given in ``interface.rst`` and the behaviour in
-``specification.rst``.
+and registers are given in *Grossular-TAI interface* and the behaviour in
+*Grossular-TAI specification*.
 
 Placing the copies
 ------------------
@@ -32,7 +32,7 @@ M9.
 The block is fed from bumps directly above it. They sit on one 50 um grid with
 VDD and VSS alternating, and the chip's bump map must place a bump of the
 right rail on every site the block's LEF shows. The block's own limit for
-static drop at peak load is derived in ``specification.rst``. Drop in the package and in the chip's own
+static drop at peak load is derived in *Grossular-TAI specification*. Drop in the package and in the chip's own
 grid adds to it, so the chip must budget its share on top of the block's.
 
 Node ids and the ring
@@ -47,21 +47,21 @@ master must leave idle cycles on the ring. A node takes one request at a time,
 and a second request for a busy node comes back to the master unchanged, where
 it can be sent again. A node in ring reset sends no flits, so every flit that
 passes it is lost, and so is a flit that arrives while the node leaves reset,
-in the cycles that ``specification.rst`` gives. For that reason you should assert ``ring_rst_n`` on every
+in the cycles that *Grossular-TAI specification* gives. For that reason you should assert ``ring_rst_n`` on every
 node of a ring together and start the ring master's traffic after that.
 
 Clocks and resets
 -----------------
 
 Provide ``clk``, ``ring_clk`` and ``tap_tck`` at the periods of the clock table
-in ``specification.rst``. The three need no phase relation, because every
+in *Grossular-TAI specification*. The three need no phase relation, because every
 crossing inside the block is synchronized. In scan shift, ``clk`` and
 ``ring_clk`` both run at 100 MHz, and capture and BIST run at the functional
 frequencies.
 
 Each reset may be asserted at any time, and its release is synchronized inside
 the block. The clock of each domain must run for the whole minimum reset
-length given in ``specification.rst``, because every flop outside the
+length given in *Grossular-TAI specification*, because every flop outside the
 synchronizers resets synchronously. After a core reset:
 
 * the first beat accepted on ``in_`` starts a segment, so the upstream
@@ -123,8 +123,8 @@ File                                   Contents
 
 The macros have a typical-corner Liberty view only, so the timing of paths
 through them in the slow and fast models is an estimate. The BIST and TAP
-procedures are the test section of ``specification.rst`` and the TAP tables of
-``interface.rst``.
+procedures are the test section of *Grossular-TAI specification* and the TAP tables of
+*Grossular-TAI interface*.
 
 Scan and TAP
 ------------

@@ -6,7 +6,7 @@ sends them on at its east edge. Context installs and verdicts arrive on two
 valid and ready ports at the north edge. The register ring, the TAP, the scan
 pins, the clock and the core reset are on the south edge. The segment formats,
 the tracking rules, the latency and the resets are given in
-``specification.rst``.
+*Grossular-TAI specification*.
 
 Every handshake port follows the AXI valid and ready rules: a source holds
 ``valid`` and its data until the transfer, which happens in a cycle in which
@@ -139,7 +139,7 @@ Port                Direction  Width  Meaning
 ==================  =========  =====  =============================================
 
 ``scan_en`` and ``scan_out`` take effect only in test mode after the key clear,
-as ``specification.rst`` describes.
+as *Grossular-TAI specification* describes.
 
 Register ring
 -------------

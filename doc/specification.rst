@@ -15,7 +15,7 @@ of the GHASH multiplier digit. The block is built with 16, and 32 and 64 are
 also supported.
 
 The ports, the register map, the TAP registers and the ordering rules at the
-ports are given in ``interface.rst``.
+ports are given in *Grossular-TAI interface*.
 
 Operation
 ---------
@@ -310,7 +310,7 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 Two Murphi models check these rules at the smallest size at which requests
-collide. ``models.rst`` gives their scope, what they leave out, their results
+collide. *Protocol models* gives their scope, what they leave out, their results
 and how to run them. The design decisions they forced are the second forward
 item above, the empty cycle after a one-beat segment kept through stalls, the
 flag forward at the cut stage, the ingress hold behind a waiting install, the
@@ -447,6 +447,22 @@ The clocks are listed in the order ``clk``, ``ring_clk``, ``tap_tck``.
 Every mode must close setup at SS and hold at SS and FF. The macros have a
 typical-corner Liberty view only, so their timing at SS and FF is derated and
 is an estimate.
+
+The clock tree must keep within these limits at SS and FF, counted over every
+register and macro clock pin of the clock:
+
+==============  ==================  ==========
+Clock           Insertion delay     Skew
+==============  ==================  ==========
+``clk``         at most 650 ps      150 ps
+``ring_clk``    at most 400 ps      100 ps
+``tap_tck``     at most 400 ps      100 ps
+==============  ==================  ==========
+
+The skew limit of ``clk`` is 15% of its period, which hold repair can make up
+with a few delay cells a path. The insertion limit keeps the port budgets,
+which count from the mean clock arrival, within reach of registers near the
+pins.
 
 Floorplan and power
 -------------------
@@ -591,7 +607,7 @@ BIST
 ~~~~
 
 The March C- controller (``tai_mbist``) tests one macro at a time at 1.0 GHz,
-in the order of the macro numbers in ``interface.rst``. It runs on a
+in the order of the macro numbers in *Grossular-TAI interface*. It runs on a
 synchronized rise of BIST start, and only while test mode, BIST select and the
 key-clear flag are all set. Its first element writes every word, so it never
 reads a live key. It stops at the first failure, and BIST_STATUS then gives the
@@ -672,7 +688,7 @@ A reset of one domain alone does the following:
   later traffic untracked until its next install. The registers return to
   their reset values and the key-clear flag clears. After the reset, the first
   beat accepted on ``in_`` starts a segment. The ring side answers requests as
-  ``interface.rst`` states.
+  *Grossular-TAI interface* states.
 * Ring reset. The core keeps running. An outstanding ring request is lost,
   with no response, and the ``clk`` side finishes any access it has started.
 * TAP reset. TEST_CTRL clears and the instruction becomes IDCODE. If test mode

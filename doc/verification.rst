@@ -6,7 +6,7 @@ model turns a list of installs, segments and verdicts into the packets that
 must leave each slot and the counter values that follow. A generator writes
 these as test cases, and the top-level testbench drives the cases into the block
 and compares every egress beat. Both the model and the testbench are written
-from the specification (``specification.rst`` and ``interface.rst``), not from
+from the specification (*Grossular-TAI specification* and *Grossular-TAI interface*), not from
 the RTL.
 
 Reference model
@@ -90,7 +90,7 @@ block after the last mark runs when the case ends.
 
 Commands of the three ports run concurrently. A command with wait bits set is a
 fence, and no later command of any port starts before it is accepted. The
-generator sets the wait bits that the ordering rules of ``interface.rst`` need
+generator sets the wait bits that the ordering rules of *Grossular-TAI interface* need
 for a deterministic outcome. A verdict after a segment of its slot waits for
 a drain (all expected packets out, then 24 quiet cycles). A segment after an
 install of its slot waits until ``ctx_ready`` has risen again. A few commands

@@ -1,0 +1,119 @@
+Physical implementation
+=======================
+
+Grossular-TAI is built from its RTL to GDS by ``make``, with Yosys for
+synthesis and OpenROAD for every later stage. Each stage writes its own
+database under ``build/flow`` and runs again only when the content of one of
+its inputs changes, so you can restart the flow at the stage you changed. The
+floorplan, the power grid and the clocking that the layout must meet are part
+of *Grossular-TAI specification*. This guide covers how the flow reaches them.
+
+Stages
+------
+
+===========  =====================  =================================================
+Target       Database               What it does
+===========  =====================  =================================================
+synth        ``synth.v``            Yosys synthesis, flop names kept, clock gates
+                                    instantiated, own don't-use list
+floorplan    ``floorplan.odb``      core at 56% utilization and 1.6:1, macros placed
+                                    by name, halos, soft blockages, pins by edge
+pdn          ``pdn.odb``            rails, M5 and M6 straps, M8 and M9 bump straps
+taps         ``taps.odb``           well taps
+scan         ``scan.odb``           flops swapped for their scan twins, the refused
+                                    flops kept
+place        ``place.odb``          timing- and routability-driven global placement
+stitch       ``stitch.odb``         16 chains by placement, lockup latches, chain
+                                    file ``chains.txt``
+repair       ``repair.odb``         electrical and setup repair at SS and FF
+cts          ``cts.odb``            clock tree, setup repair, hold repair
+grt          ``grt.odb``            global route, repair against its parasitics
+route        ``route.odb``          detailed route on M2 to M7
+eco          ``eco.odb``            timing ECO on the extracted routed block
+final        ``final.odb``          fill, final DEF and netlist
+gds          ``final.gds``          stream-out with the cells' layouts
+===========  =====================  =================================================
+
+``make signoff`` runs every stage, the own checks and the netlist simulations
+below, and then the sign-off command, whose figures it records in
+``runs/signoff.csv``. ``make views`` writes the hand-off views.
+
+Clock tree
+----------
+
+The tree is built by OpenROAD's tree builder with LVT buffers (BUFx24 at the
+root, BUFx12f, BUFx8 and BUFx4f below), clusters of at most 20 sinks and
+40 um, and the clock wires estimated on M5. The platform's default estimate is
+for a far more resistive layer, which makes the builder insert buffers far too
+often.
+
+Two steps change what the builder sees:
+
+- The ten SRAM clock pins are taken off the clock net before the tree is
+  built, because the builder would otherwise give them a tree of their own,
+  clocked well before the registers that feed them. Afterwards each SRAM gets
+  its own BUFx12f beside its clock pin, driven from the register tree two
+  levels above the leaf nearest the pin. The SRAM is then clocked a little
+  ahead of its registers, which eases the 50 ps hold time of its inputs.
+- Every clock gate with more than 24 sinks is split into copies of about 16
+  sinks each, grouped by place, each copy an ICGx2 beside its group with the
+  same enable, test enable and clock. A gate of several hundred sinks sits at
+  the root of a deep subtree, and its enable path loses the whole subtree's
+  delay.
+
+Setup is repaired first, then hold at SS and FF with a margin of 5 ps. Hold
+repair runs with ``scan_en`` free, so that the scan shift paths are repaired
+together with the functional ones, and it may use the HB delay cells, which
+are kept out of every other step.
+
+Routing
+-------
+
+Signals are routed on M2 to M7, with clocks on M4 to M7. Power is on M1, M2,
+M5 and M6 for the grid and on M8 and M9 for the bump straps. Global routing
+keeps 45% of M2's tracks and 25% of the other layers' for the detailed
+router, and the stage fails on any overflow, after writing the database for
+the congestion map.
+
+The ECO stage extracts the routed block, repairs the setup and hold misses
+that remain, legalizes only the new and resized cells, removes the wires of
+every net on a changed cell and routes them again. With nothing to repair it
+passes the routed database on unchanged.
+
+Own checks
+----------
+
+These scripts are the project's own. Each fails with a message on a bad
+input, as ``tests/checks`` shows.
+
+==========================  ================================================
+Script                      Rule
+==========================  ================================================
+``check_floorplan.tcl``     macro places and orientations, keep-outs, pin
+                            sides, routing layers
+``check_utilization.tcl``   starting utilization within 0.5 points of 56%
+``check_slvt.tcl``          at most 28% of instances SLVT
+``check_chains.tcl``        16 chains within 1% of one another, every scan
+                            flop on one chain, refused flops off them,
+                            lockup latches at clock changes, no chain ending
+                            on a synchronizer's first stage
+``check_hold_buffers.tcl``  hold buffers under 8% of the cell area
+``check_clock_tree.tcl``    insertion delay and skew of each clock at one
+                            corner, against the limits of the clocking section
+==========================  ================================================
+
+The block is one flat level, so flat timing across a hierarchy of hardened
+blocks does not apply. The SDC sets no slew limit on clock paths, so the flow
+has no own clock slew check. The sign-off command's clock checks hold the
+clock pin slew to its own limit.
+
+Netlist simulations
+-------------------
+
+Four short Icarus simulations run on the final netlist (``make final-sims``),
+each under 50,000 cycles: a shift through all 16 chains with an alternating
+flush while the qualified scan enable stays high, BIST on good memories and
+with a stuck bit that must be named by macro and address, the key flops
+reading zero after test-mode entry, after a TAP reset and re-entry and with
+``ctx_valid`` high during capture, and a four-state reset after which no
+control output is unknown.
