@@ -7,7 +7,10 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_macro_buffer BUFx12f_ASAP7_75t_L
-set clock_macro_levels 3
+set clock_macro_levels 2
+set clock_gate_limit 24
+set clock_gate_group 16
+set clock_gate_master ICGx2_ASAP7_75t_L
 
 # Hold repair: delay cells allowed, a margin for the extracted wires, and at
 # most this share of new buffers among the instances
@@ -150,4 +153,85 @@ proc hang_macro_clock {iterm leaves index} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     return "[[$iterm getInst] getName] on [$parent getName] beside [$leaf getName]"
+}
+
+# Split every clock gate with more sinks than clock_gate_limit into copies of
+# about clock_gate_group sinks each, grouped by place, each copy a stronger
+# gate on its own output net beside its group. One gate of several hundred
+# sinks sits at the root of a deep subtree, and its enable lost the whole
+# subtree's delay.
+proc clone_clock_gates {block} {
+    global clock_gate_limit clock_gate_group clock_gate_master
+    set copies 0
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                lassign [iterm_xy $iterm] x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        set count [llength $sinks]
+        if {$count <= $clock_gate_limit} {
+            continue
+        }
+        incr gates
+
+        # Cut the sinks into strips by x, then each strip into groups by y
+        set groups [expr {int(ceil(double($count) / $clock_gate_group))}]
+        set strips [expr {int(ceil(sqrt($groups)))}]
+        set strip_size [expr {int(ceil(double($count) / $strips))}]
+        set sinks [lsort -integer -index 1 $sinks]
+        set clusters {}
+        for {set start 0} {$start < $count} {incr start $strip_size} {
+            set strip [lsort -integer -index 2 [lrange $sinks $start [expr {$start + $strip_size - 1}]]]
+            set parts [expr {int(ceil(double([llength $strip]) / $clock_gate_group))}]
+            set part_size [expr {int(ceil(double([llength $strip]) / $parts))}]
+            for {set first 0} {$first < [llength $strip]} {incr first $part_size} {
+                lappend clusters [lrange $strip $first [expr {$first + $part_size - 1}]]
+            }
+        }
+
+        # Keep the first group on the gate, give each other group a copy
+        set master [[ord::get_db] findMaster $clock_gate_master]
+        $inst swapMaster $master
+        set index 0
+        foreach cluster $clusters {
+            set sum_x 0
+            set sum_y 0
+            foreach sink $cluster {
+                incr sum_x [lindex $sink 1]
+                incr sum_y [lindex $sink 2]
+            }
+            set x [expr {$sum_x / [llength $cluster]}]
+            set y [expr {$sum_y / [llength $cluster]}]
+            if {$index == 0} {
+                $inst setLocation $x $y
+                incr index
+                continue
+            }
+            set copy [odb::dbInst_create $block $master "[$inst getName]_copy$index"]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach sink $cluster {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr index
+            incr copies
+        }
+    }
+    return "$gates clock gates over $clock_gate_limit sinks split, $copies copies added"
 }

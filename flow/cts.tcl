@@ -27,6 +27,10 @@ foreach iterm $macro_clock_pins {
 }
 puts "Clock: [llength $macro_clock_pins] macro clock pins taken off [$clock_net getName]"
 
+# Split the large clock gates before the tree is built
+puts "Clock: [clone_clock_gates $block]"
+detailed_placement -max_displacement {2000 400}
+
 repair_clock_inverters
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
