@@ -87,7 +87,8 @@
       "+test=ordering +ready_pct=70",
       "+test=resets",
       "+test=ring_tap_bist",
-      "+test=bist_fault +sram_fault=u_sram_tcp1:77"
+      "+test=bist_fault +sram_fault=u_sram_tcp1:77",
+      "+test=ingress_gaps +valid_pct=40"
     ]
   },
   "spec": "doc/specification.rst",

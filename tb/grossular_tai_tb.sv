@@ -9,6 +9,7 @@ module grossular_tai_tb;
   localparam int EGRESS_DEPTH = 16384;
   localparam int REGS_DEPTH = 8192;
   localparam int STAMP_DEPTH = 8192;
+  localparam int BUILT_REGION_BEATS = 256;
 
   localparam logic [5:0]  NODE_ID = 6'h2D;
   localparam logic [31:0] REGISTER_ID = 32'h7A11_0001;
@@ -40,11 +41,21 @@ module grossular_tai_tb;
   localparam int DRAIN_QUIET_CYCLES = 24;
   localparam int READY_AFTER_RESET_CYCLES = 8;
 
+  // Workload limits
+  localparam longint THROUGH_BEATS_PER_KCYCLE = 1000;
+  localparam longint THROUGH_LATENCY_CYCLES = 9;
+  localparam longint ALERT_INTERVAL_CYCLES = 64;
+
   // Register addresses
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_SCRATCH = 8'h01;
   localparam logic [7:0] REG_SEG_IN = 8'h10;
   localparam logic [7:0] REG_SEG_OUT = 8'h11;
+  localparam logic [7:0] REG_SEG_DROPPED = 8'h12;
+  localparam logic [7:0] REG_SEG_CUT = 8'h13;
+  localparam logic [7:0] REG_VERDICTS = 8'h16;
+  localparam logic [7:0] REG_INSTALLS = 8'h17;
+  localparam logic [7:0] REG_OUT_OF_SYNC = 8'h18;
   localparam logic [7:0] REG_SLOT_SELECT = 8'h20;
   localparam logic [7:0] REG_SLOT_STATUS = 8'h21;
 
@@ -150,6 +161,7 @@ module grossular_tai_tb;
   int           errors;
   int           max_errors;
   int           ready_pct;
+  int           valid_pct;
   longint       cycle;
 
   logic [STIM_WIDTH-1:0]   stim [STIM_DEPTH];
@@ -207,6 +219,16 @@ module grossular_tai_tb;
   longint       alert_last_cycle;
   real          power_from_ns;
   real          power_to_ns;
+
+  // Bench-built cases
+  logic [7:0]   segment_bytes [2048];
+  int           segment_length;
+  int           built_base [SLOTS];
+  int           built_regions;
+  int           built_segments;
+  int           built_installs;
+  int           built_verdicts;
+  int           egress_hold;
 
   // Ring node observation
   bit           ring_previous_valid;
@@ -317,6 +339,7 @@ module grossular_tai_tb;
     cycle = 0;
     errors = 0;
     bench_ready = 1'b0;
+    egress_hold = 0;
     checking = 1'b0;
     stop_traffic = 1'b0;
     registers_busy = 1'b0;
@@ -433,7 +456,10 @@ module grossular_tai_tb;
   always begin
     @(negedge clk);
     #0.1;
-    if (ready_pct >= 100 || latency_window) begin
+    if (egress_hold > 0) begin
+      out_tready = 1'b0;
+      egress_hold--;
+    end else if (ready_pct >= 100 || latency_window) begin
       out_tready = 1'b1;
     end else begin
       out_tready = ($urandom_range(99) < ready_pct);
@@ -569,6 +595,9 @@ module grossular_tai_tb;
           if (beat != index && stim[beat][23:8] != 16'd0) begin
             in_tvalid = 1'b0;
             repeat (int'(stim[beat][23:8])) @(negedge clk);
+          end else if (beat != index && valid_pct < 100 && $urandom_range(99) >= valid_pct) begin
+            in_tvalid = 1'b0;
+            repeat ($urandom_range(3, 1)) @(negedge clk);
           end
           in_tvalid = 1'b1;
           in_tdata = stim[beat][64 +: 256];
@@ -1254,18 +1283,485 @@ module grossular_tai_tb;
     end
   endtask
 
+  // Bench-built segments
+  // Each slot used gets its own region of the expected beat array.
+  task automatic expect_beat(input logic [8:0] slot, input logic [255:0] data, input logic [31:0] keep,
+                            input bit last);
+    if (built_base[slot] < 0) begin
+      built_base[slot] = built_regions * BUILT_REGION_BEATS;
+      built_regions++;
+      exp_next[slot] = built_base[slot];
+      exp_end[slot] = built_base[slot];
+    end
+    if (exp_end[slot] - built_base[slot] >= BUILT_REGION_BEATS) begin
+      mismatch($sformatf("slot %0d: more than %0d expected beats in a built case", slot, BUILT_REGION_BEATS));
+      return;
+    end
+    egress[exp_end[slot]] = {1'b0, 1'b0, slot, last, keep, data};
+    exp_end[slot]++;
+  endtask
+
+  task automatic begin_built_case(string name);
+    case_name = name;
+    for (int i = 0; i < EGRESS_DEPTH; i++) begin
+      egress[i] = '0;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      built_base[slot] = -1;
+      exp_next[slot] = 0;
+      exp_end[slot] = 0;
+    end
+    built_regions = 0;
+    built_segments = 0;
+    built_installs = 0;
+    built_verdicts = 0;
+    expected_packets = 0;
+    packets_out = 0;
+    beats_out = 0;
+    checking = 1'b1;
+    $display("case %s: built by the testbench", name);
+  endtask
+
+  // Records of one length from stream position 0, bodies filled from the position
+  function automatic logic [7:0] stream_byte(input int record_length, input longint position);
+    longint offset;
+    offset = position % longint'(record_length + 5);
+    if (offset == 0) begin
+      return 8'h17;
+    end else if (offset < 3) begin
+      return 8'h03;
+    end else if (offset == 3) begin
+      return 8'(record_length >> 8);
+    end else if (offset == 4) begin
+      return 8'(record_length);
+    end
+    return 8'(position * 37 + 11);
+  endfunction
+
+  function automatic logic [15:0] fold_sum(input logic [31:0] sum);
+    while (sum > 32'hFFFF) begin
+      sum = (sum & 32'hFFFF) + (sum >> 16);
+    end
+    return sum[15:0];
+  endfunction
+
+  // Write one segment into segment_bytes, options filled with no-operation bytes
+  task automatic build_segment(input logic [8:0] slot, input logic [31:0] seq, input int ip_options,
+                               input int tcp_options, input int record_length, input longint position,
+                               input int payload_length);
+    int ip_length;
+    int tcp;
+    int header_length;
+    logic [31:0] sum;
+    logic [15:0] checksum;
+    ip_length = 20 + ip_options;
+    tcp = ip_length;
+    header_length = ip_length + 20 + tcp_options;
+    segment_length = header_length + payload_length;
+    for (int i = 0; i < header_length; i++) begin
+      segment_bytes[i] = 8'h01;
+    end
+
+    // IPv4 header
+    segment_bytes[0] = {4'd4, 4'(ip_length / 4)};
+    segment_bytes[1] = 8'h00;
+    segment_bytes[2] = 8'(segment_length >> 8);
+    segment_bytes[3] = 8'(segment_length);
+    segment_bytes[4] = 8'(built_segments >> 8);
+    segment_bytes[5] = 8'(built_segments);
+    segment_bytes[6] = 8'h40;
+    segment_bytes[7] = 8'h00;
+    segment_bytes[8] = 8'd64;
+    segment_bytes[9] = 8'd6;
+    segment_bytes[10] = 8'h00;
+    segment_bytes[11] = 8'h00;
+    segment_bytes[12] = 8'd10;
+    segment_bytes[13] = 8'd1;
+    segment_bytes[14] = 8'(slot >> 8);
+    segment_bytes[15] = 8'(slot);
+    segment_bytes[16] = 8'd192;
+    segment_bytes[17] = 8'd168;
+    segment_bytes[18] = 8'd7;
+    segment_bytes[19] = 8'd9;
+
+    // TCP header
+    segment_bytes[tcp] = 8'h01;
+    segment_bytes[tcp + 1] = 8'hBB;
+    segment_bytes[tcp + 2] = 8'hC0;
+    segment_bytes[tcp + 3] = 8'(slot);
+    for (int i = 0; i < 4; i++) begin
+      segment_bytes[tcp + 4 + i] = seq[31 - 8 * i -: 8];
+      segment_bytes[tcp + 8 + i] = 8'h5A + 8'(i);
+    end
+    segment_bytes[tcp + 12] = {4'((20 + tcp_options) / 4), 4'd0};
+    segment_bytes[tcp + 13] = 8'h18;
+    segment_bytes[tcp + 14] = 8'hFF;
+    segment_bytes[tcp + 15] = 8'hFF;
+    for (int i = 16; i < 20; i++) begin
+      segment_bytes[tcp + i] = 8'h00;
+    end
+    for (int i = 0; i < payload_length; i++) begin
+      segment_bytes[header_length + i] = stream_byte(record_length, position + longint'(i));
+    end
+
+    // Checksums, the TCP one over the pseudo-header
+    sum = 0;
+    for (int i = 0; i < ip_length; i += 2) begin
+      sum += {16'd0, segment_bytes[i], segment_bytes[i + 1]};
+    end
+    checksum = ~fold_sum(sum);
+    segment_bytes[10] = checksum[15:8];
+    segment_bytes[11] = checksum[7:0];
+    sum = 32'd6 + 32'(segment_length - ip_length);
+    for (int i = 12; i < 20; i += 2) begin
+      sum += {16'd0, segment_bytes[i], segment_bytes[i + 1]};
+    end
+    for (int i = tcp; i < segment_length; i += 2) begin
+      sum += {16'd0, segment_bytes[i], i + 1 < segment_length ? segment_bytes[i + 1] : 8'h00};
+    end
+    checksum = ~fold_sum(sum);
+    segment_bytes[tcp + 16] = checksum[15:8];
+    segment_bytes[tcp + 17] = checksum[7:0];
+  endtask
+
+  // Drive segment_bytes on in_ from a falling edge; in_tvalid drops for header_gap cycles after each header beat
+  task automatic send_built(input logic [8:0] slot, input bit pass_unchanged, input int header_beats,
+                            input int header_gap);
+    int beats;
+    logic [255:0] data;
+    logic [31:0] keep;
+    beats = (segment_length + 31) / 32;
+    for (int beat = 0; beat < beats; beat++) begin
+      data = '0;
+      keep = '0;
+      for (int i = 0; i < 32 && 32 * beat + i < segment_length; i++) begin
+        data[8 * i +: 8] = segment_bytes[32 * beat + i];
+        keep[i] = 1'b1;
+      end
+      if (pass_unchanged) begin
+        expect_beat(slot, data, keep, beat == beats - 1);
+      end
+      if (beat > 0 && beat <= header_beats && header_gap > 0) begin
+        in_tvalid = 1'b0;
+        repeat (header_gap) @(negedge clk);
+      end
+      in_tvalid = 1'b1;
+      in_tdata = data;
+      in_tkeep = keep;
+      in_tlast = beat == beats - 1;
+      in_tuser = slot;
+      while (!in_tready) begin
+        @(negedge clk);
+      end
+      @(negedge clk);
+    end
+    in_tvalid = 1'b0;
+    if (pass_unchanged) begin
+      expected_packets++;
+    end
+    built_segments++;
+  endtask
+
+  // Install a session from a falling edge and return on the falling edge after the handshake
+  task automatic send_install(input logic [8:0] slot, input logic [31:0] tcp_seq);
+    ctx_valid = 1'b1;
+    ctx_slot = slot;
+    ctx_key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    ctx_key256 = 1'b1;
+    ctx_iv = {$urandom, $urandom, $urandom};
+    ctx_hkey = {$urandom, $urandom, $urandom, $urandom};
+    ctx_tcp_seq = tcp_seq;
+    ctx_rec_seq = {$urandom, $urandom};
+    while (!ctx_ready) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    ctx_valid = 1'b0;
+    built_installs++;
+  endtask
+
+  task automatic send_verdict(input logic [8:0] slot, input logic [7:0] description);
+    vrd_valid = 1'b1;
+    vrd_slot = slot;
+    vrd_alert = description;
+    while (!vrd_ready) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    vrd_valid = 1'b0;
+    built_verdicts++;
+  endtask
+
+  task automatic wait_ctx_ready();
+    while (!ctx_ready) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic expect_slot_status(input logic [8:0] slot, input logic [3:0] flags);
+    logic [31:0] value;
+    bit error;
+    ring_write(REG_SLOT_SELECT, 32'(slot), error);
+    ring_read(REG_SLOT_STATUS, value, error);
+    if (error || value[3:0] != flags) begin
+      mismatch($sformatf("slot %0d: SLOT_STATUS %h (error %b), expected flags %b", slot, value, error, flags));
+    end
+  endtask
+
+  // Wait for the expected packets, then check the counters of pass-through traffic
+  task automatic finish_built_case(input int out_of_sync);
+    longint start;
+    start = cycle;
+    while (packets_out < longint'(expected_packets) && cycle - start < 20000) begin
+      @(negedge clk);
+    end
+    repeat (DRAIN_QUIET_CYCLES) @(negedge clk);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (exp_next[slot] != exp_end[slot]) begin
+        mismatch($sformatf("slot %0d: %0d expected beats never left", slot, exp_end[slot] - exp_next[slot]));
+      end
+    end
+    if (packets_out != longint'(expected_packets)) begin
+      mismatch($sformatf("%0d packets left, %0d expected", packets_out, expected_packets));
+    end
+    ring_expect(REG_SEG_IN, 32'(built_segments), 32'hFFFF_FFFF);
+    ring_expect(REG_SEG_OUT, 32'(expected_packets), 32'hFFFF_FFFF);
+    ring_expect(REG_SEG_DROPPED, 32'h0, 32'hFFFF_FFFF);
+    ring_expect(REG_SEG_CUT, 32'h0, 32'hFFFF_FFFF);
+    ring_expect(REG_VERDICTS, 32'(built_verdicts), 32'hFFFF_FFFF);
+    ring_expect(REG_INSTALLS, 32'(built_installs), 32'hFFFF_FFFF);
+    ring_expect(REG_OUT_OF_SYNC, 32'(out_of_sync), 32'hFFFF_FFFF);
+    $display("case %s: %0d packets and %0d beats checked, done at cycle %0d", case_name, packets_out, beats_out, cycle);
+  endtask
+
+  // Case: segments right behind an install of their slot
+  task automatic run_behind_install();
+    logic [8:0]  slots [4];
+    logic [8:0]  slot;
+    logic [31:0] seq;
+    slots = '{9'd6, 9'd130, 9'd261, 9'd509};
+    @(negedge clk);
+    core_reset(32);
+    check_ready_after_reset("a core reset");
+    begin_built_case("behind_install");
+
+    // Open each slot with a segment right behind its install, then one more in order
+    foreach (slots[i]) begin
+      seq = $urandom;
+      send_install(slots[i], seq);
+      build_segment(slots[i], seq, 0, 12, 40, 0, 200);
+      send_built(slots[i], 1'b1, 0, 0);
+      build_segment(slots[i], seq + 32'd200, 0, 12, 40, 200, 300);
+      send_built(slots[i], 1'b1, 0, 0);
+    end
+
+    // Stall egress behind a segment of a slot without a session, then an install and the segment behind it
+    // Vary the stall and the segment ahead, so that in some rounds the segment closes up on the install
+    // at the cut stage and takes its flags in the cycle the install writes them.
+    for (int hold = 0; hold < 12; hold++) begin
+      slot = 9'(17 + 41 * hold);
+      seq = $urandom;
+      build_segment(9'd400, 32'(hold), 0, 0, 100, 0, 32 * (hold % 6) + 24);
+      wait_unchecked(longint'(expected_packets));
+      egress_hold = 14 + 2 * hold;
+      fork
+        send_built(9'd400, 1'b1, 0, 0);
+        begin
+          repeat (2) @(negedge clk);
+          send_install(slot, seq);
+        end
+      join
+      build_segment(slot, seq, 0, 12, 40, 0, 200);
+      send_built(slot, 1'b1, 0, 0);
+      wait_ctx_ready();
+    end
+
+    // An install waits for an older segment of its slot, and the segment accepted after it waits for the install
+    for (int i = 0; i < 2; i++) begin
+      slot = i == 0 ? 9'd71 : 9'd333;
+      seq = $urandom;
+      wait_unchecked(longint'(expected_packets));
+      build_segment(slot, 32'h0, 0, 0, 100, 0, 1400);
+      fork
+        send_built(slot, 1'b1, 0, 0);
+        begin
+          repeat (4 + 6 * i) @(negedge clk);
+          send_install(slot, seq);
+        end
+      join
+      build_segment(slot, seq, 0, 12, 40, 0, 300);
+      send_built(slot, 1'b1, 0, 0);
+      build_segment(slot, seq + 32'd300, 0, 12, 40, 300, 300);
+      send_built(slot, 1'b1, 0, 0);
+      wait_ctx_ready();
+      build_segment(slot, seq + 32'd600, 0, 12, 40, 600, 300);
+      send_built(slot, 1'b1, 0, 0);
+    end
+
+    // Make two slots pending, then install again with a segment right behind
+    wait_unchecked(longint'(expected_packets));
+    repeat (DRAIN_QUIET_CYCLES) @(negedge clk);
+    for (int i = 0; i < 2; i++) begin
+      send_verdict(slots[i], 8'h28 + 8'(i));
+      repeat (4 * i) @(negedge clk);
+      seq = $urandom;
+      send_install(slots[i], seq);
+      build_segment(slots[i], seq, 40, 40, 30, 0, 400);
+      send_built(slots[i], 1'b1, 0, 0);
+    end
+    finish_built_case(0);
+    foreach (slots[i]) begin
+      expect_slot_status(slots[i], 4'b1001);
+    end
+    expect_slot_status(9'd71, 4'b1001);
+    expect_slot_status(9'd333, 4'b1001);
+  endtask
+
+  // Case: tracked sessions whose sequence number or data offset arrives after the first beat
+  task automatic run_late_headers();
+    logic [31:0] start;
+    int out_of_sync;
+    int gap_order [4];
+    gap_order = '{0, 2, 3, 1};
+    @(negedge clk);
+    core_reset(32);
+    check_ready_after_reset("a core reset");
+    begin_built_case("late_headers");
+    out_of_sync = 0;
+
+    // Overlap with sequence numbers on both sides of bit 11
+    start = {20'($urandom), 12'h500};
+    send_install(9'd44, start);
+    wait_ctx_ready();
+    build_segment(9'd44, start, 40, 40, 100, 0, 1000);
+    send_built(9'd44, 1'b1, 3, 4);
+    build_segment(9'd44, start + 32'd500, 40, 40, 100, 500, 1000);
+    send_built(9'd44, 1'b1, 3, 4);
+    build_segment(9'd44, start + 32'd1500, 40, 40, 100, 1500, 600);
+    send_built(9'd44, 1'b1, 3, 5);
+
+    // Gap inside one long record, the lost segment sent last
+    start = $urandom;
+    send_install(9'd300, start);
+    wait_ctx_ready();
+    foreach (gap_order[i]) begin
+      build_segment(9'd300, start + 32'(1000 * gap_order[i]), 40, 12, 16000, 1000 * gap_order[i], 1000);
+      send_built(9'd300, 1'b1, 2, 3 + i);
+    end
+
+    // Data offset in the second beat, segments of every length class
+    start = $urandom;
+    send_install(9'd131, start);
+    wait_ctx_ready();
+    for (int i = 0; i < 8; i++) begin
+      build_segment(9'd131, start + 32'(300 * i), 0, 12, 57, 300 * i, 300);
+      send_built(9'd131, 1'b1, 1, 1 + i % 4);
+    end
+
+    // A gap over a record header leaves sync
+    start = $urandom;
+    send_install(9'd470, start);
+    wait_ctx_ready();
+    build_segment(9'd470, start, 40, 0, 100, 0, 500);
+    send_built(9'd470, 1'b1, 2, 4);
+    build_segment(9'd470, start + 32'd900, 40, 0, 100, 900, 200);
+    send_built(9'd470, 1'b1, 2, 4);
+    out_of_sync++;
+
+    finish_built_case(out_of_sync);
+    expect_slot_status(9'd44, 4'b1001);
+    expect_slot_status(9'd300, 4'b1001);
+    expect_slot_status(9'd131, 4'b1001);
+    expect_slot_status(9'd470, 4'b0001);
+  endtask
+
+  // Case: an install and a verdict waiting in their ports are lost with a core reset
+  task automatic run_lost_in_reset();
+    logic [8:0] slot;
+    slot = 9'd222;
+    @(negedge clk);
+    core_reset(32);
+    check_ready_after_reset("a core reset");
+    checking = 1'b0;
+
+    // Hold the install behind a long segment of its slot, and the verdict behind the install
+    build_segment(slot, 32'h0001_0000, 0, 0, 100, 0, 1400);
+    fork
+      send_built(slot, 1'b0, 0, 0);
+      begin
+        repeat (6) @(negedge clk);
+        send_install(slot, 32'h0002_0000);
+        send_verdict(slot, 8'h33);
+      end
+    join
+    core_reset(32);
+    check_ready_after_reset("a core reset with an install and a verdict waiting");
+
+    // The slot has no session and no verdict, so its next segment passes untracked
+    begin_built_case("lost_in_reset");
+    expect_slot_status(slot, 4'b0000);
+    build_segment(slot, 32'h0003_0000, 0, 12, 100, 0, 300);
+    send_built(slot, 1'b1, 0, 0);
+    finish_built_case(0);
+    expect_slot_status(slot, 4'b0000);
+  endtask
+
+  // Case: every slot keeps the description of its verdict through a later install
+  task automatic run_description_sweep();
+    logic [31:0] value;
+    bit error;
+    @(negedge clk);
+    core_reset(32);
+    check_ready_after_reset("a core reset");
+    begin_built_case("descriptions");
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      send_verdict(9'(slot), 8'(slot * 97 + 29));
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      send_install(9'(slot), $urandom);
+    end
+    wait_ctx_ready();
+
+    // One more verdict, on a slot of its own, moves no other description
+    send_verdict(9'd0, 8'hE1);
+    repeat (DRAIN_QUIET_CYCLES) @(negedge clk);
+    finish_built_case(0);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      ring_write(REG_SLOT_SELECT, 32'(slot), error);
+      ring_read(REG_SLOT_STATUS, value, error);
+      if (error || value != {16'd0, slot == 0 ? 8'hE1 : 8'(slot * 97 + 29), 8'(slot == 0 ? 4'b1011 : 4'b1001)}) begin
+        mismatch($sformatf("slot %0d: SLOT_STATUS %h (error %b) after a verdict and an install", slot, value, error));
+      end
+    end
+    $display("case descriptions: 512 slots read at cycle %0d", cycle);
+  endtask
+
   // Run: workload
   task automatic run_workload();
+    longint rate;
+    longint interval;
     run_case("workload", 1'b0);
     if (through_valid_cycles == 0 || alerts_seen < 2) begin
       mismatch("workload windows saw no traffic");
     end else begin
-      $display("FIGURE through_beats_per_kcycle %0d", (1000 * through_beats) / through_valid_cycles);
+      rate = (1000 * through_beats) / through_valid_cycles;
+      interval = (alert_last_cycle - alert_first_cycle) / longint'(alerts_seen - 1);
+      $display("FIGURE through_beats_per_kcycle %0d", rate);
       $display("FIGURE through_latency_cycles %0d", latency_max);
-      $display("FIGURE alert_interval_cycles %0d",
-               (alert_last_cycle - alert_first_cycle) / longint'(alerts_seen - 1));
+      $display("FIGURE alert_interval_cycles %0d", interval);
       $display("FIGURE power_from_ns %0d", $rtoi(power_from_ns));
       $display("FIGURE power_to_ns %0d", $rtoi(power_to_ns));
+
+      // Hold the figures to the specification
+      if (rate < THROUGH_BEATS_PER_KCYCLE) begin
+        mismatch($sformatf("through traffic %0d beats per kcycle, below %0d", rate, THROUGH_BEATS_PER_KCYCLE));
+      end
+      if (latency_max > THROUGH_LATENCY_CYCLES) begin
+        mismatch($sformatf("through latency %0d cycles, above %0d", latency_max, THROUGH_LATENCY_CYCLES));
+      end
+      if (interval > ALERT_INTERVAL_CYCLES) begin
+        mismatch($sformatf("alert interval %0d cycles, above %0d", interval, ALERT_INTERVAL_CYCLES));
+      end
     end
   endtask
 
@@ -1467,8 +1963,91 @@ module grossular_tai_tb;
     run_case("resets_b", 1'b0);
   endtask
 
+  // Count the clk edges from the rst_n release to the open ports
+  task automatic check_core_release();
+    bit open;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (32) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(negedge clk);
+      open = in_tready && ctx_ready && vrd_ready;
+      if (open != (edge_count == 4)) begin
+        mismatch($sformatf("after clk edge %0d of the core reset release: in_tready %b ctx_ready %b vrd_ready %b",
+                           edge_count, in_tready, ctx_ready, vrd_ready));
+      end
+    end
+    $display("resets: core reset release opened the ports on clk edge 4 at cycle %0d", cycle);
+  endtask
+
+  task automatic check_ring_release();
+    logic [63:0] flit;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+
+    // Offer a flit of another node for each of the first three edges; only the third passes
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      flit = {NODE_ID ^ 6'h3F, 1'b0, 1'b0, 1'b0, 7'd0, 8'(edge_count), 8'd0, 32'hA5A5_0000 | 32'(edge_count)};
+      ring_in_valid = 1'b1;
+      ring_in_data = flit;
+      @(negedge ring_clk);
+      if (edge_count < 3 && ring_out_valid) begin
+        mismatch($sformatf("ring flit %h of ring_clk edge %0d after the ring reset release was not dropped",
+                           ring_out_data, edge_count));
+      end
+      if (edge_count == 3 && (!ring_out_valid || ring_out_data != flit)) begin
+        mismatch($sformatf("ring flit %h of ring_clk edge 3 after the ring reset release came out as valid %b data %h",
+                           flit, ring_out_valid, ring_out_data));
+      end
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    $display("resets: ring reset release passed its first flit on ring_clk edge 3 at cycle %0d", cycle);
+  endtask
+
+  // Release the TAP reset with tap_tms set for each of the first edges
+  task automatic release_tap(input bit tms_first, input bit tms_second, input bit tms_third);
+    bit tdo;
+    @(negedge tap_tck);
+    tap_trst_n = 1'b0;
+    repeat (2) @(posedge tap_tck);
+    @(negedge tap_tck);
+    tap_trst_n = 1'b1;
+    tap_tms = tms_first;
+    @(posedge tap_tck);
+    tap_step(tms_second, 1'b0, tdo);
+    tap_step(tms_third, 1'b0, tdo);
+  endtask
+
+  task automatic check_tap_release();
+    bit tdo;
+
+    // Edge 3 leaves Test-Logic-Reset, so IDCODE shifts from Run-Test/Idle
+    release_tap(1'b1, 1'b1, 1'b0);
+    tap_check_idcode("with tap_tms low on the third tap_tck edge after the TAP reset release");
+
+    // A low tap_tms on edge 2 is ignored, so the high one on edge 3 keeps Test-Logic-Reset
+    release_tap(1'b1, 1'b0, 1'b1);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_check_idcode("with tap_tms low on the second tap_tck edge after the TAP reset release");
+    $display("resets: TAP reset release followed tap_tms from tap_tck edge 3 at cycle %0d", cycle);
+  endtask
+
   task automatic run_resets();
     random_scan_en = 1'b1;
+
+    // Release of the ring and TAP resets alone
+    check_ring_release();
+    check_tap_release();
+
+    // Align to the falling edge, since the port drivers sample ready there
+    @(negedge clk);
 
     // Ring and TAP resets alone under checked traffic
     begin_case("resets_a");
@@ -1482,6 +2061,7 @@ module grossular_tai_tb;
     core_reset_during_traffic();
     core_reset_across_ring();
     resets_together();
+    run_lost_in_reset();
   endtask
 
   // Run: ring_tap_bist
@@ -1713,6 +2293,9 @@ module grossular_tai_tb;
     if (!$value$plusargs("ready_pct=%d", ready_pct)) begin
       ready_pct = 100;
     end
+    if (!$value$plusargs("valid_pct=%d", valid_pct)) begin
+      valid_pct = 100;
+    end
     if (!$value$plusargs("max_errors=%d", max_errors)) begin
       max_errors = 1;
     end
@@ -1721,7 +2304,8 @@ module grossular_tai_tb;
     end
     init_bench();
     init_ports();
-    $display("test %s: clk period %0.3f ns, out_tready %0d%%", test_name, period_ns, ready_pct);
+    $display("test %s: clk period %0.3f ns, out_tready %0d%%, in_tvalid inside segments %0d%%",
+             test_name, period_ns, ready_pct, valid_pct);
     reset_all();
     bench_ready = 1'b1;
     check_ready_after_reset("the first resets");
@@ -1732,7 +2316,16 @@ module grossular_tai_tb;
         run_case("cut_alert", 1'b0);
         run_case("slots", 1'b1);
       end
-      "ordering": run_case("ordering", 1'b0);
+      "ordering": begin
+        run_case("ordering", 1'b0);
+        run_behind_install();
+      end
+      "ingress_gaps": begin
+        run_case("tracking", 1'b0);
+        run_late_headers();
+        run_description_sweep();
+      end
+      "core_release": check_core_release();
       "resets": run_resets();
       "ring_tap_bist": run_ring_tap_bist();
       "bist_fault": run_bist_fault();
