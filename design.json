@@ -88,7 +88,8 @@
       "+test=resets",
       "+test=ring_tap_bist",
       "+test=bist_fault +sram_fault=u_sram_tcp1:77",
-      "+test=ingress_gaps +valid_pct=40"
+      "+test=ingress_gaps +valid_pct=40",
+      "+test=core_release"
     ]
   },
   "spec": "doc/specification.rst",

@@ -69,6 +69,11 @@ are kept out of every other step.
 Routing
 -------
 
+The global route stage first buffers the qualified scan enable. Every mode
+holds ``scan_en`` constant by case analysis, so no earlier repair sees its net
+of about 21,000 scan enable pins, and the stage repairs it with ``scan_en``
+free.
+
 Signals are routed on M2 to M7, with clocks on M4 to M7. Power is on M1, M2,
 M5 and M6 for the grid and on M8 and M9 for the bump straps. Global routing
 keeps 45% of M2's tracks and 25% of the other layers' for the detailed

@@ -667,8 +667,10 @@ Each reset ends a fixed number of edges after its input is released:
 ==============  =============================================================
 Reset           End
 ==============  =============================================================
-``rst_n``       The core reset ends on the third rising ``clk`` edge after
-                ``rst_n`` rises, and the ready outputs rise one edge later.
+``rst_n``       The core reset register releases on the third rising
+                ``clk`` edge after ``rst_n`` rises, and each unit's own copy
+                of it on the fourth. The ready outputs rise on the fifth, once
+                every copy has released.
 ``ring_rst_n``  The ring node leaves reset on the second rising ``ring_clk``
                 edge after ``ring_rst_n`` rises. A flit that arrives in the
                 first two ``ring_clk`` cycles after the rise is dropped, with

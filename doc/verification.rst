@@ -205,10 +205,30 @@ Run                     What it checks
                         address). The failing macro number is taken from the
                         instance name (``rec0`` to ``buf1``), and the status
                         must name it and the address.
+``ingress_gaps``        The ``tracking`` case with ``in_tvalid`` dropped
+                        inside segments, sessions whose sequence number or
+                        data offset arrives after the first beat (overlaps
+                        either side of bit 11 of the sequence number, a gap
+                        inside a record and a gap over a header), and a
+                        sweep of all 512 slots that each keep their own
+                        verdict's description through a later install.
+``core_release``        The ``clk`` edges from the ``rst_n`` release to the
+                        open ports. ``in_tready``, ``ctx_ready`` and
+                        ``vrd_ready`` must be low after edges 1 to 4 and high
+                        after edge 5.
 ======================  ===================================================
 
+The ``workload`` run fails below 1,000 beats per kcycle, above 9 cycles of
+through latency or above 64 cycles between alerts. The ``resets`` run also
+offers a flit on each of the first three ``ring_clk`` edges after the ring
+reset (only the third passes), follows ``tap_tms`` from exactly the third
+``tap_tck`` edge after the TAP reset, and resets the core while an install and
+a verdict wait at their ports, after which the slot must have no session and
+no flags. The ordering runs add the ``behind_install`` case, segments sent
+right behind an install of their slot, with egress stalled in some rounds.
+
 ``+ready_pct=N`` drops ``out_tready`` at random in all but N percent of the
-cycles. The sign-off configuration repeats ``tracking``, ``cut_alert`` and
+cycles, and ``+valid_pct=N`` drops ``in_tvalid`` inside segments likewise. The sign-off configuration repeats ``tracking``, ``cut_alert`` and
 ``ordering`` with it. ``+max_errors=N`` lets a run go on past the first mismatch.
 
 Slot sweep
@@ -270,9 +290,3 @@ is checked only as a bound, since the ring cannot place the write on a chosen
 cycle. After a core reset in mid-traffic, the packets in flight are not
 compared. Only the absence of egress until the next ingress beat is checked.
 
-The run ``core_release`` (``+test=core_release``) counts the ``clk`` edges from
-the ``rst_n`` release to the open ports, and it fails on the current RTL. The
-specification has ``in_tready``, ``ctx_ready`` and ``vrd_ready`` rise on the
-fourth rising edge after ``rst_n`` rises, and the RTL raises them on the fifth.
-The run is left out of the sign-off list until the RTL or the specification is
-changed, and the other runs bound the opening at 8 cycles only.

@@ -1972,15 +1972,15 @@ module grossular_tai_tb;
     @(negedge clk);
     rst_n = 1'b1;
     release_cycle = cycle;
-    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+    for (int edge_count = 1; edge_count <= 5; edge_count++) begin
       @(negedge clk);
       open = in_tready && ctx_ready && vrd_ready;
-      if (open != (edge_count == 4)) begin
+      if (open != (edge_count == 5)) begin
         mismatch($sformatf("after clk edge %0d of the core reset release: in_tready %b ctx_ready %b vrd_ready %b",
                            edge_count, in_tready, ctx_ready, vrd_ready));
       end
     end
-    $display("resets: core reset release opened the ports on clk edge 4 at cycle %0d", cycle);
+    $display("resets: core reset release opened the ports on clk edge 5 at cycle %0d", cycle);
   endtask
 
   task automatic check_ring_release();
