@@ -290,3 +290,19 @@ is checked only as a bound, since the ring cannot place the write on a chosen
 cycle. After a core reset in mid-traffic, the packets in flight are not
 compared. Only the absence of egress until the next ingress beat is checked.
 
+
+Six mutants of other draws (``signoff run --only mutants --seed 2`` and
+``--seed 3``) survive because no port can show them. A write to a record
+macro during BIST reads stores the value that the next March step writes
+anyway, and a read enable of a TCP macro while BIST is idle adds reads that
+nothing uses before the core reset that ends test mode. A stuck test enable of
+one slot's description clock gate shows only with the qualified ``scan_en``
+high. A sequence number taken as known one beat early changes nothing, because
+the tracker uses it only together with the data offset, which always comes
+later in the header. A replay's IP header length loaded on the wrong cycles is
+right from the replay's second cycle, before the checksum reads it, and a held
+replay beat equals the live one because the buffer is idle while the beat
+waits. On the default draw five control mutants survive (``table_short``
+reset, ``start_pending_q[1]``, ``lane2_snoop``, ``seg_converted`` and the
+install test of stage 2); most of them would need cuts with alerts built in the
+testbench.
