@@ -100,10 +100,12 @@ proc put_macro {wrapper x y orientation} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
-# Keep-out around every macro; the state macros' channels are routing only
+# Keep-out around every macro; the state macros' channels are routing only.
+# A facing pair brings about 1,040 pins into its channel, which leaves only at
+# one end, so the channel needs about twice the vertical tracks of the pins.
 set halo 2.0
 set state_channel 10.0
-set pair_channel 18.0
+set pair_channel 36.0
 set east_strip_min 15.0
 
 # State macros south-west, pins facing east toward the tracker

@@ -14,6 +14,14 @@ set_dont_use $dont_use_cells
 set_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Buffer the qualified scan enable. Every mode holds scan_en constant by case
+# analysis, so no earlier repair sees its net of about 21,000 pins.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement -max_displacement {2000 400}
+puts "Route: scan enable buffered, [llength [[[ord::get_db_block] findNet test_en] getITerms]] pins left on its first net"
+
 # Keep a quarter of each layer's tracks for the detailed router, and more on
 # M2, where the cell pins crowd
 set_global_routing_layer_adjustment M2 0.45
