@@ -1,15 +1,15 @@
 Runs
 ====
 
-=======================  ===========  ==========  ==============  ======  ========  ===  ===========
-Run                      Stage        WNS (ps)    TNS (ps)        Hold    Overflow  DRC  Area (um2)
-=======================  ===========  ==========  ==============  ======  ========  ===  ===========
-`First placement`_       repair       -467        -2,780,266      n/a     n/a       n/a  17,100
-`Second placement`_      repair       -239        -185,971        n/a     n/a       n/a  15,690
-`Third placement`_       repair       -430        -12,402         n/a     n/a       n/a  15,485
-`Fourth placement`_      repair       -17.8       -88.5           n/a     n/a       n/a  15,552
-`First route attempt`_   cts         -250        -6,145          -26.8   not met   n/a  18,531
-=======================  ===========  ==========  ==============  ======  ========  ===  ===========
+======================  ======  ========  ==========  =====  ========  ===  ==========
+Run                     Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DRC  Area (um2)
+======================  ======  ========  ==========  =====  ========  ===  ==========
+`First placement`_      repair  -467      -2,780,266  n/a    n/a       n/a  17,100
+`Second placement`_     repair  -239      -185,971    n/a    n/a       n/a  15,690
+`Third placement`_      repair  -430      -12,402     n/a    n/a       n/a  15,485
+`Fourth placement`_     repair  -17.8     -88.5       n/a    n/a       n/a  15,552
+`First route attempt`_  cts     -250      -6,145      -26.8  not met   n/a  18,531
+======================  ======  ========  ==========  =====  ========  ===  ==========
 
 .. _First placement: first_placement.rst
 .. _Second placement: second_placement.rst
