@@ -4,30 +4,31 @@ Grossular-TAI is the TLS record tracker and alert injector of a decryption-inspe
 
 ![Placement](runs/placement.png)
 
-The picture is the globally placed and repaired block of the run [Third placement](runs/third_placement.rst): the key and IV/H macros in the north row, the state macros south-west, the inject buffers south-east.
+The picture is the globally placed and repaired block of the run [Fourth placement](runs/fourth_placement.rst): the key and IV/H macros in the north row, the state macros south-west, the inject buffers south-east.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, model, constraints and the flow through global placement exist and run, but timing is open and the flow stops before the clock tree. The bench, coverage and mutant figures come from commit `12e60c5` (the CI run of `make ci`), the placed figures from the RTL of commit `12e60c5` (run Third placement), and the netlist test runs from the stitched netlist of the first placement.
+The design is **not signed off**. RTL, testbench, model, constraints and the whole flow from RTL to GDS exist and run. The RTL is frozen at commit `ae01fee`; a later RTL change needs a reason from a report, a review or a failing test. The coverage and mutant figures come from the bench of commit `27dcf03` on the frozen RTL, the bench figures from commit `e2a0f68`, the placed figures from run Fourth placement (RTL `ae01fee`), and the clock tree figures from run First route attempt.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Through traffic | 1 beat per cycle (1,000 beats per kcycle) | 1,000 | bench `workload` |
 | Through latency | at most 9 cycles | 9 | bench `workload` |
 | Alert interval | at most 64 cycles (`GHASH_DIGIT` 16 to 64) | 51 at `GHASH_DIGIT` = 16 | bench `workload` |
-| Core clock at SS | WNS no worse than -50 ps after placement | -430 ps (TNS -12.4 ns) | [Third placement](runs/third_placement.rst) |
-| Size | about 50,000 placed instances (estimate) | 93,526 placed instances, 19,473 scan flops | [Third placement](runs/third_placement.rst) |
-| Starting utilization | 56% | 55.94% after global placement | [Third placement](runs/third_placement.rst) |
-| SLVT share | at most 28% of instances | 2.1% | [Third placement](runs/third_placement.rst) |
-| Scan chains | 16, lengths within 1% | 16 chains of 1,155 and 1,156 flops, 3 lockup latches | stitch on the first placement |
-| Test runs on the netlist | under 50,000 cycles each | 1,408 (shift), 23,710 (BIST), 3,019 (key clear), 1,179 (reset) | stitched placed netlist, before the clock tree |
-| Setup and hold in every mode at SS and FF | closed on the routed block | not run | the flow stops before the clock tree |
-| Hold buffers | under 8% of cell area | not run | |
-| Static IR drop | 2.4% per rail at peak load | not run | |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 15 of 20 (another draw, `--seed 2`, on commit `b5fc77e`: 24 of 30 and 18 of 20) | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | passes | `signoff run --only coverage` |
+| Core clock at SS | WNS no worse than -50 ps after placement | -17.8 ps (TNS -88.5 ps) in func, capture and bist | [Fourth placement](runs/fourth_placement.rst) |
+| Size | about 50,000 placed instances (estimate) | 94,192 cells after repair, 19,919 scan flops | [Fourth placement](runs/fourth_placement.rst) |
+| Starting utilization | 56% | 55.94% after global placement | [Fourth placement](runs/fourth_placement.rst) |
+| SLVT share | at most 28% of instances | 1.5% | [Fourth placement](runs/fourth_placement.rst) |
+| Scan chains | 16, lengths within 1% | 16 chains, check passes | stitch stage |
+| Hold buffers | under 8% of cell area | 6.1% (15,485 buffers) | [First route attempt](runs/first_route_attempt.rst) |
+| Clock tree at SS | insertion at most 650 ps, skew at most 150 ps | 411 to 520 ps, skew 109 ps (estimated wires) | [First route attempt](runs/first_route_attempt.rst) |
+| Setup after the clock tree | closed at SS | -250 ps (TNS -6.1 ns) | [First route attempt](runs/first_route_attempt.rst) |
+| Global route | no overflow | not met with 18 um macro channels; channels widened | [First route attempt](runs/first_route_attempt.rst) |
+| Static IR drop | 2.4% per rail at peak load | not yet run | |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 15 of 20 (`--seed 2`: 28 and 18, `--seed 3`: 30 and 18) | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | 99.6% and 97.7% | `signoff run --only coverage` |
 
-What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose ten runs pass, constraints for the four modes, the flow through global placement with its checks, scan chain stitching and the test simulations on the placed netlist. What is open: placed timing, the clock tree, routing, GDS and every sign-off item that needs them, and the items in `signoff/pending`.
+What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass, constraints for the four modes, placed timing within the target, scan chain stitching, the clock tree with hold repair, and the flow stages to GDS with their own checks. What is open: a routed and signed-off layout (timing after the clock tree, routing, drop, the final-netlist simulations), and the items in `signoff/pending`.
 
 ## Using the repository
 
@@ -43,9 +44,12 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place`, `repair` | one flow stage each, rerun only when its inputs change |
+| `make synth`, `floorplan`, `pdn`, `place`, `stitch`, `repair` | one flow stage each, rerun only when the content of an input changes |
+| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | clock tree, global route, detailed route, timing ECO, fill and the final views, and the GDS |
 | `make timing` | placed timing of the at-speed modes at SS, and the SLVT share |
-| `make stitch` | scan chains on the placed database, with the chain check |
+| `make final-checks`, `make final-sims` | the own checks and the test simulations on the final database and netlist |
+| `make signoff` | everything to GDS, the own checks and simulations, then `signoff run` recorded in `runs/signoff.csv` |
+| `make views` | the hand-off views under `build/views` |
 | `make netlist-sims` | scan shift, BIST, key clear and four-state reset on the stitched netlist (about 45 minutes) |
 | `make unit`, `make cases`, `make model` | unit testbenches, generated test cases, Murphi models |
 
@@ -59,5 +63,5 @@ Other targets:
 | `constraints/` | the SDC of each mode and the common clock and port files |
 | `flow/`, `scripts/` | the Yosys and OpenROAD stages and the project's own checks |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the open items |
-| `doc/` | specification, interface, integration notes, design review, verification and protocol models |
+| `doc/` | specification, interface, integration notes, physical implementation, design review, verification and protocol models |
 | `runs/` | the table of runs and the record of each run that decided something |
