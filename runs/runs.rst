@@ -9,6 +9,7 @@ Run                     Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DRC  Area
 `Third placement`_      repair  -430      -12,402     n/a    n/a       n/a  15,485
 `Fourth placement`_     repair  -17.8     -88.5       n/a    n/a       n/a  15,552
 `First route attempt`_  cts     -250      -6,145      -26.8  not met   n/a  18,531
+`Fifth placement`_      repair  -5.2      -46.1       n/a    n/a       n/a  15,589
 ======================  ======  ========  ==========  =====  ========  ===  ==========
 
 .. _First placement: first_placement.rst
@@ -16,3 +17,4 @@ Run                     Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DRC  Area
 .. _Third placement: third_placement.rst
 .. _Fourth placement: fourth_placement.rst
 .. _First route attempt: first_route_attempt.rst
+.. _Fifth placement: fifth_placement.rst

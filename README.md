@@ -4,7 +4,7 @@ Grossular-TAI is the TLS record tracker and alert injector of a decryption-inspe
 
 ![Placement](runs/placement.png)
 
-The picture is the globally placed and repaired block of the run [Fourth placement](runs/fourth_placement.rst): the key and IV/H macros in the north row, the state macros south-west, the inject buffers south-east.
+The picture is the globally placed and repaired block of the run [Fifth placement](runs/fifth_placement.rst): the key and IV/H macros in the north row, the state macros south-west, the inject buffers south-east.
 
 ## Status
 
