@@ -76,9 +76,14 @@ free.
 
 Signals are routed on M2 to M7, with clocks on M4 to M7. Power is on M1, M2,
 M5 and M6 for the grid and on M8 and M9 for the bump straps. Global routing
-keeps 45% of M2's tracks and 25% of the other layers' for the detailed
-router, and the stage fails on any overflow, after writing the database for
-the congestion map.
+keeps 35% of M2's tracks and 20% of the other layers' for the detailed
+router. It runs with congestion allowed, so that a congested block still
+reaches the detailed router, and the final congestion report in the stage's
+log gives the overflow that the runs record. ``build/flow/reports`` keeps the
+congestion map. The stage repairs setup against the global routes'
+parasitics but leaves hold to the clock tree stage and the ECO, because hold
+repair with global-route parasitics ran over 40 minutes on the block without
+finishing.
 
 The ECO stage extracts the routed block, repairs the setup and hold misses
 that remain, legalizes only the new and resized cells, removes the wires of
