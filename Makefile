@@ -116,11 +116,15 @@ $(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.odb FORCE
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.key
 	@$(RUN) eco $(OPENROAD) flow/eco.tcl
 
-$(BUILD_DIR)/final.key: $(BUILD_DIR)/eco.odb FORCE
+# SKIP_ECO=1 fills and streams the routed database as it is
+SKIP_ECO ?= 0
+FINAL_FROM := $(if $(filter 1,$(SKIP_ECO)),route,eco)
+
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
 	@$(KEY) $@ flow/final.tcl flow/platform.tcl $<
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key
-	@FINAL_FROM=eco $(RUN) final $(OPENROAD) flow/final.tcl
+	@FINAL_FROM=$(FINAL_FROM) $(RUN) final $(OPENROAD) flow/final.tcl
 
 # Stream the final DEF with the cells' layouts; the SRAMs have none and stay
 # black boxes

@@ -88,7 +88,8 @@ finishing.
 The ECO stage extracts the routed block, repairs the setup and hold misses
 that remain, legalizes only the new and resized cells, removes the wires of
 every net on a changed cell and routes them again. With nothing to repair it
-passes the routed database on unchanged.
+passes the routed database on unchanged. ``make final SKIP_ECO=1`` fills and
+streams the routed database without the ECO.
 
 Own checks
 ----------
