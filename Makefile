@@ -21,7 +21,7 @@ KEY := scripts/stage_key.sh
 RUN := scripts/run_stage.sh
 
 .PHONY: synth floorplan pdn place repair stitch timing picture ci-flow check-tests FORCE
-.PHONY: cts grt route eco final gds final-checks final-sims signoff views
+.PHONY: cts grt route eco final gds final-checks final-sims signoff views layout-picture
 .PHONY: ci unit model cases netlist-sims
 
 synth: $(BUILD_DIR)/synth.v
@@ -145,10 +145,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 # The project's own checks on the final database, the clock tree at both
 # corners
 final-checks: $(BUILD_DIR)/final.odb
-	@ODB=$(BUILD_DIR)/final.odb CHAINS=$(BUILD_DIR)/chains.txt $(OPENROAD) scripts/check_chains.tcl
-	@ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_hold_buffers.tcl
-	@ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_slvt.tcl
-	@for corner in slow fast; do ODB=$(BUILD_DIR)/final.odb CORNER=$$corner $(OPENROAD) scripts/check_clock_tree.tcl | grep -E '^Clock tree' || exit 1; done
+	@scripts/final_checks.sh
 
 # Test simulations on the final netlist
 final-sims: $(BUILD_DIR)/final.odb
@@ -184,6 +181,11 @@ timing: $(BUILD_DIR)/repair.odb
 picture: $(BUILD_DIR)/repair.odb
 	@STAGE=repair IMAGE=$(BUILD_DIR)/reports/placement.png QT_QPA_PLATFORM=offscreen $(RUN) picture $(OPENROAD) flow/image.tcl
 	@convert $(BUILD_DIR)/reports/placement.png -resize 800x -colors 64 runs/placement.png
+
+# Picture of the final layout
+layout-picture: $(BUILD_DIR)/final.odb
+	@STAGE=final IMAGE=$(BUILD_DIR)/reports/layout.png QT_QPA_PLATFORM=offscreen $(RUN) layout_picture $(OPENROAD) flow/image.tcl
+	@convert $(BUILD_DIR)/reports/layout.png -resize 800x -colors 64 runs/layout.png
 
 # The flow through global placement with its checks, as CI runs it
 ci-flow: $(BUILD_DIR)/place.odb

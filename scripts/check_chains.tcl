@@ -147,16 +147,65 @@ dict for {name chain} $owner {
 puts "Chains: $scan_flops scan flops in the database, [dict size $owner] on chains"
 
 # Next cell on a chain: the one scan input or lockup latch input on a net
+# Nets reached from a net through buffers, which repair and hold repair put
+# on chain links after stitching
+proc buffer_is {master} {
+    return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+
+proc buffered_nets {net} {
+    set nets [list $net]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || ![buffer_is [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            set out [[$iterm getInst] findITerm Y]
+            if {[$out getNet] ne "NULL"} {
+                lappend nets [$out getNet]
+            }
+        }
+    }
+    return $nets
+}
+
 proc chain_load {net} {
     set loads {}
-    foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
-            lappend loads $iterm
+    foreach reached [buffered_nets $net] {
+        foreach iterm [$reached getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+                lappend loads $iterm
+            }
         }
     }
     return $loads
+}
+
+# The clock port behind a clock net, through buffers, inverters and gates
+proc clock_root {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master] || [string match DLL* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return [[lindex [$net getBTerms] 0] getName]
 }
 
 # Walk each chain in the database from its scan_in port
@@ -183,7 +232,7 @@ foreach chain $chains {
             break
         }
         if {[lindex $entry 0] eq "lockup"} {
-            if {[[$inst findITerm CLK] getNet] ne $previous_clock} {
+            if {[clock_root [[$inst findITerm CLK] getNet]] ne [clock_root $previous_clock]} {
                 fail "chain $chain: lockup latch [$inst getName] is not on the clock of the flop before it"
             }
             set net [[$inst findITerm Q] getNet]
@@ -211,8 +260,9 @@ foreach chain $chains {
         if {[$iterm getIoType] ne "OUTPUT"} {
             continue
         }
+        set tail_nets [buffered_nets $net]
         foreach input [[$iterm getInst] getITerms] {
-            if {[$input getIoType] eq "INPUT" && [$input getNet] eq $net} {
+            if {[$input getIoType] eq "INPUT" && [lsearch -exact $tail_nets [$input getNet]] >= 0} {
                 set reaches 1
             }
         }
