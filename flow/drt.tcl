@@ -8,11 +8,10 @@ read_db $build/grt.odb
 if {![grt::have_routes]} {
     error "the database holds no global routes"
 }
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 detailed_route \
     -output_drc $build/reports/route_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -droute_end_iter 64 \
     -drc_report_iter_step 5 \
     -verbose 1

@@ -99,8 +99,6 @@ global_connect
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 detailed_route \
     -output_drc $build/reports/eco_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -droute_end_iter 64 \
     -verbose 1
 puts "Route: ECO detailed route left [detailed_route_num_drvs] violations"
