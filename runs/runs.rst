@@ -1,16 +1,19 @@
 Runs
 ====
 
-======================  ======  ========  ==========  =====  ========  ===  ==========
-Run                     Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DRC  Area (um2)
-======================  ======  ========  ==========  =====  ========  ===  ==========
-`First placement`_      repair  -467      -2,780,266  n/a    n/a       n/a  17,100
-`Second placement`_     repair  -239      -185,971    n/a    n/a       n/a  15,690
-`Third placement`_      repair  -430      -12,402     n/a    n/a       n/a  15,485
-`Fourth placement`_     repair  -17.8     -88.5       n/a    n/a       n/a  15,552
-`First route attempt`_  cts     -250      -6,145      -26.8  not met   n/a  18,531
-`Fifth placement`_      repair  -5.2      -46.1       n/a    n/a       n/a  15,589
-======================  ======  ========  ==========  =====  ========  ===  ==========
+======================  ======  ========  ==========  =====  ========  =======  ==========
+Run                     Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DRC      Area (um2)
+======================  ======  ========  ==========  =====  ========  =======  ==========
+`First placement`_      repair  -467      -2,780,266  n/a    n/a       n/a      17,100
+`Second placement`_     repair  -239      -185,971    n/a    n/a       n/a      15,690
+`Third placement`_      repair  -430      -12,402     n/a    n/a       n/a      15,485
+`Fourth placement`_     repair  -17.8     -88.5       n/a    n/a       n/a      15,552
+`First route attempt`_  cts     -250      -6,145      -26.8  not met   n/a      18,531
+`Fifth placement`_      repair  -5.2      -46.1       n/a    n/a       n/a      15,589
+`First routed pass`_    grt     -263.8    -28,174     -505   0         stopped  18,694
+======================  ======  ========  ==========  =====  ========  =======  ==========
+
+Hold is the worst hold slack in ps, and DRC the router's count or the reason it has none.
 
 .. _First placement: first_placement.rst
 .. _Second placement: second_placement.rst
@@ -18,3 +21,4 @@ Run                     Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DRC  Area
 .. _Fourth placement: fourth_placement.rst
 .. _First route attempt: first_route_attempt.rst
 .. _Fifth placement: fifth_placement.rst
+.. _First routed pass: first_routed_pass.rst

@@ -8,27 +8,29 @@ The picture is the globally placed and repaired block of the run [Fifth placemen
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, model, constraints and the whole flow from RTL to GDS exist and run. The RTL is frozen at commit `ae01fee`; a later RTL change needs a reason from a report, a review or a failing test. The coverage and mutant figures come from the bench of commit `27dcf03` on the frozen RTL, the bench figures from commit `e2a0f68`, the placed figures from run Fourth placement (RTL `ae01fee`), and the clock tree figures from run First route attempt.
+The design is **not signed off**. RTL, testbench, model, constraints and the flow stages from RTL to GDS exist, and the block has been taken through the clock tree and global routing, but detailed routing stops on pins of the three SRAMs placed R0, so there is no GDS and no whole `signoff` run yet. The RTL is frozen at commit `ae01fee`; a later RTL change needs a reason from a report, a review or a failing test. The coverage and mutant figures come from the bench of commit `27dcf03` on the frozen RTL, the bench figures from commit `e2a0f68`, the placed figures from run Fifth placement, and the clock tree and routing figures from run First routed pass (all on RTL `ae01fee`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Through traffic | 1 beat per cycle (1,000 beats per kcycle) | 1,000 | bench `workload` |
 | Through latency | at most 9 cycles | 9 | bench `workload` |
 | Alert interval | at most 64 cycles (`GHASH_DIGIT` 16 to 64) | 51 at `GHASH_DIGIT` = 16 | bench `workload` |
-| Core clock at SS | WNS no worse than -50 ps after placement | -17.8 ps (TNS -88.5 ps) in func, capture and bist | [Fourth placement](runs/fourth_placement.rst) |
-| Size | about 50,000 placed instances (estimate) | 94,192 cells after repair, 19,919 scan flops | [Fourth placement](runs/fourth_placement.rst) |
-| Starting utilization | 56% | 55.94% after global placement | [Fourth placement](runs/fourth_placement.rst) |
-| SLVT share | at most 28% of instances | 1.5% | [Fourth placement](runs/fourth_placement.rst) |
-| Scan chains | 16, lengths within 1% | 16 chains, check passes | stitch stage |
-| Hold buffers | under 8% of cell area | 6.1% (15,485 buffers) | [First route attempt](runs/first_route_attempt.rst) |
-| Clock tree at SS | insertion at most 650 ps, skew at most 150 ps | 411 to 520 ps, skew 109 ps (estimated wires) | [First route attempt](runs/first_route_attempt.rst) |
-| Setup after the clock tree | closed at SS | -250 ps (TNS -6.1 ns) | [First route attempt](runs/first_route_attempt.rst) |
-| Global route | no overflow | not met with 18 um macro channels; channels widened | [First route attempt](runs/first_route_attempt.rst) |
+| Core clock at SS | WNS no worse than -50 ps after placement | -5.2 ps (TNS -46.1 ps) in func, capture and bist | [Fifth placement](runs/fifth_placement.rst) |
+| Size | about 50,000 placed instances (estimate) | 94,249 cells after repair, 113,620 after the clock tree and global route | [First routed pass](runs/first_routed_pass.rst) |
+| Starting utilization | 56% | 56.02% after global placement | [Fifth placement](runs/fifth_placement.rst) |
+| SLVT share | at most 28% of instances | 1.5% after repair | [Fourth placement](runs/fourth_placement.rst) |
+| Scan chains | 16, lengths within 1% | 16 chains of 1,244 and 1,245 flops, 5 lockup latches | [Fifth placement](runs/fifth_placement.rst) |
+| Hold buffers | under 8% of cell area | 4.69% (11,759 buffers) after the clock tree | [First routed pass](runs/first_routed_pass.rst) |
+| Clock tree | insertion at most 650 ps, skew at most 150 ps | SS: 429 to 604 ps, skew 175 ps (not met); FF: skew 129 ps | [First routed pass](runs/first_routed_pass.rst) |
+| Setup after the clock tree | closed at SS | -264 ps (TNS -28.2 ns) after global route | [First routed pass](runs/first_routed_pass.rst) |
+| Hold after the clock tree | closed at SS and FF | -114 ps (estimated wires), -505 ps with global-route wires | [First routed pass](runs/first_routed_pass.rst) |
+| Global route | no overflow | no overflow (31.9% of tracks) | [First routed pass](runs/first_routed_pass.rst) |
+| Detailed route | no violation | stopped: no path from 27 pins of the R0 SRAMs | [First routed pass](runs/first_routed_pass.rst) |
 | Static IR drop | 2.4% per rail at peak load | not yet run | |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 15 of 20 (`--seed 2`: 28 and 18, `--seed 3`: 30 and 18) | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 99.6% and 97.7% | `signoff run --only coverage` |
 
-What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass, constraints for the four modes, placed timing within the target, scan chain stitching, the clock tree with hold repair, and the flow stages to GDS with their own checks. What is open: a routed and signed-off layout (timing after the clock tree, routing, drop, the final-netlist simulations), and the items in `signoff/pending`.
+What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass, constraints for the four modes, placed timing within the target, scan chain stitching, and the clock tree and global routing stages. On the clock-tree database, `signoff run --only equiv,structure,crossings` passes. What is open: the SRAM pin access that stops detailed routing, clock skew and the setup and hold misses after the tree, the GDS, the whole sign-off run, the drop analysis, the final-netlist simulations, and the items in `signoff/pending`.
 
 ## Using the repository
 
