@@ -95,8 +95,16 @@ proc macro_height {wrapper} {
     return [microns [[[find_macro $wrapper] getMaster] getHeight]]
 }
 
+# Place a macro with the centres of its 24 nm edge pins on an M3 track
+# (0.009 + 0.036 k um), moving it by at most 18 nm. A pin whose nearest track
+# lies on its edge leaves no legal via, and the detailed router then finds no
+# path to it (DRT-0255).
 proc put_macro {wrapper x y orientation} {
     set inst [find_macro $wrapper]
+    set width [microns [[$inst getMaster] getWidth]]
+    set pin_edge [expr {$orientation eq "MY" ? $x + $width - 0.012 : $x + 0.012}]
+    set track [expr {0.009 + 0.036 * round(($pin_edge - 0.009) / 0.036)}]
+    set x [expr {round(($x + $track - $pin_edge) * 1000) / 1000.0}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
