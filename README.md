@@ -30,7 +30,7 @@ The design is **not signed off**. RTL, testbench, model, constraints and the flo
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 15 of 20 (`--seed 2`: 28 and 18, `--seed 3`: 30 and 18) | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 99.6% and 97.7% | `signoff run --only coverage` |
 
-What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass, constraints for the four modes, placed timing within the target, scan chain stitching, and the clock tree and global routing stages. On the clock-tree database, `signoff run --only equiv,structure,crossings` passes. What is open: detailed routing with the SRAM pins now placed on M3 tracks (not yet run), clock skew and the setup and hold misses after the tree, the GDS, the whole sign-off run, the drop analysis, the final-netlist simulations, and the items in `signoff/pending`.
+What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass, constraints for the four modes, placed timing within the target, scan chain stitching, and the clock tree and global routing stages. On the clock-tree database, `signoff run --only equiv,structure,crossings` passes. What is open: detailed routing, which still stops on pins of two SRAMs whose edge lies next to an M5 strap pair, clock skew and the setup and hold misses after the tree, the GDS, the whole sign-off run, the drop analysis, the final-netlist simulations, and the items in `signoff/pending`.
 
 ## Using the repository
 
