@@ -99,13 +99,54 @@ proc macro_height {wrapper} {
 # (0.009 + 0.036 k um), moving it by at most 18 nm. A pin whose nearest track
 # lies on its edge leaves no legal via, and the detailed router then finds no
 # path to it (DRT-0255).
+#
+# A macro placed R0 has its pins on its west edge. With an M5 track across
+# the pins and the core grid's M5 strap pair 1 um west of them, the detailed
+# router found no path to 17 of their pins (DRT-0255), while the R0 macro
+# whose edge lay 2.1 um east of a pair, with no M5 track across its pins,
+# routed. So an R0 macro moves east, by the least amount, to an x of
+# 0.069 um modulo 0.144 um (pin centres on M3 tracks, M5 tracks clear of the
+# pins) with its edge at least 2.1 um from the strap pairs on either side.
+# The pairs are those of the power grid stage: VSS and VDD straps of 0.12 um,
+# 0.072 um apart, on a pitch of 5.4 um from 0.3 um east of the core's edge.
+set m5_pair_west [expr {$core_x + 0.3 - 0.06}]
+set m5_pair_east [expr {$m5_pair_west + 0.312}]
+set m5_pair_pitch 5.4
+set r0_phase 0.069
+set r0_clearance 2.1
+
+proc r0_position_clear {x} {
+    global m5_pair_west m5_pair_east m5_pair_pitch r0_phase r0_clearance
+    set phase [expr {fmod($x - $r0_phase + 1000 * 0.144, 0.144)}]
+    if {$phase > 0.0005 && $phase < 0.1435} {
+        return 0
+    }
+    set k [expr {floor(($x - $m5_pair_east) / $m5_pair_pitch)}]
+    set west_gap [expr {$x - ($m5_pair_east + $k * $m5_pair_pitch)}]
+    set east_gap [expr {$m5_pair_west + ($k + 1) * $m5_pair_pitch - $x}]
+    return [expr {$west_gap >= $r0_clearance && $east_gap >= $r0_clearance}]
+}
+
 proc put_macro {wrapper x y orientation} {
     set inst [find_macro $wrapper]
     set width [microns [[$inst getMaster] getWidth]]
     set pin_edge [expr {$orientation eq "MY" ? $x + $width - 0.012 : $x + 0.012}]
     set track [expr {0.009 + 0.036 * round(($pin_edge - 0.009) / 0.036)}]
-    set x [expr {round(($x + $track - $pin_edge) * 1000) / 1000.0}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    set snapped [expr {round(($x + $track - $pin_edge) * 1000) / 1000.0}]
+    set placed $snapped
+    if {$orientation eq "R0"} {
+        set step 0
+        while {![r0_position_clear $placed]} {
+            incr step
+            if {$step > 160} {
+                error "no position clear of the M5 straps within 5.76 um east of $wrapper"
+            }
+            set placed [expr {round(($snapped + 0.036 * $step) * 1000) / 1000.0}]
+        }
+    }
+    puts [format "Floorplan: %s %s at x %.3f (asked %.3f), y %.3f" $wrapper $orientation $placed $x $y]
+    place_macro -macro_name [$inst getName] -location [list $placed $y] -orientation $orientation -exact
+    return $placed
 }
 
 # Keep-out around every macro; the state macros' channels are routing only.
@@ -135,7 +176,8 @@ set x [expr {$state_east + 2 * $halo}]
 foreach half {0 1} {
     put_macro u_sram_key$half $x $north_y MY
     set x [expr {$x + $wide_width + $pair_channel}]
-    put_macro u_sram_ivh$half $x $north_y R0
+    set placed [put_macro u_sram_ivh$half $x $north_y R0]
+    set north_end [expr {$placed + $wide_width}]
     set x [expr {$x + $wide_width + 2 * $halo}]
 }
 set north_east [expr {$x - 2 * $halo}]
@@ -144,9 +186,9 @@ set north_east [expr {$x - 2 * $halo}]
 set x [expr {$north_east - 2 * $wide_width - $pair_channel}]
 put_macro u_sram_buf0 $x $core_y MY
 put_macro u_sram_buf1 [expr {$x + $wide_width + $pair_channel}] $core_y R0
-set east_strip [expr {$core_right - $north_east}]
+set east_strip [expr {$core_right - $north_end}]
 puts [format "Floorplan: state macros end at x %.2f, north row at x %.2f to %.2f, east strip %.2f um" \
-    $state_east [expr {$state_east + 2 * $halo}] $north_east $east_strip]
+    $state_east [expr {$state_east + 2 * $halo}] $north_end $east_strip]
 if {$east_strip < $east_strip_min} {
     error "east strip of $east_strip um leaves no room for the egress stage"
 }
