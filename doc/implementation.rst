@@ -38,6 +38,26 @@ gds          ``final.gds``          stream-out with the cells' layouts
 below, and then the sign-off command, whose figures it records in
 ``runs/signoff.csv``. ``make views`` writes the hand-off views.
 
+Macro placement
+---------------
+
+The SRAMs' signal pins are 24 nm or 36 nm squares on M4 along one edge, under
+an obstruction that covers M1 to M4 of the whole macro, so the detailed router
+reaches them only in M4 from outside the edge or by a via up to M5. The
+floorplan stage places every macro with the centres of its pins on an M3
+track, which moves it by at most 18 nm. A macro placed R0, whose pins face
+west, also moves east by the least amount, at most 5.76 um, until its x lies
+at 0.069 um modulo 0.144 um, so that no M5 track crosses its pins, and its
+pin edge lies at least 2.1 um from the M5 strap pairs of the power grid. The
+first rule comes from run First routed pass, where the detailed router found
+no path to 27 pins of the three R0 SRAMs (DRT-0255). The second comes from
+run Second route attempt: the R0 SRAM whose edge lay 2.1 um from a strap pair
+with no M5 track across its pins routed, and the two whose edge lay 1 um from
+a pair with an M5 track across their pins stopped the router again at 17
+pins.
+Which of the two conditions decides was not isolated. The log of the
+floorplan stage lists each macro's place and how far it moved.
+
 Clock tree
 ----------
 

@@ -1,17 +1,18 @@
 Runs
 ====
 
-======================  ======  ========  ==========  =====  ========  =======  ==========
-Run                     Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DRC      Area (um2)
-======================  ======  ========  ==========  =====  ========  =======  ==========
-`First placement`_      repair  -467      -2,780,266  n/a    n/a       n/a      17,100
-`Second placement`_     repair  -239      -185,971    n/a    n/a       n/a      15,690
-`Third placement`_      repair  -430      -12,402     n/a    n/a       n/a      15,485
-`Fourth placement`_     repair  -17.8     -88.5       n/a    n/a       n/a      15,552
-`First route attempt`_  cts     -250      -6,145      -26.8  not met   n/a      18,531
-`Fifth placement`_      repair  -5.2      -46.1       n/a    n/a       n/a      15,589
-`First routed pass`_    grt     -263.8    -28,174     -505   0         stopped  18,694
-======================  ======  ========  ==========  =====  ========  =======  ==========
+=======================  ======  ========  ==========  =====  ========  =======  ==========
+Run                      Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DRC      Area (um2)
+=======================  ======  ========  ==========  =====  ========  =======  ==========
+`First placement`_       repair  -467      -2,780,266  n/a    n/a       n/a      17,100
+`Second placement`_      repair  -239      -185,971    n/a    n/a       n/a      15,690
+`Third placement`_       repair  -430      -12,402     n/a    n/a       n/a      15,485
+`Fourth placement`_      repair  -17.8     -88.5       n/a    n/a       n/a      15,552
+`First route attempt`_   cts     -250      -6,145      -26.8  not met   n/a      18,531
+`Fifth placement`_       repair  -5.2      -46.1       n/a    n/a       n/a      15,589
+`First routed pass`_     grt     -263.8    -28,174     -505   0         stopped  18,694
+`Second route attempt`_  grt     -116.4    -3,909      -202   0         stopped  n/a
+=======================  ======  ========  ==========  =====  ========  =======  ==========
 
 Hold is the worst hold slack in ps, and DRC the router's count or the reason it has none.
 
@@ -22,3 +23,4 @@ Hold is the worst hold slack in ps, and DRC the router's count or the reason it 
 .. _First route attempt: first_route_attempt.rst
 .. _Fifth placement: fifth_placement.rst
 .. _First routed pass: first_routed_pass.rst
+.. _Second route attempt: second_route_attempt.rst
