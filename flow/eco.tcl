@@ -97,10 +97,29 @@ dict for {name net} $touched {
 puts "ECO: $changed cells new or changed, [dict size $touched] nets rerouted"
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-detailed_route \
-    -output_drc $build/reports/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+# A detailed route on a routed block can stop on a pin without an access
+# point on a net that was not touched (DRT-1231). Then every signal wire is
+# destroyed, the guides kept, and the whole block routed again.
+proc route_eco {} {
+    global build
+    detailed_route \
+        -output_drc $build/reports/eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+}
+if {[catch route_eco message]} {
+    puts "ECO: detailed route stopped ($message); routing every signal net again"
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    route_eco
+}
 puts "Route: ECO detailed route left [detailed_route_num_drvs] violations"
 
 extract_both_corners $build/eco_after.spef
