@@ -105,7 +105,7 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.key
 	@$(RUN) grt $(OPENROAD) flow/grt.tcl
 
 $(BUILD_DIR)/route.key: $(BUILD_DIR)/grt.odb FORCE
-	@$(KEY) $@ flow/drt.tcl flow/platform.tcl $<
+	@$(KEY) $@ flow/drt.tcl flow/macro_pin_clearance.tcl flow/platform.tcl $<
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.key
 	@$(RUN) route $(OPENROAD) flow/drt.tcl

@@ -58,6 +58,16 @@ pins.
 Which of the two conditions decides was not isolated. The log of the
 floorplan stage lists each macro's place and how far it moved.
 
+The rebuild with both rules then stopped the router on 11 pins of
+``u_sram_rec1``, an MY macro whose pin edge lies 0.06 um from an M5 strap
+pair, a place that every earlier run shared; those runs had stopped on other
+pins first. So the route stage now first takes the supply nets' M5 strap
+pieces and their vias to M5 out of a window around each macro's pin edge:
+2.2 um on either side of the pins, over the macro's height and its 2 um
+keep-out (``flow/macro_pin_clearance.tcl``). The pieces of each strap beyond
+the window stay joined to the grid through the M6 straps that they cross, and
+each macro keeps its supply through the straps over its inside.
+
 Clock tree
 ----------
 

@@ -1,6 +1,7 @@
 # Detailed route
 
 source flow/platform.tcl
+source flow/macro_pin_clearance.tcl
 set build $::env(BUILD_DIR)
 
 read_views slow
@@ -9,6 +10,10 @@ if {![grt::have_routes]} {
     error "the database holds no global routes"
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Free the M5 tracks along the SRAMs' pin edges: 2.2 um on either side of the
+# pins, over each macro and its 2 um keep-out
+puts "Route: [clear_macro_pin_edges [ord::get_db_block] 2.2 2.0]"
 
 detailed_route \
     -output_drc $build/reports/route_drc.rpt \

@@ -1,0 +1,100 @@
+# Clear the M5 power straps away from the SRAMs' pin edges
+#
+# The SRAMs' signal pins are small M4 shapes along one edge, under an
+# obstruction that covers M1 to M4 of the macro, so the router reaches them
+# by M4 from outside the edge or by a via up to M5. A core-grid M5 strap pair
+# that runs along the edge, inside or outside, took the M5 tracks those
+# accesses need: the detailed router found no path to the pins of u_sram_rec1
+# (strap pair 0.06 um from its edge) and of u_sram_ivh1 and u_sram_buf1
+# (1 um from theirs), DRT-0255. Here every M5 strap shape and every via to
+# M5 of the supply nets that lies within the clearance of a macro's pin edge,
+# along the macro's height and its keep-out, is removed; the straps' other
+# pieces stay joined to the grid through the M6 straps that they cross.
+
+proc clear_macro_pin_edges {block clearance halo} {
+    set dbu [$block getDbUnitsPerMicron]
+    set clear [expr {round($clearance * $dbu)}]
+    set keep_out [expr {round($halo * $dbu)}]
+    set tech [[ord::get_db] getTech]
+    set m5 [$tech findLayer M5]
+    set min_length [expr {round(1.0 * $dbu)}]
+
+    # One window per macro: its pins' x range widened by the clearance, over
+    # the macro's height and keep-out
+    set windows {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set pin_min ""
+        set pin_max ""
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set box [$iterm getBBox]
+            if {$pin_min eq "" || [$box xMin] < $pin_min} {
+                set pin_min [$box xMin]
+            }
+            if {$pin_max eq "" || [$box xMax] > $pin_max} {
+                set pin_max [$box xMax]
+            }
+        }
+        if {$pin_min eq ""} {
+            error "macro [$inst getName] has no signal pins"
+        }
+        set box [$inst getBBox]
+        lappend windows [list [$inst getName] [expr {$pin_min - $clear}] [expr {[$box yMin] - $keep_out}] \
+            [expr {$pin_max + $clear}] [expr {[$box yMax] + $keep_out}]]
+    }
+
+    set cut 0
+    set vias 0
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                set x0 [$sbox xMin]
+                set y0 [$sbox yMin]
+                set x1 [$sbox xMax]
+                set y1 [$sbox yMax]
+                foreach window $windows {
+                    lassign $window macro wx0 wy0 wx1 wy1
+                    if {$x1 <= $wx0 || $x0 >= $wx1 || $y1 <= $wy0 || $y0 >= $wy1} {
+                        continue
+                    }
+                    if {[$sbox isVia]} {
+                        set via [$sbox getBlockVia]
+                        if {$via eq "NULL"} {
+                            set via [$sbox getTechVia]
+                            set bottom [$via getBottomLayer]
+                            set top [$via getTopLayer]
+                        } else {
+                            set bottom [$via getBottomLayer]
+                            set top [$via getTopLayer]
+                        }
+                        if {[$bottom getName] eq "M5" || [$top getName] eq "M5"} {
+                            odb::dbSBox_destroy $sbox
+                            incr vias
+                        }
+                        break
+                    }
+                    if {[[$sbox getTechLayer] getName] ne "M5"} {
+                        break
+                    }
+                    set type [$sbox getWireShapeType]
+                    if {$wy0 - $y0 >= $min_length} {
+                        odb::dbSBox_create $swire $m5 $x0 $y0 $x1 $wy0 $type
+                    }
+                    if {$y1 - $wy1 >= $min_length} {
+                        odb::dbSBox_create $swire $m5 $x0 $wy1 $x1 $y1 $type
+                    }
+                    odb::dbSBox_destroy $sbox
+                    incr cut
+                    break
+                }
+            }
+        }
+    }
+    return "$cut M5 strap pieces and $vias vias to M5 taken out of [llength $windows] macro pin edge windows"
+}
