@@ -60,13 +60,24 @@ floorplan stage lists each macro's place and how far it moved.
 
 The rebuild with both rules then stopped the router on 11 pins of
 ``u_sram_rec1``, an MY macro whose pin edge lies 0.06 um from an M5 strap
-pair, a place that every earlier run shared; those runs had stopped on other
-pins first. So the route stage now first takes the supply nets' M5 strap
-pieces and their vias to M5 out of a window around each macro's pin edge:
-2.2 um on either side of the pins, over the macro's height and its 2 um
-keep-out (``flow/macro_pin_clearance.tcl``). The pieces of each strap beyond
-the window stay joined to the grid through the M6 straps that they cross, and
-each macro keeps its supply through the straps over its inside.
+pair. The route stage was given a first step that takes the supply nets' M5
+strap pieces and their vias to M5 out of a window around each macro's pin
+edge: 2.2 um on either side of the pins, over the macro's height and its
+2 um keep-out. The pieces of each strap beyond the window stay joined to the
+grid through the M6 straps that they cross, and each macro keeps its supply
+through the straps over its inside. With the straps cleared the router still
+stopped, on 28 pins of ``u_sram_rec1``, ``u_sram_buf0`` and ``u_sram_key1``.
+Across the three rebuilds every macro that stopped the router had an M5 track
+crossing its pins, and none of those that routed had one; the strap distance
+did not separate them (``u_sram_rec0``'s edge lies under a strap pair and
+routed). So the route stage now also moves each macro in x, before the
+straps are cleared, by the least multiple of 0.036 um up to 0.072 um, until
+no M5 track crosses any of its signal pins; in the run Second routed pass
+that moved ``u_sram_buf0`` by +0.072 um, ``u_sram_key1`` by -0.036 um and
+``u_sram_rec1`` by +0.036 um. Both steps are in
+``flow/macro_pin_clearance.tcl``. Whether the strap clearing is still needed
+once the pins are off the M5 tracks was not tested, and the floorplan stage
+does not yet apply the M5 rule to the MY macros itself.
 
 Clock tree
 ----------

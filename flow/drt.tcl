@@ -11,6 +11,9 @@ if {![grt::have_routes]} {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Keep the M5 tracks off the SRAMs' pins
+puts "Route: [align_macro_pins [ord::get_db_block]]"
+
 # Free the M5 tracks along the SRAMs' pin edges: 2.2 um on either side of the
 # pins, over each macro and its 2 um keep-out
 puts "Route: [clear_macro_pin_edges [ord::get_db_block] 2.2 2.0]"

@@ -98,3 +98,62 @@ proc clear_macro_pin_edges {block clearance halo} {
     }
     return "$cut M5 strap pieces and $vias vias to M5 taken out of [llength $windows] macro pin edge windows"
 }
+
+# Move each macro in x by the least multiple of 0.036 um (keeping its pins'
+# centres on M3 tracks), at most 0.072 um, until no M5 track (0.012 um plus
+# a multiple of 0.048 um) crosses any of its signal pins. A pin with an M5
+# track across it gave the detailed router an access that it then found no
+# path from (DRT-0255): every macro that stopped the router had such pins,
+# and none of those that routed did.
+proc m5_track_crosses {x_min x_max} {
+    # x in database units; tracks at 12 + 48 k
+    set k [expr {int(ceil(($x_min - 12) / 48.0))}]
+    return [expr {12 + 48 * $k <= $x_max}]
+}
+
+proc macro_pins_cross_m5 {inst dx} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {[m5_track_crosses [expr {[$box xMin] + $dx}] [expr {[$box xMax] + $dx}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc align_macro_pins {block} {
+    if {[$block getDbUnitsPerMicron] != 1000} {
+        error "macro pin alignment expects 1000 database units per micron"
+    }
+    set report {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set moved ""
+        foreach dx {0 36 -36 72 -72} {
+            if {![macro_pins_cross_m5 $inst $dx]} {
+                set moved $dx
+                break
+            }
+        }
+        if {$moved eq ""} {
+            error "no place within 0.072 um leaves the M5 tracks off the pins of [$inst getName]"
+        }
+        if {$moved != 0} {
+            lassign [$inst getLocation] x y
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr {$x + $moved}] $y
+            $inst setPlacementStatus $status
+            lappend report "[$inst getName] [format %+.3f [expr {$moved / 1000.0}]] um"
+        }
+    }
+    if {[llength $report] == 0} {
+        return "no macro moved"
+    }
+    return "moved [join $report {, }]"
+}
