@@ -74,10 +74,20 @@ routed). So the route stage now also moves each macro in x, before the
 straps are cleared, by the least multiple of 0.036 um up to 0.072 um, until
 no M5 track crosses any of its signal pins; in the run Second routed pass
 that moved ``u_sram_buf0`` by +0.072 um, ``u_sram_key1`` by -0.036 um and
-``u_sram_rec1`` by +0.036 um. Both steps are in
-``flow/macro_pin_clearance.tcl``. Whether the strap clearing is still needed
-once the pins are off the M5 tracks was not tested, and the floorplan stage
-does not yet apply the M5 rule to the MY macros itself.
+``u_sram_rec1`` by +0.036 um. That rebuild's router then
+passed every pin but stopped after its first iteration on its own
+connectivity check (DRT-0206) at pin ``wd_in[69]`` of ``u_sram_buf0`` and
+``u_sram_buf1``: it had reached each pin by a via on an M5 track 3 nm
+outside the pin. Its log also warned that every macro pin lay off the
+routing grid (DRT-0418, DRT-0419, over 2,000 warnings): the pins sit on a
+48 nm pitch halfway between the M4 tracks. So the route stage first moves
+each macro in y, by at most 0.024 um, until the centres of its pins lie on
+M4 tracks, and only then applies the M5 rule; the supply vias to the macros'
+96 nm M4 rails stay on the rails. With that, the off-grid warnings are gone.
+The three steps are in ``flow/macro_pin_clearance.tcl``. Whether the strap
+clearing is still needed once the pins are on the M4 tracks and off the M5
+tracks was not tested, and the floorplan stage does not yet place the macros
+by these rules itself.
 
 Clock tree
 ----------

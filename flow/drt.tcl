@@ -11,7 +11,8 @@ if {![grt::have_routes]} {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Keep the M5 tracks off the SRAMs' pins
+# Put the SRAMs' pins on the M4 tracks and keep the M5 tracks off them
+puts "Route: [align_macro_pins_y [ord::get_db_block]]"
 puts "Route: [align_macro_pins [ord::get_db_block]]"
 
 # Free the M5 tracks along the SRAMs' pin edges: 2.2 um on either side of the

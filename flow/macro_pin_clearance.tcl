@@ -157,3 +157,63 @@ proc align_macro_pins {block} {
     }
     return "moved [join $report {, }]"
 }
+
+# Move each macro in y by the least amount, at most 0.024 um, that puts the
+# centres of its signal pins on M4 tracks (0.012 um plus a multiple of
+# 0.048 um). The pins are 24 nm high on a 48 nm pitch; placed between the
+# tracks, every one was off the routing grid (DRT-0418, DRT-0419), and the
+# router's access to two of them left a connection that its own check then
+# refused (DRT-0206). The supply vias to the macro's M4 rails stay where they
+# are: a rail is 96 nm high and a via's M4 shape 46 nm, so a move of 24 nm
+# keeps every via on its rail.
+proc m4_offset {y_min y_max} {
+    # distance in database units from the pin centre up to the next track
+    set centre [expr {($y_min + $y_max) / 2}]
+    return [expr {(12 - $centre) % 48}]
+}
+
+proc align_macro_pins_y {block} {
+    if {[$block getDbUnitsPerMicron] != 1000} {
+        error "macro pin alignment expects 1000 database units per micron"
+    }
+    set report {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set offsets {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set box [$iterm getBBox]
+            dict incr offsets [m4_offset [$box yMin] [$box yMax]]
+        }
+        if {[dict size $offsets] != 1} {
+            error "the signal pins of [$inst getName] lie at [dict size $offsets] offsets from the M4 tracks"
+        }
+        set up [lindex [dict keys $offsets] 0]
+        set dy [expr {$up <= 24 ? $up : $up - 48}]
+        # keep the macro inside the core
+        set core [$block getCoreArea]
+        set box [$inst getBBox]
+        if {[$box yMin] + $dy < [$core yMin] || [$box yMax] + $dy > [$core yMax]} {
+            set dy [expr {$dy > 0 ? $dy - 48 : $dy + 48}]
+        }
+        if {[$box yMin] + $dy < [$core yMin] || [$box yMax] + $dy > [$core yMax]} {
+            error "no move of [$inst getName] within the core puts its pins on the M4 tracks"
+        }
+        if {$dy != 0} {
+            lassign [$inst getLocation] x y
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x [expr {$y + $dy}]
+            $inst setPlacementStatus $status
+            lappend report "[$inst getName] [format %+.3f [expr {$dy / 1000.0}]] um"
+        }
+    }
+    if {[llength $report] == 0} {
+        return "no macro moved in y"
+    }
+    return "moved in y [join $report {, }]"
+}
