@@ -4,6 +4,8 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export NUM_THREADS ?= 4
+# Detailed route iterations: 1 leaves the first pass's violations in place
+export DRT_ITERATIONS ?= 1
 export GHASH_DIGIT ?= 16
 export ABC_DELAY_PS ?= 600
 export BUILD_DIR := build/flow
@@ -105,7 +107,7 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.key
 	@$(RUN) grt $(OPENROAD) flow/grt.tcl
 
 $(BUILD_DIR)/route.key: $(BUILD_DIR)/grt.odb FORCE
-	@$(KEY) $@ flow/drt.tcl flow/macro_pin_clearance.tcl flow/platform.tcl $<
+	@$(KEY) $@ flow/drt.tcl flow/macro_pin_clearance.tcl flow/platform.tcl $< DRT_ITERATIONS=$(DRT_ITERATIONS)
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.key
 	@$(RUN) route $(OPENROAD) flow/drt.tcl

@@ -136,11 +136,22 @@ parasitics but leaves hold to the clock tree stage and the ECO, because hold
 repair with global-route parasitics ran over 40 minutes on the block without
 finishing.
 
+The detailed router runs ``DRT_ITERATIONS`` search and repair iterations, a
+make variable that is part of the route stage's key, 1 by default. In run
+Second routed pass the first iteration took 58 minutes at 12 threads and left
+52,698 violations, and the second had reached 20% after 16 minutes, so a full
+route of 64 iterations did not fit in the time of a pass. The default of 1
+gives a routed block whose violations the sign-off run reports; it is not a
+clean route, and the cause of the violations (congestion in the macro
+channels and on M2, or the SRAM pin accesses) has not been read from the
+router's violation report yet.
+
 The ECO stage extracts the routed block, repairs the setup and hold misses
 that remain, legalizes only the new and resized cells, removes the wires of
 every net on a changed cell and routes them again. With nothing to repair it
-passes the routed database on unchanged. ``make final SKIP_ECO=1`` fills and
-streams the routed database without the ECO.
+passes the routed database on unchanged. It has not run yet: ``make final
+SKIP_ECO=1`` fills and streams the routed database without it, as every
+routed pass so far has done.
 
 Own checks
 ----------

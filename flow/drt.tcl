@@ -19,9 +19,11 @@ puts "Route: [align_macro_pins [ord::get_db_block]]"
 # pins, over each macro and its 2 um keep-out
 puts "Route: [clear_macro_pin_edges [ord::get_db_block] 2.2 2.0]"
 
+# The number of search and repair iterations is the make variable
+# DRT_ITERATIONS, which is part of the stage key
 detailed_route \
     -output_drc $build/reports/route_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter $::env(DRT_ITERATIONS) \
     -drc_report_iter_step 5 \
     -verbose 1
 set markers [detailed_route_num_drvs]
