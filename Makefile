@@ -118,8 +118,9 @@ $(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.odb FORCE
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.key
 	@$(RUN) eco $(OPENROAD) flow/eco.tcl
 
-# SKIP_ECO=1 fills and streams the routed database as it is
-SKIP_ECO ?= 0
+# SKIP_ECO=1, the default while the ECO stage has not run, fills and streams
+# the routed database as it is; SKIP_ECO=0 puts the ECO stage in between
+SKIP_ECO ?= 1
 FINAL_FROM := $(if $(filter 1,$(SKIP_ECO)),route,eco)
 
 $(BUILD_DIR)/final.key: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE

@@ -149,9 +149,9 @@ router's violation report yet.
 The ECO stage extracts the routed block, repairs the setup and hold misses
 that remain, legalizes only the new and resized cells, removes the wires of
 every net on a changed cell and routes them again. With nothing to repair it
-passes the routed database on unchanged. It has not run yet: ``make final
-SKIP_ECO=1`` fills and streams the routed database without it, as every
-routed pass so far has done.
+passes the routed database on unchanged. It has not run yet, so the make
+variable ``SKIP_ECO`` is 1 by default and ``make final`` fills and streams
+the routed database without it; ``SKIP_ECO=0`` puts it in between.
 
 Own checks
 ----------
