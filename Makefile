@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export NUM_THREADS ?= 4
-# Detailed route iterations: 1 leaves the first pass's violations in place
+# Detailed route: the router ends after its iteration of this number (from 0)
 export DRT_ITERATIONS ?= 1
 export GHASH_DIGIT ?= 16
 export ABC_DELAY_PS ?= 600

@@ -136,13 +136,15 @@ parasitics but leaves hold to the clock tree stage and the ECO, because hold
 repair with global-route parasitics ran over 40 minutes on the block without
 finishing.
 
-The detailed router runs ``DRT_ITERATIONS`` search and repair iterations, a
-make variable that is part of the route stage's key, 1 by default. In run
-Second routed pass the first iteration took 58 minutes at 12 threads and left
-52,698 violations, and the second had reached 20% after 16 minutes, so a full
-route of 64 iterations did not fit in the time of a pass. The default of 1
-gives a routed block whose violations the sign-off run reports; it is not a
-clean route, and the cause of the violations (congestion in the macro
+The detailed router ends after its iteration numbered ``DRT_ITERATIONS``
+(its ``-droute_end_iter``, counted from 0), a make variable that is part of
+the route stage's key, 1 by default: the initial route and one search and
+repair iteration. In run Second routed pass the initial route took 53
+minutes at 12 threads and left 52,698 violations, and the first search and
+repair iteration had reached 20% after 16 minutes, so a full route of 64
+iterations did not fit in the time of a pass. The default gives a routed
+block whose remaining violations the sign-off run reports; it is not a clean
+route, and the cause of the violations (congestion in the macro
 channels and on M2, or the SRAM pin accesses) has not been read from the
 router's violation report yet.
 

@@ -1,18 +1,20 @@
 Runs
 ====
 
-=======================  ======  ========  ==========  =====  ========  =======  ==========
-Run                      Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DRC      Area (um2)
-=======================  ======  ========  ==========  =====  ========  =======  ==========
-`First placement`_       repair  -467      -2,780,266  n/a    n/a       n/a      17,100
-`Second placement`_      repair  -239      -185,971    n/a    n/a       n/a      15,690
-`Third placement`_       repair  -430      -12,402     n/a    n/a       n/a      15,485
-`Fourth placement`_      repair  -17.8     -88.5       n/a    n/a       n/a      15,552
-`First route attempt`_   cts     -250      -6,145      -26.8  not met   n/a      18,531
-`Fifth placement`_       repair  -5.2      -46.1       n/a    n/a       n/a      15,589
-`First routed pass`_     grt     -263.8    -28,174     -505   0         stopped  18,694
-`Second route attempt`_  grt     -116.4    -3,909      -202   0         stopped  n/a
-=======================  ======  ========  ==========  =====  ========  =======  ==========
+=============================  ======  ========  ==========  =====  ========  =======  ==========
+Run                            Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DRC      Area (um2)
+=============================  ======  ========  ==========  =====  ========  =======  ==========
+`First placement`_             repair  -467      -2,780,266  n/a    n/a       n/a      17,100
+`Second placement`_            repair  -239      -185,971    n/a    n/a       n/a      15,690
+`Third placement`_             repair  -430      -12,402     n/a    n/a       n/a      15,485
+`Fourth placement`_            repair  -17.8     -88.5       n/a    n/a       n/a      15,552
+`First route attempt`_         cts     -250      -6,145      -26.8  not met   n/a      18,531
+`Fifth placement`_             repair  -5.2      -46.1       n/a    n/a       n/a      15,589
+`First routed pass`_           grt     -263.8    -28,174     -505   0         stopped  18,694
+`Second route attempt`_        grt     -116.4    -3,909      -202   0         stopped  n/a
+`Second routed pass`_          grt     -107.3    -5,353      -97.2  0         pending  18,291
+`Clock gate bisection trial`_  grt     -125.9    -8,110      -117   0         n/a      18,628
+=============================  ======  ========  ==========  =====  ========  =======  ==========
 
 Hold is the worst hold slack in ps, and DRC the router's count or the reason it has none.
 
@@ -24,3 +26,5 @@ Hold is the worst hold slack in ps, and DRC the router's count or the reason it 
 .. _Fifth placement: fifth_placement.rst
 .. _First routed pass: first_routed_pass.rst
 .. _Second route attempt: second_route_attempt.rst
+.. _Second routed pass: second_routed_pass.rst
+.. _Clock gate bisection trial: clock_gate_bisection.rst

@@ -6,8 +6,8 @@ with ``make route NUM_THREADS=12``: the floorplan of commit ``5e10820``, with
 each R0 SRAM moved east until its x lies at 0.069 um modulo 0.144 um with its
 pin edge 2.1 um from the M5 strap pairs (``u_sram_ivh1`` and ``u_sram_buf1``
 moved 1.224 um), and the clock tree and global route stages as in run Second
-route attempt. The route stage ran three times on the same global-routed
-database, each time with a new first step; the third routed.
+route attempt. The route stage ran four times on the same global-routed
+database; the third reached every SRAM pin.
 
 Placement and chains
 --------------------
@@ -45,20 +45,36 @@ with a setup TNS of -5,353 ps.
 Detailed route
 --------------
 
-=========  ================================================  =====================================
-Attempt    First step of the route stage                     Outcome
-=========  ================================================  =====================================
-1          none                                              DRT-0255 at 11 pins of ``u_sram_rec1``
-2          M5 straps cleared along the pin edges             DRT-0255 at 28 pins of ``u_sram_rec1``,
-                                                             ``u_sram_buf0`` and ``u_sram_key1``
-3          macros moved onto the M4 and M5 track rules,      first iteration passed
-           then the straps cleared
-=========  ================================================  =====================================
+=======  ===============================================  ==========================================
+Attempt  Route stage                                      Outcome
+=======  ===============================================  ==========================================
+1        64 iterations                                    DRT-0255 at 11 pins of ``u_sram_rec1``
+2        M5 straps cleared along the pin edges,           DRT-0255 at 28 pins of ``u_sram_rec1``,
+         64 iterations                                    ``u_sram_buf0`` and ``u_sram_key1``
+3        macros moved off the M5 tracks, then the      DRT-0206 after the initial route at pin
+         straps cleared, 64 iterations                    ``wd_in[69]`` of ``u_sram_buf0`` and
+                                                          ``u_sram_buf1``
+4        macros moved onto the M4 and M5 track rules,     initial route passed (52,698 violations);
+         then the straps cleared, 64 iterations           stopped 16 minutes into iteration 1
+5        as 4, ending after iteration 1                   running at the commit of this record
+         (``DRT_ITERATIONS`` = 1)
+=======  ===============================================  ==========================================
 
-*Physical implementation*, Macro placement, gives the reasoning. In the
-third attempt the macros moved in y by -0.012 um (north row) and +0.024 um
-(south row, ``u_sram_tcp1`` +0.008 um), and ``u_sram_buf0``,
-``u_sram_key1`` and ``u_sram_rec1`` in x by +0.072, -0.036 and +0.036 um;
-9 strap pieces and 633 vias to M5 were taken out. The router's warnings that
-the macro pins lie off the routing grid (over 2,000 in the second attempt)
-were gone. Its first iteration took 58 minutes and left 52,698 violations.
+*Physical implementation*, Macro placement, gives the reasoning. From the
+third attempt on, the route stage moved ``u_sram_buf0``, ``u_sram_key1`` and
+``u_sram_rec1`` in x by +0.072, -0.036 and +0.036 um, so that no M5 track
+crosses their pins, and took 9 strap pieces and 633 vias to M5 out of the
+pin edge windows. From the fourth on, it first moved the macros in y by
+-0.012 um (north row) and +0.024 um (south row, ``u_sram_tcp1`` +0.008 um),
+which puts their pins' centres on M4 tracks. The router's warnings that the
+macro pins lie off the routing grid (over 2,000 in the third attempt) were gone. The initial route took 53
+minutes at 12 threads and left 52,698 violations; the fifth attempt's initial route repeated the fourth's
+violation counts at every step of its progress report.
+
+Not checked
+-----------
+
+At the commit of this record the fifth attempt is still in its search and
+repair iteration, so there is no routed database, GDS, extraction, ECO or
+whole sign-off run of this pass yet, and the clock tree, hold buffer and
+chain checks have not been run on routed wires.

@@ -8,7 +8,7 @@ The picture is the globally placed and repaired block of the run [Fifth placemen
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, model, constraints and the flow stages from RTL to GDS exist, and the block has been taken through the clock tree and global routing, but detailed routing stops on pins of the three SRAMs placed R0, so there is no GDS and no whole `signoff` run yet. The RTL is frozen at commit `ae01fee`; a later RTL change needs a reason from a report, a review or a failing test. The coverage and mutant figures come from the bench of commit `27dcf03` on the frozen RTL, the bench figures from commit `e2a0f68`, the placed figures from run Fifth placement, and the clock tree and routing figures from run First routed pass (all on RTL `ae01fee`).
+The design is **not signed off**. RTL, testbench, model, constraints and the flow stages from RTL to GDS exist. The block was rebuilt from the floorplan in run [Second routed pass](runs/second_routed_pass.rst): clock tree and global route (no overflow), then a detailed route that now reaches every SRAM pin after the route stage puts the macros' pins on the M4 tracks and off the M5 tracks. The router's first iteration left 52,698 violations, and the stage now ends after one search and repair iteration (`DRT_ITERATIONS`), so the layout will not be clean. At this commit that route is still running: there is no GDS and no whole `signoff` run yet. The RTL is frozen at commit `ae01fee`; a later RTL change needs a reason from a report, a review or a failing test. The coverage and mutant figures come from the bench of commit `27dcf03` on the frozen RTL, the bench figures from commit `e2a0f68`, the placed figures from run Fifth placement, and the clock tree and routing figures from run Second routed pass (all on RTL `ae01fee`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -16,21 +16,21 @@ The design is **not signed off**. RTL, testbench, model, constraints and the flo
 | Through latency | at most 9 cycles | 9 | bench `workload` |
 | Alert interval | at most 64 cycles (`GHASH_DIGIT` 16 to 64) | 51 at `GHASH_DIGIT` = 16 | bench `workload` |
 | Core clock at SS | WNS no worse than -50 ps after placement | -5.2 ps (TNS -46.1 ps) in func, capture and bist | [Fifth placement](runs/fifth_placement.rst) |
-| Size | about 50,000 placed instances (estimate) | 94,249 cells after repair, 113,620 after the clock tree and global route | [First routed pass](runs/first_routed_pass.rst) |
+| Size | about 50,000 placed instances (estimate) | 94,235 cells after repair, 111,205 after the clock tree | [Second routed pass](runs/second_routed_pass.rst) |
 | Starting utilization | 56% | 56.02% after global placement | [Fifth placement](runs/fifth_placement.rst) |
 | SLVT share | at most 28% of instances | 1.5% after repair | [Fourth placement](runs/fourth_placement.rst) |
-| Scan chains | 16, lengths within 1% | 16 chains of 1,244 and 1,245 flops, 5 lockup latches | [Fifth placement](runs/fifth_placement.rst) |
-| Hold buffers | under 8% of cell area | 4.69% (11,759 buffers) after the clock tree | [First routed pass](runs/first_routed_pass.rst) |
-| Clock tree | insertion at most 650 ps, skew at most 150 ps | SS: 429 to 604 ps, skew 175 ps (not met); FF: skew 129 ps | [First routed pass](runs/first_routed_pass.rst) |
-| Setup after the clock tree | closed at SS | -264 ps (TNS -28.2 ns) after global route | [First routed pass](runs/first_routed_pass.rst) |
-| Hold after the clock tree | closed at SS and FF | -114 ps (estimated wires), -505 ps with global-route wires | [First routed pass](runs/first_routed_pass.rst) |
-| Global route | no overflow | no overflow (31.9% of tracks) | [First routed pass](runs/first_routed_pass.rst) |
-| Detailed route | no violation | stopped: no path from 27 pins of the R0 SRAMs | [First routed pass](runs/first_routed_pass.rst) |
-| Static IR drop | 2.4% per rail at peak load | not yet run | |
+| Scan chains | 16, lengths within 1% | 16 chains of 1,244 and 1,245 flops, 5 lockup latches | [Second routed pass](runs/second_routed_pass.rst) |
+| Hold buffers | under 8% of cell area | 4.63% (11,619 buffers) after the clock tree | [Second routed pass](runs/second_routed_pass.rst) |
+| Clock tree | insertion at most 650 ps, skew at most 150 ps | SS: 433 to 564 ps, skew 131 ps; FF: 263 to 352 ps, skew 89 ps (estimated wires, after the clock tree stage); not yet read on the routed wires | [Second routed pass](runs/second_routed_pass.rst) |
+| Setup after the clock tree | closed at SS | -107 ps (TNS -5.4 ns) after global route | [Second routed pass](runs/second_routed_pass.rst) |
+| Hold after the clock tree | closed at SS and FF | -59 ps (estimated wires), -97 ps with global-route wires | [Second routed pass](runs/second_routed_pass.rst) |
+| Global route | no overflow | no overflow (31.5% of tracks) | [Second routed pass](runs/second_routed_pass.rst) |
+| Detailed route | no violation | every SRAM pin reached; the initial route left 52,698 violations, the first search and repair iteration is the last that the stage runs (not finished at this commit) | [Second routed pass](runs/second_routed_pass.rst) |
+| Static IR drop | 2.4% per rail at peak load | not yet run (needs the routed layout) |  |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 15 of 20 (`--seed 2`: 28 and 18, `--seed 3`: 30 and 18) | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 99.6% and 97.7% | `signoff run --only coverage` |
 
-What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass, constraints for the four modes, placed timing within the target, scan chain stitching, and the clock tree and global routing stages. On the clock-tree database, `signoff run --only equiv,structure,crossings` passes. What is open: detailed routing, which still stops on pins of two SRAMs whose edge lies next to an M5 strap pair, clock skew and the setup and hold misses after the tree, the GDS, the whole sign-off run, the drop analysis, the final-netlist simulations, and the items in `signoff/pending`.
+What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass, constraints for the four modes, placed timing within the target, scan chain stitching, the clock tree and global routing stages, and pin access to every SRAM pin in detailed routing. On the clock-tree database of run First routed pass, `signoff run --only equiv,structure,crossings` passes. What is open: a clean detailed route (52,698 violations after the router's first iteration, their cause not yet read), the setup and hold misses after the tree, the ECO stage, which has not run, the GDS, the whole sign-off run, the drop analysis, the final-netlist simulations, the clock tree figures on routed wires, and the items in `signoff/pending`.
 
 ## Using the repository
 
@@ -47,7 +47,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `stitch`, `repair` | one flow stage each, rerun only when the content of an input changes |
-| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | clock tree, global route, detailed route, timing ECO, fill and the final views, and the GDS |
+| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | clock tree, global route, detailed route (`DRT_ITERATIONS`, 1 by default), timing ECO, fill and the final views, and the GDS; `final` takes the routed database without the ECO unless `SKIP_ECO=0` |
 | `make timing` | placed timing of the at-speed modes at SS, and the SLVT share |
 | `make final-checks`, `make final-sims` | the own checks and the test simulations on the final database and netlist |
 | `make signoff` | everything to GDS, the own checks and simulations, then `signoff run` recorded in `runs/signoff.csv` |
