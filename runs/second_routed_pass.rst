@@ -51,7 +51,7 @@ Attempt  Route stage                                      Outcome
 1        64 iterations                                    DRT-0255 at 11 pins of ``u_sram_rec1``
 2        M5 straps cleared along the pin edges,           DRT-0255 at 28 pins of ``u_sram_rec1``,
          64 iterations                                    ``u_sram_buf0`` and ``u_sram_key1``
-3        macros moved off the M5 tracks, then the      DRT-0206 after the initial route at pin
+3        macros moved off the M5 tracks, then the         DRT-0206 after the initial route at pin
          straps cleared, 64 iterations                    ``wd_in[69]`` of ``u_sram_buf0`` and
                                                           ``u_sram_buf1``
 4        macros moved onto the M4 and M5 track rules,     initial route passed (52,698 violations);
