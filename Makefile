@@ -5,7 +5,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export NUM_THREADS ?= 4
 # Detailed route: the router ends after its iteration of this number (from 0)
-export DRT_ITERATIONS ?= 1
+export DRT_ITERATIONS ?= 0
 export GHASH_DIGIT ?= 16
 export ABC_DELAY_PS ?= 600
 export BUILD_DIR := build/flow

@@ -138,15 +138,16 @@ finishing.
 
 The detailed router ends after its iteration numbered ``DRT_ITERATIONS``
 (its ``-droute_end_iter``, counted from 0), a make variable that is part of
-the route stage's key, 1 by default: the initial route and one search and
-repair iteration. In run Second routed pass the initial route took 53
-minutes at 12 threads and left 52,698 violations, and the first search and
-repair iteration had reached 20% after 16 minutes, so a full route of 64
-iterations did not fit in the time of a pass. The default gives a routed
-block whose remaining violations the sign-off run reports; it is not a clean
-route, and the cause of the violations (congestion in the macro
-channels and on M2, or the SRAM pin accesses) has not been read from the
-router's violation report yet.
+the route stage's key, 0 by default: the initial route only, with its
+violations left in place. In run Second routed pass the initial route took
+53 minutes at 12 threads and left 52,698 violations. The first search and
+repair iteration had reached 20% after 16 minutes in one attempt; in the
+next, at 12 threads, it grew to 46.2 GB at 40% and the kernel ended it for
+want of memory (the machine has 47 GB). A longer route needs fewer threads
+or a cause found for the violations first. The default gives a routed block
+whose violations the sign-off run reports; it is not a clean route, and the
+cause of the violations (congestion in the macro channels and on M2, or the
+SRAM pin accesses) has not been read from the router's violation report yet.
 
 The ECO stage extracts the routed block, repairs the setup and hold misses
 that remain, legalizes only the new and resized cells, removes the wires of

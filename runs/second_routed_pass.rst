@@ -56,8 +56,10 @@ Attempt  Route stage                                      Outcome
                                                           ``u_sram_buf1``
 4        macros moved onto the M4 and M5 track rules,     initial route passed (52,698 violations);
          then the straps cleared, 64 iterations           stopped 16 minutes into iteration 1
-5        as 4, ending after iteration 1                   running at the commit of this record
-         (``DRT_ITERATIONS`` = 1)
+5        as 4, ending after iteration 1                   ended by the kernel for want of memory
+         (``DRT_ITERATIONS`` = 1)                         (46.2 GB at 40% of iteration 1)
+6        as 4, initial route only                         running at the commit of this record
+         (``DRT_ITERATIONS`` = 0)
 =======  ===============================================  ==========================================
 
 *Physical implementation*, Macro placement, gives the reasoning. From the
@@ -69,12 +71,13 @@ pin edge windows. From the fourth on, it first moved the macros in y by
 which puts their pins' centres on M4 tracks. The router's warnings that the
 macro pins lie off the routing grid (over 2,000 in the third attempt) were gone. The initial route took 53
 minutes at 12 threads and left 52,698 violations; the fifth attempt's initial route repeated the fourth's
-violation counts at every step of its progress report.
+violation counts at every step of its progress report, and its iteration 1
+had brought them to 39,636 at 40% when it was ended.
 
 Not checked
 -----------
 
-At the commit of this record the fifth attempt is still in its search and
-repair iteration, so there is no routed database, GDS, extraction, ECO or
+At the commit of this record the sixth attempt is still in its initial
+route, so there is no routed database, GDS, extraction, ECO or
 whole sign-off run of this pass yet, and the clock tree, hold buffer and
 chain checks have not been run on routed wires.

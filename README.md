@@ -8,7 +8,7 @@ The picture is the globally placed and repaired block of the run [Fifth placemen
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, model, constraints and the flow stages from RTL to GDS exist. The block was rebuilt from the floorplan in run [Second routed pass](runs/second_routed_pass.rst): clock tree and global route (no overflow), then a detailed route that now reaches every SRAM pin after the route stage puts the macros' pins on the M4 tracks and off the M5 tracks. The router's first iteration left 52,698 violations, and the stage now ends after one search and repair iteration (`DRT_ITERATIONS`), so the layout will not be clean. At this commit that route is still running: there is no GDS and no whole `signoff` run yet. The RTL is frozen at commit `ae01fee`; a later RTL change needs a reason from a report, a review or a failing test. The coverage and mutant figures come from the bench of commit `27dcf03` on the frozen RTL, the bench figures from commit `e2a0f68`, the placed figures from run Fifth placement, and the clock tree and routing figures from run Second routed pass (all on RTL `ae01fee`).
+The design is **not signed off**. RTL, testbench, model, constraints and the flow stages from RTL to GDS exist. The block was rebuilt from the floorplan in run [Second routed pass](runs/second_routed_pass.rst): clock tree and global route (no overflow), then a detailed route that now reaches every SRAM pin after the route stage puts the macros' pins on the M4 tracks and off the M5 tracks. The router's initial route left 52,698 violations; its first search and repair iteration, at 12 threads, ran out of the machine's 47 GB of memory, so the stage now ends after the initial route (`DRT_ITERATIONS` = 0) and the layout will not be clean. At this commit that route is running again: there is no GDS and no whole `signoff` run yet. The RTL is frozen at commit `ae01fee`; a later RTL change needs a reason from a report, a review or a failing test. The coverage and mutant figures come from the bench of commit `27dcf03` on the frozen RTL, the bench figures from commit `e2a0f68`, the placed figures from run Fifth placement, and the clock tree and routing figures from run Second routed pass (all on RTL `ae01fee`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -25,12 +25,12 @@ The design is **not signed off**. RTL, testbench, model, constraints and the flo
 | Setup after the clock tree | closed at SS | -107 ps (TNS -5.4 ns) after global route | [Second routed pass](runs/second_routed_pass.rst) |
 | Hold after the clock tree | closed at SS and FF | -59 ps (estimated wires), -97 ps with global-route wires | [Second routed pass](runs/second_routed_pass.rst) |
 | Global route | no overflow | no overflow (31.5% of tracks) | [Second routed pass](runs/second_routed_pass.rst) |
-| Detailed route | no violation | every SRAM pin reached; the initial route left 52,698 violations, the first search and repair iteration is the last that the stage runs (not finished at this commit) | [Second routed pass](runs/second_routed_pass.rst) |
+| Detailed route | no violation | every SRAM pin reached; the initial route left 52,698 violations, which the stage now leaves in place | [Second routed pass](runs/second_routed_pass.rst) |
 | Static IR drop | 2.4% per rail at peak load | not yet run (needs the routed layout) |  |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 15 of 20 (`--seed 2`: 28 and 18, `--seed 3`: 30 and 18) | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 99.6% and 97.7% | `signoff run --only coverage` |
 
-What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass, constraints for the four modes, placed timing within the target, scan chain stitching, the clock tree and global routing stages, and pin access to every SRAM pin in detailed routing. On the clock-tree database of run First routed pass, `signoff run --only equiv,structure,crossings` passes. What is open: a clean detailed route (52,698 violations after the router's first iteration, their cause not yet read), the setup and hold misses after the tree, the ECO stage, which has not run, the GDS, the whole sign-off run, the drop analysis, the final-netlist simulations, the clock tree figures on routed wires, and the items in `signoff/pending`.
+What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass, constraints for the four modes, placed timing within the target, scan chain stitching, the clock tree and global routing stages, and pin access to every SRAM pin in detailed routing. On the clock-tree database of run First routed pass, `signoff run --only equiv,structure,crossings` passes. What is open: a clean detailed route (52,698 violations after the router's initial route, their cause not yet read, and its repair iterations need more memory than 12 threads leave), the setup and hold misses after the tree, the ECO stage, which has not run, the GDS, the whole sign-off run, the drop analysis, the final-netlist simulations, the clock tree figures on routed wires, and the items in `signoff/pending`.
 
 ## Using the repository
 
@@ -47,7 +47,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `stitch`, `repair` | one flow stage each, rerun only when the content of an input changes |
-| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | clock tree, global route, detailed route (`DRT_ITERATIONS`, 1 by default), timing ECO, fill and the final views, and the GDS; `final` takes the routed database without the ECO unless `SKIP_ECO=0` |
+| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | clock tree, global route, detailed route (`DRT_ITERATIONS`, 0 by default: the initial route only), timing ECO, fill and the final views, and the GDS; `final` takes the routed database without the ECO unless `SKIP_ECO=0` |
 | `make timing` | placed timing of the at-speed modes at SS, and the SLVT share |
 | `make final-checks`, `make final-sims` | the own checks and the test simulations on the final database and netlist |
 | `make signoff` | everything to GDS, the own checks and simulations, then `signoff run` recorded in `runs/signoff.csv` |
