@@ -113,40 +113,6 @@ foreach chain $chains {
 }
 puts "Chains: $lockup_total lockup latches"
 
-# Check every flop against the database
-set scan_flops 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    set refused 0
-    foreach pattern $refused_patterns {
-        if {[string match $pattern $name]} {
-            set refused 1
-        }
-    }
-    if {$refused && [dict exists $owner $name]} {
-        fail "refused flop $name is on chain [dict get $owner $name]"
-    }
-    if {[string match SDFH* $master] && !$refused} {
-        incr scan_flops
-        if {![dict exists $owner $name]} {
-            fail "scan flop $name is on no chain"
-        }
-        set enable [[$inst findITerm SE] getNet]
-        if {$enable eq "NULL" || [$enable getName] ne $scan_enable_name} {
-            fail "scan flop $name has its scan enable off $scan_enable_name"
-        }
-    }
-}
-dict for {name chain} $owner {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
-        fail "chain $chain holds $name, which is not a scan flop in the database"
-    }
-}
-puts "Chains: $scan_flops scan flops in the database, [dict size $owner] on chains"
-
-# Next cell on a chain: the one scan input or lockup latch input on a net
 # Nets reached from a net through buffers, which repair and hold repair put
 # on chain links after stitching
 proc buffer_is {master} {
@@ -169,6 +135,50 @@ proc buffered_nets {net} {
     return $nets
 }
 
+# Check every flop against the database. The scan enable may reach a flop
+# through the buffers that the global route stage puts on its net.
+set scan_enable_nets [dict create]
+set scan_enable_net [$block findNet $scan_enable_name]
+if {$scan_enable_net eq "NULL"} {
+    fail "no net $scan_enable_name"
+} else {
+    foreach net [buffered_nets $scan_enable_net] {
+        dict set scan_enable_nets [$net getName] 1
+    }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set refused 0
+    foreach pattern $refused_patterns {
+        if {[string match $pattern $name]} {
+            set refused 1
+        }
+    }
+    if {$refused && [dict exists $owner $name]} {
+        fail "refused flop $name is on chain [dict get $owner $name]"
+    }
+    if {[string match SDFH* $master] && !$refused} {
+        incr scan_flops
+        if {![dict exists $owner $name]} {
+            fail "scan flop $name is on no chain"
+        }
+        set enable [[$inst findITerm SE] getNet]
+        if {$enable eq "NULL" || ![dict exists $scan_enable_nets [$enable getName]]} {
+            fail "scan flop $name has its scan enable off $scan_enable_name"
+        }
+    }
+}
+dict for {name chain} $owner {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+        fail "chain $chain holds $name, which is not a scan flop in the database"
+    }
+}
+puts "Chains: $scan_flops scan flops in the database, [dict size $owner] on chains"
+
+# Next cell on a chain: the one scan input or lockup latch input on a net
 proc chain_load {net} {
     set loads {}
     foreach reached [buffered_nets $net] {

@@ -80,4 +80,33 @@ for case in long_chain refused_flop missing_lockup; do
         failures=$((failures + 1))
     fi
 done
+# Move one scan flop's scan enable onto a net of its own
+echo "checks: check_chains on scan_enable_off"
+cat > "$out/scan_enable_off.tcl" <<EOT
+read_db $odb
+set block [ord::get_db_block]
+foreach inst [\$block getInsts] {
+    if {[string match SDFH* [[\$inst getMaster] getName]]} {
+        set iterm [\$inst findITerm SE]
+        \$iterm disconnect
+        \$iterm connect [odb::dbNet_create \$block bad_scan_enable]
+        puts "moved the scan enable of [\$inst getName]"
+        break
+    }
+}
+write_db $out/scan_enable_off.odb
+EOT
+if ! $openroad "$out/scan_enable_off.tcl" > "$out/scan_enable_off_make.log" 2>&1; then
+    echo "checks: could not make the bad input for scan_enable_off"
+    failures=$((failures + 1))
+elif ODB=$out/scan_enable_off.odb CHAINS=$chains $openroad scripts/check_chains.tcl > "$out/scan_enable_off.log" 2>&1; then
+    echo "checks: check_chains passed a bad input (scan_enable_off)"
+    failures=$((failures + 1))
+elif grep -qF "has its scan enable off" "$out/scan_enable_off.log"; then
+    grep -F "has its scan enable off" "$out/scan_enable_off.log" | head -1
+    echo "checks: check_chains failed as it must"
+else
+    echo "checks: check_chains failed without naming the fault, see $out/scan_enable_off.log"
+    failures=$((failures + 1))
+fi
 exit $failures
