@@ -12,7 +12,7 @@ Run                            Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DR
 `Fifth placement`_             repair  -5.2      -46.1       n/a    n/a       n/a      15,589
 `First routed pass`_           grt     -263.8    -28,174     -505   0         stopped  18,694
 `Second route attempt`_        grt     -116.4    -3,909      -202   0         stopped  n/a
-`Second routed pass`_          grt     -107.3    -5,353      -97.2  0         pending  18,291
+`Second routed pass`_          grt     -107.3    -5,353      -97.2  0         52,698   18,291
 `Clock gate bisection trial`_  grt     -125.9    -8,110      -117   0         n/a      18,628
 =============================  ======  ========  ==========  =====  ========  =======  ==========
 

@@ -58,7 +58,7 @@ Attempt  Route stage                                      Outcome
          then the straps cleared, 64 iterations           stopped 16 minutes into iteration 1
 5        as 4, ending after iteration 1                   ended by the kernel for want of memory
          (``DRT_ITERATIONS`` = 1)                         (46.2 GB at 40% of iteration 1)
-6        as 4, initial route only                         running at the commit of this record
+6        as 4, initial route only                         routed, 52,698 violations left
          (``DRT_ITERATIONS`` = 0)
 =======  ===============================================  ==========================================
 
@@ -74,10 +74,47 @@ minutes at 12 threads and left 52,698 violations; the fifth attempt's initial ro
 violation counts at every step of its progress report, and its iteration 1
 had brought them to 39,636 at 40% when it was ended.
 
+Violations left
+---------------
+
+The sixth attempt wrote ``route.odb`` with the initial route's 52,698
+violations. Its violation report (which lists at most 10,000 of a kind)
+holds end-of-line keep-out (10,000, three quarters on M2), metal spacing
+(8,323, mostly M3 and M4), shorts (7,687: M2 3,850, M3 1,652, M4 1,465),
+end-of-line spacing (3,309), cut spacing (1,595, mostly V3) and cut shorts
+(337). By 50 um squares (x across, y up, the north row at the top)::
+
+      2215   1729     62     99     61    557      1
+      4435   2914    677    578    679    365     22
+      1033   3412   4565   3952   2401   2773    251
+         0   1641   3042   2414    508    633    232
+
+They lie in the logic between the macro rows and west of the north row,
+not at the SRAM pins: the initial route's local congestion on M2 to M4,
+which the router's search and repair iterations would work on.
+
+Own checks on the final database
+--------------------------------
+
+``make final-checks`` on the filled database of the sixth attempt, with the
+clock tree read on wires extracted from the routed layout::
+
+    Hold buffers: 11619 instances, 847.0 um2 of 18659.4 um2 cell area, 4.54%, limit 8%
+    SLVT: 3118 of 113099 instances, 2.8%, limit 28%
+    Clock tree: clk at slow (func, extracted), 19734 register pins, insertion 412.0 to 624.0 ps, mean 481.4 ps, skew 212.0 ps
+    Clock tree: clk at fast (func, extracted), 19734 register pins, insertion 251.6 to 408.3 ps, mean 296.7 ps, skew 156.7 ps
+
+At both corners the earliest pin is ``u_sram_tcp0``'s clock and the latest a
+fill register of ``u_sram_ivh0``, and the skew breaks the clocking section's
+150 ps limit; ring_clk (4.8 ps) and tap_tck (15.9 ps) are within theirs.
+The chain check failed there on every flop, because the global route stage
+buffers ``test_en`` and the check wanted each flop's scan enable on that net
+itself. It now follows the buffers (with a new bad input that it fails), and
+on the final database it passes: 16 chains of 1,244 and 1,245 flops, 5 lockup
+latches, all 19,919 scan flops on a chain.
+
 Not checked
 -----------
 
-At the commit of this record the sixth attempt is still in its initial
-route, so there is no routed database, GDS, extraction, ECO or
-whole sign-off run of this pass yet, and the clock tree, hold buffer and
-chain checks have not been run on routed wires.
+No search and repair iteration, ECO, final-netlist simulation, hand-off view
+or whole sign-off run was made on this pass.

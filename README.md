@@ -8,7 +8,7 @@ The picture is the globally placed and repaired block of the run [Fifth placemen
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, model, constraints and the flow stages from RTL to GDS exist. The block was rebuilt from the floorplan in run [Second routed pass](runs/second_routed_pass.rst): clock tree and global route (no overflow), then a detailed route that now reaches every SRAM pin after the route stage puts the macros' pins on the M4 tracks and off the M5 tracks. The router's initial route left 52,698 violations; its first search and repair iteration, at 12 threads, ran out of the machine's 47 GB of memory, so the stage now ends after the initial route (`DRT_ITERATIONS` = 0) and the layout will not be clean. At this commit that route is running again: there is no GDS and no whole `signoff` run yet. The RTL is frozen at commit `ae01fee`; a later RTL change needs a reason from a report, a review or a failing test. The coverage and mutant figures come from the bench of commit `27dcf03` on the frozen RTL, the bench figures from commit `e2a0f68`, the placed figures from run Fifth placement, and the clock tree and routing figures from run Second routed pass (all on RTL `ae01fee`).
+The design is **not signed off**. RTL, testbench, model, constraints and the flow stages from RTL to GDS exist. The block was rebuilt from the floorplan in run [Second routed pass](runs/second_routed_pass.rst): clock tree and global route (no overflow), then a detailed route that now reaches every SRAM pin after the route stage puts the macros' pins on the M4 tracks and off the M5 tracks. The router's initial route left 52,698 violations; its first search and repair iteration, at 12 threads, ran out of the machine's 47 GB of memory, so the stage now ends after the initial route (`DRT_ITERATIONS` = 0) and the layout will not be clean. That route, its fill and its GDS exist in the build of run Second routed pass, and the project's own checks ran on its final database (chains, hold buffers and SLVT pass; clock skew on the routed wires is 212 ps at SS against 150 ps), but no whole `signoff` run has been made on them yet. The RTL is frozen at commit `ae01fee`; a later RTL change needs a reason from a report, a review or a failing test. The coverage and mutant figures come from the bench of commit `27dcf03` on the frozen RTL, the bench figures from commit `e2a0f68`, the placed figures from run Fifth placement, and the clock tree and routing figures from run Second routed pass (all on RTL `ae01fee`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -16,12 +16,12 @@ The design is **not signed off**. RTL, testbench, model, constraints and the flo
 | Through latency | at most 9 cycles | 9 | bench `workload` |
 | Alert interval | at most 64 cycles (`GHASH_DIGIT` 16 to 64) | 51 at `GHASH_DIGIT` = 16 | bench `workload` |
 | Core clock at SS | WNS no worse than -50 ps after placement | -5.2 ps (TNS -46.1 ps) in func, capture and bist | [Fifth placement](runs/fifth_placement.rst) |
-| Size | about 50,000 placed instances (estimate) | 94,235 cells after repair, 111,205 after the clock tree | [Second routed pass](runs/second_routed_pass.rst) |
+| Size | about 50,000 placed instances (estimate) | 94,235 cells after repair, 111,205 after the clock tree, 113,099 instances in the final database | [Second routed pass](runs/second_routed_pass.rst) |
 | Starting utilization | 56% | 56.02% after global placement | [Fifth placement](runs/fifth_placement.rst) |
-| SLVT share | at most 28% of instances | 1.5% after repair | [Fourth placement](runs/fourth_placement.rst) |
-| Scan chains | 16, lengths within 1% | 16 chains of 1,244 and 1,245 flops, 5 lockup latches | [Second routed pass](runs/second_routed_pass.rst) |
-| Hold buffers | under 8% of cell area | 4.63% (11,619 buffers) after the clock tree | [Second routed pass](runs/second_routed_pass.rst) |
-| Clock tree | insertion at most 650 ps, skew at most 150 ps | SS: 433 to 564 ps, skew 131 ps; FF: 263 to 352 ps, skew 89 ps (estimated wires, after the clock tree stage); not yet read on the routed wires | [Second routed pass](runs/second_routed_pass.rst) |
+| SLVT share | at most 28% of instances | 2.8% (3,118 of 113,099) in the final database | [Second routed pass](runs/second_routed_pass.rst) |
+| Scan chains | 16, lengths within 1% | 16 chains of 1,244 and 1,245 flops, 5 lockup latches; the chain check passes on the final database | [Second routed pass](runs/second_routed_pass.rst) |
+| Hold buffers | under 8% of cell area | 4.54% (11,619 buffers) in the final database | [Second routed pass](runs/second_routed_pass.rst) |
+| Clock tree | insertion at most 650 ps, skew at most 150 ps | routed wires: SS 412 to 624 ps, skew 212 ps; FF 252 to 408 ps, skew 157 ps (skew not met at either) | [Second routed pass](runs/second_routed_pass.rst) |
 | Setup after the clock tree | closed at SS | -107 ps (TNS -5.4 ns) after global route | [Second routed pass](runs/second_routed_pass.rst) |
 | Hold after the clock tree | closed at SS and FF | -59 ps (estimated wires), -97 ps with global-route wires | [Second routed pass](runs/second_routed_pass.rst) |
 | Global route | no overflow | no overflow (31.5% of tracks) | [Second routed pass](runs/second_routed_pass.rst) |
@@ -30,7 +30,7 @@ The design is **not signed off**. RTL, testbench, model, constraints and the flo
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 15 of 20 (`--seed 2`: 28 and 18, `--seed 3`: 30 and 18) | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 99.6% and 97.7% | `signoff run --only coverage` |
 
-What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass, constraints for the four modes, placed timing within the target, scan chain stitching, the clock tree and global routing stages, and pin access to every SRAM pin in detailed routing. On the clock-tree database of run First routed pass, `signoff run --only equiv,structure,crossings` passes. What is open: a clean detailed route (52,698 violations after the router's initial route, their cause not yet read, and its repair iterations need more memory than 12 threads leave), the setup and hold misses after the tree, the ECO stage, which has not run, the GDS, the whole sign-off run, the drop analysis, the final-netlist simulations, the clock tree figures on routed wires, and the items in `signoff/pending`.
+What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass, constraints for the four modes, placed timing within the target, scan chain stitching, the clock tree and global routing stages, and pin access to every SRAM pin in detailed routing. On the clock-tree database of run First routed pass, `signoff run --only equiv,structure,crossings` passes. What is open: a clean detailed route (52,698 violations after the router's initial route, in the logic between the macro rows, and its repair iterations need more memory than 12 threads leave), the setup and hold misses after the tree, the ECO stage, which has not run, the whole sign-off run on the GDS, the drop analysis, the final-netlist simulations, the clock skew on routed wires, and the items in `signoff/pending`.
 
 ## Using the repository
 
