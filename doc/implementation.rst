@@ -145,9 +145,10 @@ repair iteration had reached 20% after 16 minutes in one attempt; in the
 next, at 12 threads, it grew to 46.2 GB at 40% and the kernel ended it for
 want of memory (the machine has 47 GB). A longer route needs fewer threads
 or a cause found for the violations first. The default gives a routed block
-whose violations the sign-off run reports; it is not a clean route, and the
-cause of the violations (congestion in the macro channels and on M2, or the
-SRAM pin accesses) has not been read from the router's violation report yet.
+whose violations the sign-off run reports; it is not a clean route. The
+violation report of run Second routed pass places the violations in the
+logic between the macro rows, mostly end-of-line, spacing and short
+violations on M2 to M4, and not at the SRAM pins.
 
 The ECO stage extracts the routed block, repairs the setup and hold misses
 that remain, legalizes only the new and resized cells, removes the wires of
