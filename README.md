@@ -12,7 +12,7 @@ The second picture is the filled final layout of run [Second routed pass](runs/s
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, model, constraints and the flow stages from RTL to GDS exist. The block was rebuilt from the floorplan in run [Second routed pass](runs/second_routed_pass.rst): clock tree and global route (no overflow), then a detailed route that now reaches every SRAM pin after the route stage puts the macros' pins on the M4 tracks and off the M5 tracks. The router's initial route left 52,698 violations; its first search and repair iteration, at 12 threads, ran out of the machine's 47 GB of memory, so the stage now ends after the initial route (`DRT_ITERATIONS` = 0) and the layout will not be clean. That route, its fill and its GDS exist in the build of run Second routed pass, and the project's own checks ran on its final database (chains, hold buffers and SLVT pass; clock skew on the routed wires is 212 ps at SS against 150 ps), but no whole `signoff` run has been made on them yet. The RTL is frozen at commit `ae01fee`; a later RTL change needs a reason from a report, a review or a failing test. The coverage and mutant figures come from the bench of commit `27dcf03` on the frozen RTL, the bench figures from commit `e2a0f68`, the placed figures from run Fifth placement, and the clock tree and routing figures from run Second routed pass (all on RTL `ae01fee`).
+The design is **not signed off**. RTL, testbench, model, constraints and the flow stages from RTL to GDS exist. The block was rebuilt from the floorplan in run [Second routed pass](runs/second_routed_pass.rst): clock tree and global route (no overflow), then a detailed route that now reaches every SRAM pin after the route stage puts the macros' pins on the M4 tracks and off the M5 tracks. The router's initial route left 52,698 violations; its first search and repair iteration, at 12 threads, ran out of the machine's 47 GB of memory, so the stage now ends after the initial route (`DRT_ITERATIONS` = 0) and the layout will not be clean. That route, its fill and its GDS exist in the build of run Second routed pass, and the project's own checks ran on its final database (chains, hold buffers and SLVT pass; clock skew on the routed wires is 212 ps at SS against 150 ps), but no whole `signoff` run has been made on them yet. The RTL is frozen at commit `ae01fee`; a later RTL change needs a reason from a report, a review or a failing test. The coverage and mutant figures come from the bench of commit `27dcf03` on the frozen RTL, the bench figures from commit `e2a0f68`, the placed figures from run Fifth placement, and the clock tree, routing and final-database figures from run Second routed pass, made with the flow of commit `14883c6` and checked with the own checks of commit `9cab8d3` (all on RTL `ae01fee`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
