@@ -69,7 +69,7 @@ opt_clean -purge
 # Tie constants and split buses
 setundef -zero
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
-splitnets -ports
+splitnets
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 

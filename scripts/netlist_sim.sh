@@ -55,8 +55,8 @@ build_cells() {
     } > "$library.tmp" && mv "$library.tmp" "$library"
 }
 
-# Rename the netlist's top and wrap it with the RTL's vector ports, since
-# the flow splits every bus port into bits
+# Rename the netlist's top and wrap it with the RTL's vector ports; a
+# netlist whose bus ports are split into bits is wrapped the same way
 build_netlist() {
     local source=$1
     local target=$2
