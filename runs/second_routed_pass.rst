@@ -113,8 +113,48 @@ itself. It now follows the buffers (with a new bad input that it fails), and
 on the final database it passes: 16 chains of 1,244 and 1,245 flops, 5 lockup
 latches, all 19,919 scan flops on a chain.
 
+Final-netlist simulations
+-------------------------
+
+``make final-sims`` on the final netlist of the sixth attempt passed all four
+simulations: the shift through all 16 chains (1,497 cycles, 96 or 97 bits
+compared on each chain, no mismatch), BIST on good memories (23,710 cycles)
+and with a stuck bit that it named as macro 5, address 200 (15,910 cycles),
+the key clear (1,970 key flops read zero at each of the three points, 3,196
+cycles), and the four-state reset (1,179 cycles, no unknown control output).
+
+Sign-off run
+------------
+
+``signoff run signoff/grossular_tai.toml -j 10 --record`` ran whole on the
+GDS and the final database of the sixth attempt, with the configuration of
+commit ``23f7241``, and ended in SIGNOFF FAIL after 92 minutes. Its figures
+are in ``runs/signoff.csv``, which ``--record`` writes. Checks that passed:
+lock, design, bench, coverage, mutants, size, equiv, rtl, structure,
+placement, macros, grid, corners, parasitics, sdc, constrained, exceptions
+and goals. Checks that failed::
+
+    gatesim     the synth netlist lacks the RTL's ports in_tdata, in_tkeep, in_tuser, out_tdata, out_tkeep and 14 more
+    power, ir   the final netlist lacks the RTL's ports (as gatesim)
+    crossings   other/u_csr_sync.*: matches no crossing that an earlier entry has not taken
+    routing     4 of 45 items; 6,141 shorts; end-of-line keep-out 11,832 on M2; shorts 3,745 on M2
+    lvs         2,959 shorts in the traced layout
+    drc         3 of 23 items in the 124 windows drawn; M4 may not bend 577, M4 spacing 518 and 398
+    slack       setup/func/SS -111.7 ps (384 endpoints); hold/func/FF -101.2 ps (2,805 endpoints);
+                hold/shift/SS -322.5 ps (807 endpoints); output_hold/shift/SS -199.7 ps at scan_out[9];
+                output_setup/func/SS -3.1 ps at vrd_ready
+    clocks      port_skew/func/FF/clk 70.2 ps (at most 50); slew/func/TT 167.6 ps at u_context.hkey_q[81]_reg/CLK (at most 60)
+    electrical  slew/func/SS 715 pins over 320 ps; capacitance 3 pins over 23.04 fF
+
+The worst shift-mode hold paths run from ring_clk registers of
+``u_csr_sync`` into clk registers: in shift both clocks are the tester's scan
+clock and are timed together, and the ring clock reaches its registers at
+about 90 ps, the core clock at about 500 ps. No stage repairs hold with the
+shift constraints. The gate simulation, power and drop checks could not run,
+because synthesis had split every bus port into bits; synthesis keeps the
+vector ports from commit ``ac3f66f`` on.
+
 Not checked
 -----------
 
-No search and repair iteration, ECO, final-netlist simulation, hand-off view
-or whole sign-off run was made on this pass.
+No search and repair iteration, ECO or hand-off view was made on this pass.

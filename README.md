@@ -12,7 +12,7 @@ The second picture is the filled final layout of run [Second routed pass](runs/s
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, model, constraints and the flow stages from RTL to GDS exist. The block was rebuilt from the floorplan in run [Second routed pass](runs/second_routed_pass.rst): clock tree and global route (no overflow), then a detailed route that now reaches every SRAM pin after the route stage puts the macros' pins on the M4 tracks and off the M5 tracks. The router's initial route left 52,698 violations; its first search and repair iteration, at 12 threads, ran out of the machine's 47 GB of memory, so the stage now ends after the initial route (`DRT_ITERATIONS` = 0) and the layout will not be clean. That route, its fill and its GDS exist in the build of run Second routed pass, and the project's own checks ran on its final database (chains, hold buffers and SLVT pass; clock skew on the routed wires is 212 ps at SS against 150 ps), but no whole `signoff` run has been made on them yet. The RTL is frozen at commit `ae01fee`; a later RTL change needs a reason from a report, a review or a failing test. The coverage and mutant figures come from the bench of commit `27dcf03` on the frozen RTL, the bench figures from commit `e2a0f68`, the placed figures from run Fifth placement, and the clock tree, routing and final-database figures from run Second routed pass, made with the flow of commit `14883c6` and checked with the own checks of commit `9cab8d3` (all on RTL `ae01fee`).
+The design is **not signed off**. RTL, testbench, model, constraints and the flow stages from RTL to GDS exist. The block was rebuilt from the floorplan in run [Second routed pass](runs/second_routed_pass.rst): clock tree and global route (no overflow), then a detailed route that now reaches every SRAM pin after the route stage puts the macros' pins on the M4 tracks and off the M5 tracks. The router's initial route left 52,698 violations; its first search and repair iteration, at 12 threads, ran out of the machine's 47 GB of memory, so the stage now ends after the initial route (`DRT_ITERATIONS` = 0) and the layout will not be clean. That route, its fill and its GDS exist in the build of run Second routed pass. The project's own checks ran on its final database (chains, hold buffers and SLVT pass; clock skew on the routed wires is 212 ps at SS against 150 ps), the four final-netlist simulations pass on its netlist, and one whole `signoff` run was made on it (SIGNOFF FAIL, figures in `runs/signoff.csv`): gatesim, power and ir could not run because synthesis split the bus ports (fixed in commit `ac3f66f`), and crossings, routing, lvs, drc, slack, clocks and electrical failed; each miss stands in `signoff/pending`. The RTL is frozen at commit `ae01fee`; a later RTL change needs a reason from a report, a review or a failing test. The coverage and mutant figures come from the bench of commit `27dcf03` on the frozen RTL, the bench figures from commit `e2a0f68`, the placed figures from run Fifth placement, and the clock tree, routing and final-database figures from run Second routed pass, made with the flow of commit `14883c6` and checked with the own checks of commit `9cab8d3` (all on RTL `ae01fee`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -30,11 +30,11 @@ The design is **not signed off**. RTL, testbench, model, constraints and the flo
 | Hold after the clock tree | closed at SS and FF | -59 ps (estimated wires), -97 ps with global-route wires | [Second routed pass](runs/second_routed_pass.rst) |
 | Global route | no overflow | no overflow (31.5% of tracks) | [Second routed pass](runs/second_routed_pass.rst) |
 | Detailed route | no violation | every SRAM pin reached; the initial route left 52,698 violations, which the stage now leaves in place | [Second routed pass](runs/second_routed_pass.rst) |
-| Static IR drop | 2.4% per rail at peak load | not yet run (needs the routed layout) |  |
+| Static IR drop | 2.4% per rail at peak load | not read: the drop check could not run on the split bus ports of the final netlist | [Second routed pass](runs/second_routed_pass.rst) |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 15 of 20 (`--seed 2`: 28 and 18, `--seed 3`: 30 and 18) | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 99.6% and 97.7% | `signoff run --only coverage` |
 
-What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass, constraints for the four modes, placed timing within the target, scan chain stitching, the clock tree and global routing stages, and pin access to every SRAM pin in detailed routing. On the clock-tree database of run First routed pass, `signoff run --only equiv,structure,crossings` passes. What is open: a clean detailed route (52,698 violations after the router's initial route, in the logic between the macro rows, and its repair iterations need more memory than 12 threads leave), the setup and hold misses after the tree, the ECO stage, which has not run, the whole sign-off run on the GDS, the drop analysis, the final-netlist simulations, the clock skew on routed wires, and the items in `signoff/pending`.
+What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass, constraints for the four modes, placed timing within the target, scan chain stitching, the clock tree and global routing stages, and pin access to every SRAM pin in detailed routing. On the clock-tree database of run First routed pass, `signoff run --only equiv,structure,crossings` passes. What is open: a clean detailed route (52,698 violations after the router's initial route, in the logic between the macro rows, and its repair iterations need more memory than 12 threads leave), the setup and hold misses after the tree (and hold in shift between the two clocks), the ECO stage, which has not run, the drop analysis, the clock skew on routed wires, and the items in `signoff/pending`.
 
 ## Using the repository
 
