@@ -23,7 +23,7 @@ KEY := scripts/stage_key.sh
 RUN := scripts/run_stage.sh
 
 .PHONY: synth floorplan pdn place repair stitch timing picture ci-flow check-tests FORCE
-.PHONY: cts grt route eco final gds final-checks final-sims signoff views layout-picture
+.PHONY: cts grt hold route eco final gds final-checks final-sims signoff views layout-picture
 .PHONY: ci unit model cases netlist-sims
 
 synth: $(BUILD_DIR)/synth.v
@@ -89,6 +89,7 @@ $(BUILD_DIR)/stitch.odb: $(BUILD_DIR)/stitch.key
 # route, then fill and the final views
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
+hold: $(BUILD_DIR)/hold.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
@@ -106,7 +107,13 @@ $(BUILD_DIR)/grt.key: $(BUILD_DIR)/cts.odb FORCE
 $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.key
 	@$(RUN) grt $(OPENROAD) flow/grt.tcl
 
-$(BUILD_DIR)/route.key: $(BUILD_DIR)/grt.odb FORCE
+$(BUILD_DIR)/hold.key: $(BUILD_DIR)/grt.odb FORCE
+	@$(KEY) $@ flow/hold.tcl flow/clock_rules.tcl flow/platform.tcl $(SDC_FILES) $<
+
+$(BUILD_DIR)/hold.odb: $(BUILD_DIR)/hold.key
+	@$(RUN) hold $(OPENROAD) flow/hold.tcl
+
+$(BUILD_DIR)/route.key: $(BUILD_DIR)/hold.odb FORCE
 	@$(KEY) $@ flow/drt.tcl flow/macro_pin_clearance.tcl flow/platform.tcl $< DRT_ITERATIONS=$(DRT_ITERATIONS)
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.key

@@ -14,8 +14,9 @@ Stages
 ===========  =====================  =================================================
 Target       Database               What it does
 ===========  =====================  =================================================
-synth        ``synth.v``            Yosys synthesis, flop names kept, clock gates
-                                    instantiated, own don't-use list
+synth        ``synth.v``            Yosys synthesis, flop names and vector ports
+                                    kept, clock gates instantiated, own don't-use
+                                    list
 floorplan    ``floorplan.odb``      core at 56% utilization and 1.6:1, macros placed
                                     by name, halos, soft blockages, pins by edge
 pdn          ``pdn.odb``            rails, M5 and M6 straps, M8 and M9 bump straps
@@ -27,7 +28,8 @@ stitch       ``stitch.odb``         16 chains by placement, lockup latches, chai
                                     file ``chains.txt``
 repair       ``repair.odb``         electrical and setup repair at SS and FF
 cts          ``cts.odb``            clock tree, setup repair, hold repair
-grt          ``grt.odb``            global route, repair against its parasitics
+grt          ``grt.odb``            global route, setup repair against its parasitics
+hold         ``hold.odb``           hold repair against the global routes' parasitics
 route        ``route.odb``          detailed route on M2 to M7
 eco          ``eco.odb``            timing ECO on the extracted routed block
 final        ``final.odb``          fill, final DEF and netlist
@@ -132,9 +134,15 @@ router. It runs with congestion allowed, so that a congested block still
 reaches the detailed router, and the final congestion report in the stage's
 log gives the overflow that the runs record. ``build/flow/reports`` keeps the
 congestion map. The stage repairs setup against the global routes'
-parasitics but leaves hold to the clock tree stage and the ECO, because hold
-repair with global-route parasitics ran over 40 minutes on the block without
-finishing.
+parasitics. Hold is repaired in a stage of its own, ``hold``, which reads the
+global-routed database, repairs hold at SS and FF against the global routes'
+parasitics with ``scan_en`` free and the HB delay cells allowed, legalizes
+and routes the changed nets again incrementally. It takes about 35 minutes at
+4 threads; in run Third routed pass it inserted 7,741 buffers and took hold
+from -97.2 ps to -14.1 ps, for setup -107.3 ps to -111.6 ps. An earlier
+attempt at the same repair inside the global route stage had run over 40
+minutes without finishing, which is why it is a stage that can be restarted
+on its own.
 
 The detailed router ends after its iteration numbered ``DRT_ITERATIONS``
 (its ``-droute_end_iter``, counted from 0), a make variable that is part of

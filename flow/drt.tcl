@@ -5,7 +5,7 @@ source flow/macro_pin_clearance.tcl
 set build $::env(BUILD_DIR)
 
 read_views slow
-read_db $build/grt.odb
+read_db $build/hold.odb
 if {![grt::have_routes]} {
     error "the database holds no global routes"
 }
