@@ -283,6 +283,16 @@ The testbench cannot see whether the key flops read zero after test-mode
 entry. It checks only the key-clear flag, ``ctx_ready`` and ``scan_out``, and
 the scan shift simulation on the final netlist covers the flops. ``scan_out``
 is not compared in test mode, because the chains exist only in the netlist.
+For the same reason the testbench keeps ``scan_en`` low whenever the key
+clear may have qualified it: sign-off's gate simulation of the final netlist
+in run Third routed pass failed ``ring_tap_bist`` from every start, because
+the testbench held ``scan_en`` high for 40 cycles after a core reset in test
+mode. The key clear ends a few cycles after the reset, so the netlist's
+chains shifted for the rest of that time, and the shifted state sent an
+egress beat with a wrong ``out_tkeep``, which the RTL, without chains, cannot
+do. ``scan_en`` now falls with the reset's release, and the reset itself,
+with ``scan_en`` high, is still checked; with that, ``signoff run --only
+bench,gatesim`` passes every run on both netlists from every start.
 The order of requests that meet in one cycle on one slot at two ports (a
 verdict and an install) is not driven, because the testbench cannot make both
 handshakes fall in one cycle. A write against a counter increment in one cycle

@@ -1224,9 +1224,12 @@ module grossular_tai_tb;
         mismatch($sformatf("core reset in test mode: scan_out %h, ctx_ready %b", scan_out, ctx_ready));
       end
     end
+    // scan_en falls with the reset's release: the key clear then runs for a
+    // few cycles and qualifies scan_en again, and a netlist with chains would
+    // shift from there on, which the RTL does not model
     rst_n = 1'b1;
-    repeat (40) @(negedge clk);
     scan_en = 1'b0;
+    repeat (40) @(negedge clk);
     tap_bist_status(status);
     if (!status[14]) begin
       mismatch($sformatf("key-clear flag not set again after a core reset in test mode (status %h)", status));
