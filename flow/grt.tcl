@@ -35,9 +35,8 @@ global_route -allow_congestion -congestion_iterations 30 \
     -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # Repair setup against the global routes' parasitics, then route what moved.
-# Hold is left to the clock tree stage and to the ECO on the extracted routed
-# block: its repair with global-route parasitics ran over 40 minutes on the
-# block without finishing.
+# Hold is repaired against the same parasitics in the hold stage that
+# follows (flow/hold.tcl), which can be restarted on its own.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
