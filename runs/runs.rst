@@ -14,9 +14,10 @@ Run                            Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DR
 `Second route attempt`_        grt     -116.4    -3,909      -202   0         stopped  n/a
 `Second routed pass`_          grt     -107.3    -5,353      -97.2  0         52,698   18,291
 `Clock gate bisection trial`_  grt     -125.9    -8,110      -117   0         n/a      18,628
+`Third routed pass`_           hold    -111.6    -5,419      -14.1  n/a       65,852   19,224
 =============================  ======  ========  ==========  =====  ========  =======  ==========
 
-Hold is the worst hold slack in ps, and DRC the router's count or the reason it has none.
+Hold is the worst hold slack in ps, and DRC the router's count or the reason it has none. The hold stage's incremental route prints no overflow figure, so run Third routed pass has none (its global route before the hold stage had no overflow).
 
 .. _First placement: first_placement.rst
 .. _Second placement: second_placement.rst
@@ -28,3 +29,4 @@ Hold is the worst hold slack in ps, and DRC the router's count or the reason it 
 .. _Second route attempt: second_route_attempt.rst
 .. _Second routed pass: second_routed_pass.rst
 .. _Clock gate bisection trial: clock_gate_bisection.rst
+.. _Third routed pass: third_routed_pass.rst
