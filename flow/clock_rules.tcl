@@ -29,6 +29,9 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_margin 5
 set hold_buffer_percent 20
 
+# Setup margin of the ECO stage's repair on the routed block, in ps
+set eco_setup_margin 10
+
 # The clock pins of every macro, all on one net before the tree is built
 proc macro_clock_iterms {block} {
     set found {}

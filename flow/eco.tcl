@@ -29,11 +29,23 @@ pin_access
 global_route -allow_congestion
 global_route -start_incremental
 
+# Give the repairs a source of parasitics for the nets that they create or
+# change, then put the extracted wires back on every other net. Without a
+# source OpenROAD times a new net with no wire at all (EST-0027): in run
+# Leaf-ordered chains pass a clone that the ECO placed 30 um from its driver
+# read met and came out at -49.4 ps, and 35 pins of new wire buffers broke the
+# slew limit after the new route.
+estimate_parasitics -global_routing
+read_spef -corner slow $build/eco_before.spef
+read_spef -corner fast $build/eco_before.spef
+slack_summary "routed, extracted again over the global routes' estimate"
+
 # Slew and capacitance, setup, then hold with the scan enable free as in the
 # earlier stages; the repairs time the extracted wires, and each new or
-# changed net its global route
+# changed net its global route. Setup is repaired to a margin, since the
+# route that follows gives every net new wires, not only the changed ones.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2

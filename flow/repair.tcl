@@ -17,6 +17,13 @@ estimate_parasitics -placement
 # clock-to-output arcs read up to 44.8 ps earlier than the block's own timing.
 buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_R
 
+# And a buffer at each input's pin: sign-off wants a buffer or pad at each
+# port that switches, and in run Leaf-ordered chains pass 248 ports met logic
+# directly (ctx_valid, in_tdata and more). buffer_ports leaves out the clocks,
+# which meet their tree's first buffer, and scan_en, held by case analysis
+# here, which the global route stage buffers.
+buffer_ports -inputs -buffer_cell BUFx4f_ASAP7_75t_R
+
 # Slew, capacitance and fanout, then setup, at both corners
 repair_design
 repair_timing -setup -repair_tns 100
