@@ -34,8 +34,10 @@ global_route -start_incremental
 # source OpenROAD times a new net with no wire at all (EST-0027): in run
 # Leaf-ordered chains pass a clone that the ECO placed 30 um from its driver
 # read met and came out at -49.4 ps, and 35 pins of new wire buffers broke the
-# slew limit after the new route.
-estimate_parasitics -global_routing
+# slew limit after the new route. The source is the placement's estimate,
+# since with the global routes as the source repair_timing crashed (signal 11)
+# in its first pass on that run's routed database.
+estimate_parasitics -placement
 read_spef -corner slow $build/eco_before.spef
 read_spef -corner fast $build/eco_before.spef
 slack_summary "routed, extracted again over the global routes' estimate"
