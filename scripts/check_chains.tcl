@@ -263,8 +263,20 @@ foreach chain $chains {
         fail "chain $chain ends on net [$net getName], the file gives $tail($chain)"
     }
 
-    # The tail must reach scan_out through the qualifying gate
+    # The tail must reach scan_out through the qualifying gate, which may
+    # stand behind the repair stage's buffers at the port
     set out_net [$ports($scan_out($chain)) getNet]
+    set walking 1
+    while {$walking} {
+        set walking 0
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && [buffer_is [[[$iterm getInst] getMaster] getName]]} {
+                set out_net [[[$iterm getInst] findITerm A] getNet]
+                set walking 1
+                break
+            }
+        }
+    }
     set reaches 0
     foreach iterm [$out_net getITerms] {
         if {[$iterm getIoType] ne "OUTPUT"} {
