@@ -27,8 +27,8 @@ place        ``place.odb``          timing- and routability-driven global placem
                                     at a target density of 0.50
 stitch       ``stitch.odb``         16 chains by placement, lockup latches, chain
                                     file ``chains.txt``
-repair       ``repair.odb``         a buffer at each output pin, electrical and
-                                    setup repair at SS and FF
+repair       ``repair.odb``         a buffer at each input and output pin,
+                                    electrical and setup repair at SS and FF
 cts          ``cts.odb``            clock tree, gates sized, chains ordered by
                                     leaf (``chains.txt`` again), setup repair,
                                     hold repair

@@ -29,11 +29,26 @@ specification*, Sizes). Signals inside the block use M1 to M7, and M8 and M9
 carry its power grid, so you must not route chip signals over a copy on M8 or
 M9.
 
-The block is fed from bumps directly above it. They sit on one 50 um grid with
-VDD and VSS alternating, and the chip's bump map must place a bump of the
-right rail on every site the block's LEF shows. The block's own limit for
-static drop at peak load is derived in *Grossular-TAI specification*. Drop in the package and in the chip's own
-grid adds to it, so the chip must budget its share on top of the block's.
+Power and bumps
+---------------
+
+The block is fed from bumps directly above it, on one 50 um grid with VDD
+and VSS alternating along each row and column, 12 bumps a rail. The chip's
+bump map must place a bump of the right rail on every site below (die
+coordinates of the bump centres, in um). Each bump lands on a 16 um pad over
+two whole M9 straps of its own rail.
+
+======  ============================================================
+Rail    Bump centres (x, y)
+======  ============================================================
+VDD     (25, 25), (125, 25), (225, 25), (75, 75), (175, 75), (275, 75),
+        (25, 125), (125, 125), (225, 125), (75, 175), (175, 175), (275, 175)
+VSS     (75, 25), (175, 25), (275, 25), (25, 75), (125, 75), (225, 75),
+        (75, 125), (175, 125), (275, 125), (25, 175), (125, 175), (225, 175)
+======  ============================================================
+
+The static drop limit is 3% per rail at 1.25 times peak load, shared between
+the block, the chip's grid and the package, since their drops add. XXXDROP
 
 Node ids and the ring
 ---------------------
@@ -59,10 +74,34 @@ crossing inside the block is synchronized. In scan shift, ``clk`` and
 ``ring_clk`` both run at 100 MHz, and capture and BIST run at the functional
 frequencies.
 
+The clock of each port reaches the registers through the block's own tree.
+Its insertion delay on the final layout, from the port to the registers'
+clock pins on extracted wires, is given below for the chip's own balancing.
+The SRAM clock pins hang earlier on purpose, within 100 ps before their
+clock's register mean (*Grossular-TAI specification*, Clocks and modes).
+
+XXXLATENCY
+
 Each reset may be asserted at any time, and its release is synchronized inside
-the block. The clock of each domain must run for the whole minimum reset
-length given in *Grossular-TAI specification*, because every flop outside the
-synchronizers resets synchronously. After a core reset:
+the block. The clock of each domain must run for the whole minimum length
+below, because every flop outside the synchronizers resets synchronously.
+
+==============  ===================  =============================================
+Reset           Minimum length       What it clears
+==============  ===================  =============================================
+``rst_n``       32 ``clk`` cycles    the core: every segment, install and verdict
+                                     in flight, the slot flags, the registers and
+                                     the key-clear flag
+``ring_rst_n``  4 ``ring_clk``       the ring node and the ring side of the
+                cycles               register crossing; an outstanding request is
+                                     lost without a response
+``tap_trst_n``  2 ``tap_tck``        the TAP, which goes to Test-Logic-Reset, and
+                cycles               TEST_CTRL; a fall of test mode or BIST select
+                                     then holds the core in reset for 32 ``clk``
+                                     cycles
+==============  ===================  =============================================
+
+After a core reset:
 
 * the first beat accepted on ``in_`` starts a segment, so the upstream
   classifier must restart at a packet boundary, which is easiest when it is

@@ -22,29 +22,24 @@ foreach inst [$block getInsts] {
     set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Route globally afresh before the repair. The global routes that OpenROAD
-# rebuilds from the guides stored in a routed database can miss a pin of a
-# net, and the repair's rebuffering then stops on it (RSZ-0074).
-pin_access
-global_route -allow_congestion
-global_route -start_incremental
-
 # Give the repairs a source of parasitics for the nets that they create or
 # change, then put the extracted wires back on every other net. Without a
 # source OpenROAD times a new net with no wire at all (EST-0027): in run
 # Leaf-ordered chains pass a clone that the ECO placed 30 um from its driver
 # read met and came out at -49.4 ps, and 35 pins of new wire buffers broke the
-# slew limit after the new route. The source is the placement's estimate,
-# since with the global routes as the source repair_timing crashed (signal 11)
-# in its first pass on that run's routed database.
+# slew limit after the new route. The source is the placement's estimate.
+# With the global routes as the source, repair_timing crashed (signal 11) in
+# its first pass on that run's routed database, and with the placement's
+# estimate inside an incremental global route it stopped on GRT-0703, so the
+# block is routed globally only after the repair.
 estimate_parasitics -placement
 read_spef -corner slow $build/eco_before.spef
 read_spef -corner fast $build/eco_before.spef
-slack_summary "routed, extracted again over the global routes' estimate"
+slack_summary "routed, extracted again over the placement's estimate"
 
 # Slew and capacitance, setup, then hold with the scan enable free as in the
 # earlier stages; the repairs time the extracted wires, and each new or
-# changed net its global route. Setup is repaired to a margin, since the
+# changed net on the placement's estimate. Setup is repaired to a margin, since the
 # route that follows gives every net new wires, not only the changed ones.
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
@@ -104,7 +99,12 @@ dict for {name net} $touched {
 }
 puts "ECO: $changed cells new or changed, [dict size $touched] nets rerouted"
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+# Route the whole block globally again for the detailed route session, which
+# routes every signal net from these global routes
+pin_access
+global_route -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $build/reports/congestion_eco.rpt
 
 # The detailed route and the extraction follow in sessions of their own
 # (flow/eco_route.tcl, flow/eco_check.tcl): in one session with this one's
