@@ -275,25 +275,37 @@ iteration, 48 minutes in all at 12 threads, peaking at 44.05 GB. The route
 stage runs with nothing beside it: its iterations leave 3.5 to 4 GB of the
 machine's memory free.
 
-The ECO stage extracts the routed block, repairs the setup and hold misses
-that remain, legalizes only the new and resized cells (a cell is kept in
-place only when its place and master are unchanged), removes the wires of
-every net on a changed cell and routes them again: globally in the repair
-session, which writes ``eco_groute.odb``, and in detail in a session of its
-own at the route stage's thread count, after which a third session extracts
-the result and prints its slacks. The detailed route session destroys every
-signal wire and routes the block again from the global routes, as the route
-stage does. Routing only the changed nets inside the routed block outgrew
-the machine in run Leaf-ordered chains pass: 49 GB in the repair's session,
-and alone 41.5 GB at 20% of the first pass at 12 threads (20.8 GB at 10% at
-6 threads), where the route stage needs 26.8 GB, before the kernel stopped
-it. The route from the guides took about 52 minutes and reached no
-violation after 8 iterations (peak 44.2 GB), and the ECO took hold from
--9.5 to +3.1 ps and the slew misses from 386 to 35 pins, while setup stayed
-at -49.4 ps: the repair had met setup on the first route's wires, and the
-new route gives other wires. With nothing to repair the stage passes the
-routed database on unchanged. ``make final`` takes the ECO stage's database;
-``SKIP_ECO=1`` fills and streams the routed database without it.
+The ECO stage extracts the routed block and repairs slew, capacitance,
+setup and hold on the extracted wires. The nets that the repair creates or
+changes are timed on the placement's estimate, and setup is repaired to a
+margin of 10 ps, because the route that follows gives every net new wires.
+Only the new and resized cells are legalized (a cell is kept in place only
+when its place and master are unchanged). The repair session then routes the
+whole block globally and writes ``eco_groute.odb``. A second session, at the
+route stage's thread count, destroys every signal wire and routes the block
+again in detail from those global routes, as the route stage does, and a
+third session extracts the result and prints its slacks.
+
+Each of these choices replaced one that failed on this block:
+
+* Routing only the changed nets inside the routed block outgrew the machine
+  in run Leaf-ordered chains pass: 49 GB in the repair's session, and alone
+  41.5 GB at 20% of the first pass at 12 threads (20.8 GB at 10% at 6
+  threads), where the route stage needs 26.8 GB, before the kernel stopped
+  it.
+* With no source of estimates OpenROAD times a new net with no wire at all
+  (EST-0027). In run Leaf-ordered chains pass the repair met setup at
+  +0.14 ps, and after the new route a clone that it had placed 30 um from its
+  driver gave -49.4 ps, and 35 pins of its new wire buffers broke the slew
+  limit.
+* With the global routes as the source, ``repair_timing`` crashed (signal 11)
+  in its first pass on the routed database of run Leaf-ordered chains pass.
+  With the placement's estimate inside an incremental global route it
+  stopped on GRT-0703 in the first ECO attempt of run Buffered ports pass.
+
+With nothing to repair the stage passes the routed database on unchanged.
+``make final`` takes the ECO stage's database; ``SKIP_ECO=1`` fills and
+streams the routed database without it.
 
 Hand-off views
 --------------
