@@ -167,11 +167,25 @@ foreach chain $chains {
         }
     }
 
-    # The last link reaches scan_out through the gate with the qualified enable
+    # The last link reaches scan_out through the gate with the qualified
+    # enable, behind the repair stage's buffers at the port
     set gate ""
-    foreach iterm [[$out_port getNet] getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            set gate [$iterm getInst]
+    set port_net [$out_port getNet]
+    while {$gate eq ""} {
+        set driver ""
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set driver_master [[$driver getMaster] getName]
+        if {[string match BUF* $driver_master] || [string match HB* $driver_master]} {
+            set port_net [[$driver findITerm A] getNet]
+        } else {
+            set gate $driver
         }
     }
     if {$gate eq ""} {
