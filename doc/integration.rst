@@ -48,7 +48,13 @@ VSS     (75, 25), (175, 25), (275, 25), (25, 75), (125, 75), (225, 75),
 ======  ============================================================
 
 The static drop limit is 3% per rail at 1.25 times peak load, shared between
-the block, the chip's grid and the package, since their drops add. XXXDROP
+the block, the chip's grid and the package, since their drops add. The block's own static drop at peak
+load (111.4 mW) is 1.44% on VDD and 1.04% on VSS, from sign-off's drop
+analysis of run Leaf-ordered chains pass, fed at the bump sites above. At
+1.25 times peak load that is 1.80% and 1.30% of the 3%, which leaves 1.20%
+on VDD and 1.70% on VSS for the chip's grid and the package. Run Buffered
+ports pass gives the grid's via stacks four cut rows instead of six, which
+OpenROAD's estimate puts 0.18 to 0.23 points higher.
 
 Node ids and the ring
 ---------------------
@@ -198,8 +204,8 @@ Note the following about the arcs:
   out the capacitance of the wire from that driver to the pin and the wire's
   resistance in front of the load, so where a driver sits far from its pin
   the model reads early. The flow therefore puts a buffer at each output pin
-  in its repair stage (since run Leaf-ordered chains pass; not yet built
-  into views).
+  in its repair stage, and the views of run Buffered ports pass are the
+  first built with them.
 * The models list ``VDD`` and ``VSS`` as plain inputs without arcs. Connect
   them as the block's supplies.
 * The macros have a typical-corner Liberty view only, so the timing of paths
