@@ -183,14 +183,14 @@ and add no shift cycle.
 Chains    Flops      ``ring_clk``     Lockup latch                    Output
                      flops
 ========  =========  ===============  ==============================  ========
-0 to 7    1,245      0                none                            inverted
-8 to 11   1,245      23 to 87,        one, ``clk`` to ``ring_clk``    inverted
+0 to 5    1,245      0                none                            inverted
+6 to 11   1,245      26 to 62,        one, ``clk`` to ``ring_clk``    inverted
                      at the tail
 12 to 14  1,245      0                none                            inverted
 15        1,244      0                none                            true
 ========  =========  ===============  ==============================  ========
 
-These chains are those of the final database of run Paired north row pass.
+These chains are those of the final database of run Buffered ports pass.
 The chains are stitched by place and ordered again by clock leaf once the
 tree is built, so another placement or tree changes which chains cross to
 ``ring_clk``, may change the lengths by a few flops, and changes the order. Take the
@@ -334,7 +334,7 @@ Four-state reset   the three resets from power-up, alone and together, on
 =================  ==========================================================
 
 The counts below were printed by the simulations of the stitched netlist of
-the placement stage, and the final netlist of run Paired north row pass gave
+the placement stage, and the final netlist of run Buffered ports pass gave
 the same counts. ``clk``
 runs at 100 MHz in the scan shift simulation and at 1.0 GHz in the BIST
 simulation. The key clear simulation runs it at 1.0 GHz for traffic and
