@@ -39,13 +39,13 @@ slack_summary "routed, extracted again over the placement's estimate"
 
 # Slew and capacitance, setup, then hold with the scan enable free as in the
 # earlier stages; the repairs time the extracted wires, and each new or
-# changed net on the placement's estimate. Setup is repaired to a margin, since the
-# route that follows gives every net new wires, not only the changed ones.
-repair_design
+# changed net on the placement's estimate. Each is repaired to a margin, since
+# the route that follows gives every net new wires, not only the changed ones.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_cells
 
