@@ -303,13 +303,20 @@ def read_model(path, load):
                         raise ValueError(f"{path}: unknown table {table.kind} in {where}")
                     arcs[(check, name, clock, EDGES[edge], rf)] = table_value(table, templates, load, path, where)
             elif kind in ("rising_edge", "falling_edge"):
+                # A timer loads an output pin with the pin's own capacitance,
+                # which the model gives as the block's wire to that pin, on
+                # top of the load outside: the table is read at their sum
+                capacitance = pin.attributes.get("capacitance")
+                if capacitance is None:
+                    raise ValueError(f"{path}: output pin {name} has no capacitance")
+                pin_load = load + numbers([capacitance], path, where)[0]
                 for table in timing.groups:
                     rf = {"cell_rise": "rise", "cell_fall": "fall"}.get(table.kind)
                     if rf is None:
                         if table.kind not in ("rise_transition", "fall_transition"):
                             raise ValueError(f"{path}: unknown table {table.kind} in {where}")
                         continue
-                    arcs[("clock_to_output", name, clock, EDGES[kind[:-5]], rf)] = table_value(table, templates, load, path, where)
+                    arcs[("clock_to_output", name, clock, EDGES[kind[:-5]], rf)] = table_value(table, templates, pin_load, path, where)
             else:
                 raise ValueError(f"{path}: arc type {kind} of pin {name} is not one the check reads")
     return pins, arcs
