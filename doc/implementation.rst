@@ -277,14 +277,41 @@ machine's memory free.
 
 The ECO stage extracts the routed block and repairs slew, capacitance,
 setup and hold on the extracted wires. The nets that the repair creates or
-changes are timed on the placement's estimate, and setup is repaired to a
-margin of 10 ps, because the route that follows gives every net new wires.
+changes are timed on the placement's estimate, and each repair works to a
+margin, because the route that follows gives every net new wires: setup to
+30 ps, hold to 8 ps, slew and capacitance to 20% under their limits. In run
+Buffered ports pass, with a setup margin of 10 ps and the flow's hold margin
+of 5 ps, the repair met +10.1 ps of setup, +5.0 ps of hold and no slew miss
+on its own view, and the new route then read -14.2 ps, -2.0 ps and 32 pins
+over the slew limit (worst 364.4 ps, 14% over). A hold margin of 15 ps put
+6,921 endpoints of the routed block of run Release pass under it, and the
+repair stopped at its cap of new buffers (RSZ-0060, 2,324 inserted), which
+ended the stage. Should the cap be reached again, the buffers stay and the
+stage goes on with the misses that are left.
 Only the new and resized cells are legalized (a cell is kept in place only
 when its place and master are unchanged). The repair session then routes the
 whole block globally and writes ``eco_groute.odb``. A second session, at the
 route stage's thread count, destroys every signal wire and routes the block
 again in detail from those global routes, as the route stage does, and a
 third session extracts the result and prints its slacks.
+
+That third session then mends what the new route left by swapping cells
+between the L, R and SL flavours of one cell (``flow/eco_vt.tcl``). The
+flavours of a cell have the same LEF but for their implant layers, so a swap
+moves no cell, keeps every wire, and leaves the extracted parasitics valid.
+Sequential cells, clock gates, hold cells and the cells of the clock network
+are left alone. In rounds, each on the extracted wires:
+
+* setup: every cell on a path that misses at SS goes one flavour faster
+  (R to L, L to SL) where hold through the cell, with the scan enable free,
+  keeps 10 ps;
+* hold, with the scan enable free: every cell on a path that misses goes
+  one flavour slower where setup through it keeps 20 ps;
+* slew: the driver of each net with a pin over the limit goes one flavour
+  faster where hold through it keeps 10 ps.
+
+The session prints the slacks after each round and writes the database
+again only if it swapped a cell.
 
 Each of these choices replaced one that failed on this block:
 

@@ -200,12 +200,19 @@ Note the following about the arcs:
 * A clock-to-output arc carries the latest arrival at the pin. Hold at the top
   therefore reads from the latest arrival, and ``make check-views`` prints how
   much earlier the earliest one comes.
-* A clock-to-output table puts the whole load at the pin's driver. It leaves
-  out the capacitance of the wire from that driver to the pin and the wire's
-  resistance in front of the load, so where a driver sits far from its pin
-  the model reads early. The flow therefore puts a buffer at each output pin
-  in its repair stage, and the views of run Buffered ports pass are the
-  first built with them.
+* A clock-to-output table is indexed by the total capacitance on the output
+  net. The model gives the block's own wire from the driver to the pin as
+  the pin's capacitance, and a timer adds it to the load outside, as
+  OpenSTA does when it times a model at a top. ``make check-views`` reads
+  each table the same way, at its 10 fF plus the pin's capacitance.
+* The flow puts a buffer at each output's pin in its repair stage, but the
+  output pins below y = 48 um lie beside the inject buffer macro
+  ``u_sram_buf1``, which leaves a strip of 12 um at the east edge, and the
+  placer puts many of their buffers past the macro or above it: on the
+  repaired database of run Release pass, 107 of the 146 output buffers
+  there stand more than 20 um from their pins (no other output's does), up
+  to 48.3 um (``out_tdata[166]``, pin at x = 308.6, y = 6.3 um, buffer at x = 260.6 um,
+  west of the macro). Those outputs carry that wire inside the block.
 * The models list ``VDD`` and ``VSS`` as plain inputs without arcs. Connect
   them as the block's supplies.
 * The macros have a typical-corner Liberty view only, so the timing of paths

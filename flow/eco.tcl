@@ -45,7 +45,14 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+# Should the repair reach its buffer cap (RSZ-0060), the buffers that it
+# inserted stay, and the stage goes on with the misses that are left
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2} message]} {
+    if {![string match *RSZ-0060* $message]} {
+        error $message
+    }
+    puts "ECO: hold repair stopped at its buffer cap: $message"
+}
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_cells
 

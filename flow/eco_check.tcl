@@ -1,7 +1,31 @@
-# ECO stage: the routed block's timing after the ECO, on extracted wires
+# ECO stage: the routed block's timing after the ECO, on extracted wires,
+# then threshold-voltage swaps for the misses that the route left
+# (flow/eco_vt.tcl), which move no cell and no wire
 
 source flow/session.tcl
 source flow/eco_common.tcl
+source flow/eco_vt.tcl
 open_session $build/eco.odb
+set block [ord::get_db_block]
 extract_both_corners $build/eco_after.spef
-slack_summary "routed, after the ECO"
+lassign [slack_summary "routed, after the ECO"] setup hold slew capacitance
+unset_case_analysis [get_ports scan_en]
+set hold_free [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set_case_analysis 0 [get_ports scan_en]
+puts [format "Timing: routed, after the ECO, hold WNS %.1f ps with the scan enable free" $hold_free]
+
+set vt_swaps 0
+if {$setup < 0 || $hold < 0 || $hold_free < 0 || $slew > 0} {
+    vt_repair_setup $eco_vt_rounds $eco_vt_hold_guard
+    vt_repair_hold $eco_vt_rounds $eco_vt_setup_guard
+    vt_repair_slew $eco_vt_rounds $eco_vt_hold_guard
+    slack_summary "routed, after $vt_swaps threshold-voltage swaps"
+    unset_case_analysis [get_ports scan_en]
+    puts [format "Timing: routed, after the swaps, hold WNS %.1f ps with the scan enable free" \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    set_case_analysis 0 [get_ports scan_en]
+}
+puts "ECO: $vt_swaps threshold-voltage swaps"
+if {$vt_swaps > 0} {
+    write_db $build/eco.odb
+}

@@ -1,0 +1,230 @@
+# Threshold-voltage swaps on the routed block
+#
+# The last misses that the ECO stage's route leaves are mended by swapping
+# cells between the L, R and SL flavours of one cell. The flavours of a cell
+# share their LEF (size, pins and blockages; only the implant layers differ),
+# so a swap moves no cell and leaves every wire valid, and the extracted
+# parasitics stay those of the block. Sequential cells, clock gates, the
+# clock tree's cells and the hold cells are left as they are.
+
+set vt_order {R L SL}
+
+# Skip a cell that is sequential, a hold cell or on a clock net
+proc vt_swappable {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $master]} {
+        return 0
+    }
+    foreach pattern {SDF* DFF* DHL* DLL* ICG* HB*} {
+        if {[string match $pattern $master]} {
+            return 0
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    foreach pin [vt_output_pins $inst] {
+        if {[sta::is_clock $pin]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The next flavour of a master in a direction (1 faster, -1 slower), or ""
+proc vt_next {master step} {
+    global vt_order
+    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base vt]} {
+        return ""
+    }
+    set index [expr {[lsearch -exact $vt_order $vt] + $step}]
+    if {$index < 0 || $index >= [llength $vt_order]} {
+        return ""
+    }
+    set next ${base}_ASAP7_75t_[lindex $vt_order $index]
+    if {[[ord::get_db] findMaster $next] eq "NULL"} {
+        return ""
+    }
+    return $next
+}
+
+# Instance name of a pin's full name, or "" for a port
+proc vt_pin_inst {name} {
+    set slash [string last / $name]
+    if {$slash < 0} {
+        return ""
+    }
+    return [string range $name 0 [expr {$slash - 1}]]
+}
+
+# Output pins of an instance
+proc vt_output_pins {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pins [get_pins [$iterm getName]]
+        }
+    }
+    return $pins
+}
+
+# Worst slack over an instance's output pins (slack_max or slack_min)
+proc vt_pin_slack {inst property} {
+    set worst 1e30
+    foreach pin [vt_output_pins $inst] {
+        set slack [get_property $pin $property]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Instances on the data part of each path that misses
+proc vt_path_insts {path_delay} {
+    global block
+    set names [dict create]
+    foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path_end points] {
+            set name [vt_pin_inst [get_full_name [get_property $point pin]]]
+            if {$name ne ""} {
+                dict set names $name 1
+            }
+        }
+    }
+    set insts {}
+    foreach name [dict keys $names] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [vt_swappable $inst]} {
+            lappend insts $inst
+        }
+    }
+    return $insts
+}
+
+proc vt_swap {inst master} {
+    global vt_swaps
+    replace_cell [$inst getName] $master
+    incr vt_swaps
+}
+
+# Setup: cells on the paths that miss at SS go one flavour faster where hold
+# through them, with the scan enable free, keeps the guard
+proc vt_repair_setup {rounds hold_guard} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set insts [vt_path_insts max]
+        if {[llength $insts] == 0} {
+            return
+        }
+        unset_case_analysis [get_ports scan_en]
+        set chosen {}
+        foreach inst $insts {
+            set next [vt_next [[$inst getMaster] getName] 1]
+            if {$next ne "" && [vt_pin_slack $inst slack_min] >= $hold_guard} {
+                lappend chosen [list $inst $next]
+            }
+        }
+        set_case_analysis 0 [get_ports scan_en]
+        if {[llength $chosen] == 0} {
+            puts "ECO: setup round $round, [llength $insts] cells on failing paths, none can go faster"
+            return
+        }
+        foreach pair $chosen {
+            vt_swap {*}$pair
+        }
+        slack_summary "setup round $round, [llength $chosen] of [llength $insts] cells on failing paths one flavour faster"
+    }
+}
+
+# Hold, with the scan enable free: cells on the paths that miss go one
+# flavour slower where setup through them keeps the guard
+proc vt_repair_hold {rounds setup_guard} {
+    unset_case_analysis [get_ports scan_en]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set insts [vt_path_insts min]
+        if {[llength $insts] == 0} {
+            break
+        }
+        set chosen {}
+        foreach inst $insts {
+            set next [vt_next [[$inst getMaster] getName] -1]
+            if {$next ne "" && [vt_pin_slack $inst slack_max] >= $setup_guard} {
+                lappend chosen [list $inst $next]
+            }
+        }
+        if {[llength $chosen] == 0} {
+            puts "ECO: hold round $round, [llength $insts] cells on failing paths, none can go slower"
+            break
+        }
+        foreach pair $chosen {
+            vt_swap {*}$pair
+        }
+        puts "ECO: hold round $round, [llength $chosen] of [llength $insts] cells on failing paths one flavour slower, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps with the scan enable free"
+    }
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Pins over the slew limit, from the violator report
+proc vt_slew_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# Slew: the driver of each net with a pin over the limit goes one flavour
+# faster where hold through it keeps the guard
+proc vt_repair_slew {rounds hold_guard} {
+    global block
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set pins [vt_slew_pins]
+        if {[llength $pins] == 0} {
+            return
+        }
+        set drivers [dict create]
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {$pin ne ""} {
+                set nets [get_nets -quiet -of_objects $pin]
+            } elseif {[get_ports -quiet $name] ne ""} {
+                set nets [get_nets -quiet $name]
+            } else {
+                error "slew violator $name is no pin or port"
+            }
+            foreach net $nets {
+                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                    set inst [$block findInst [vt_pin_inst [get_full_name $driver]]]
+                    if {$inst ne "NULL" && [vt_swappable $inst]} {
+                        dict set drivers [$inst getName] $inst
+                    }
+                }
+            }
+        }
+        unset_case_analysis [get_ports scan_en]
+        set chosen {}
+        dict for {name inst} $drivers {
+            set next [vt_next [[$inst getMaster] getName] 1]
+            if {$next ne "" && [vt_pin_slack $inst slack_min] >= $hold_guard} {
+                lappend chosen [list $inst $next]
+            }
+        }
+        set_case_analysis 0 [get_ports scan_en]
+        if {[llength $chosen] == 0} {
+            puts "ECO: slew round $round, [llength $pins] pins over the limit, no driver can go faster"
+            return
+        }
+        foreach pair $chosen {
+            vt_swap {*}$pair
+        }
+        slack_summary "slew round $round, [llength $chosen] drivers of [llength $pins] pins over the limit one flavour faster"
+    }
+}
