@@ -142,7 +142,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.key
 	@$(RUN) route openroad -no_init -exit -threads $(ROUTE_THREADS) flow/drt.tcl
 
 $(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.odb FORCE
-	@$(KEY) $@ flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_vt.tcl flow/session.tcl flow/clock_rules.tcl flow/platform.tcl $(FLOW_SDC) $< DRT_ITERATIONS=$(DRT_ITERATIONS) ROUTE_THREADS=$(ROUTE_THREADS)
+	@$(KEY) $@ flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_vt.tcl flow/eco_rules.tcl flow/session.tcl flow/clock_rules.tcl flow/platform.tcl $(FLOW_SDC) $< DRT_ITERATIONS=$(DRT_ITERATIONS) ROUTE_THREADS=$(ROUTE_THREADS)
 
 # Repair and global route, then the detailed route alone on the machine as in
 # the route stage, then the timing on extracted wires

@@ -36,20 +36,11 @@ set hold_buffer_percent 20
 # -2.0 ps of hold and 32 pins over the slew limit (worst 364.4 ps). The
 # setup margin covers the 24.3 ps that the new route cost, the hold margin
 # the 7 ps, and the slew and capacitance margins (in percent) the 14% by
-# which the worst pin went over. A hold margin of 15 ps put 6,921 endpoints
-# under it on the routed block of run Release pass, and the repair stopped
-# at its buffer cap (RSZ-0060) after 2,324 buffers.
+# which the worst pin went over.
 set eco_setup_margin 30
-set eco_hold_margin 8
+set eco_hold_margin 15
 set eco_slew_margin 20
 set eco_cap_margin 20
-# Threshold-voltage swaps after the ECO stage's route (flow/eco_vt.tcl): at
-# most this many rounds of each kind, a swap to a faster flavour only where
-# hold through the cell keeps this guard, and one to a slower flavour only
-# where setup does, in ps
-set eco_vt_rounds 8
-set eco_vt_hold_guard 10
-set eco_vt_setup_guard 20
 
 # The clock pins of every macro, all on one net before the tree is built
 proc macro_clock_iterms {block} {

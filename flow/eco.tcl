@@ -5,6 +5,7 @@ open_session $build/route.odb
 set block [ord::get_db_block]
 
 source flow/eco_common.tcl
+source flow/eco_rules.tcl
 
 extract_both_corners $build/eco_before.spef
 lassign [slack_summary "routed, before the ECO"] setup hold slew capacitance

@@ -4,6 +4,7 @@
 
 source flow/session.tcl
 source flow/eco_common.tcl
+source flow/eco_rules.tcl
 source flow/eco_vt.tcl
 open_session $build/eco.odb
 set block [ord::get_db_block]
