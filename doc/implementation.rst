@@ -310,8 +310,14 @@ are left alone. In rounds, each on the extracted wires:
 * slew: the driver of each net with a pin over the limit goes one flavour
   faster where hold through it keeps 10 ps.
 
-The session prints the slacks after each round and writes the database
-again only if it swapped a cell.
+The session prints the slacks after each round and writes the list of
+swaps. A fourth session (``flow/eco_swaps.tcl``) puts them into the routed
+database, checking that each new master has the old one's size, and reads
+no parasitics: extraction re-encodes the wires of the database that it
+reads (a DEF written after ``extract_parasitics`` differs from one written
+before it in 2.5 million lines on the routed database of run Release pass),
+and in that run the database written from the extraction session streamed
+to a GDS that sign-off's DRC and LVS checks failed (below).
 
 Each of these choices replaced one that failed on this block:
 

@@ -16,6 +16,9 @@ set_case_analysis 0 [get_ports scan_en]
 puts [format "Timing: routed, after the ECO, hold WNS %.1f ps with the scan enable free" $hold_free]
 
 set vt_swaps 0
+foreach inst [$block getInsts] {
+    set ::vt_before([$inst getName]) [[$inst getMaster] getName]
+}
 if {$setup < 0 || $hold < 0 || $hold_free < 0 || $slew > 0} {
     vt_repair_setup $eco_vt_rounds $eco_vt_hold_guard
     vt_repair_hold $eco_vt_rounds $eco_vt_setup_guard
@@ -27,6 +30,19 @@ if {$setup < 0 || $hold < 0 || $hold_free < 0 || $slew > 0} {
     set_case_analysis 0 [get_ports scan_en]
 }
 puts "ECO: $vt_swaps threshold-voltage swaps"
-if {$vt_swaps > 0} {
-    write_db $build/eco.odb
+
+# The swaps go into the database in a session of their own
+# (flow/eco_swaps.tcl): extraction re-encodes the wires of the database
+# that it reads, and in run Release pass the database written from this
+# session, after extraction, streamed to a GDS with 15 wire pieces missing
+# and 31,211 V1 enclosures and 3,300 M2 and M3 corner spacings broken
+set swaps [open $build/eco_swaps.txt.tmp w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[info exists ::vt_before($name)] && $::vt_before($name) ne $master} {
+        puts $swaps "$name $master"
+    }
 }
+close $swaps
+file rename -force $build/eco_swaps.txt.tmp $build/eco_swaps.txt
