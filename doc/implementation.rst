@@ -314,8 +314,9 @@ The session prints the slacks after each round and writes the list of
 swaps. A fourth session (``flow/eco_swaps.tcl``) puts them into the routed
 database, checking that each new master has the old one's size, and reads
 no parasitics: extraction re-encodes the wires of the database that it
-reads (a DEF written after ``extract_parasitics`` differs from one written
-before it in 2.5 million lines on the routed database of run Release pass),
+reads (on the routed database of run Release pass, a DEF written after
+``extract_parasitics`` keeps 1,393 of the router's 194,871 patches, which
+widen wire ends around vias),
 and in that run the database written from the extraction session streamed
 to a GDS that sign-off's DRC and LVS checks failed (below).
 

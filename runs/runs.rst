@@ -21,6 +21,7 @@ Run                            Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DR
 `Paired north row pass`_       hold    -97.6     -2,940      +4.3   0         58,120   18,869
 `Leaf-ordered chains pass`_    eco     -49.4     n/a         +3.1   0         0        16,956
 `Buffered ports pass`_        eco     -14.2     -99.8       -2.0   0         0        17,306
+`Release pass`_               eco     +3.1      0           +0.1   0         0        17,436
 =============================  ======  ========  ==========  =====  ========  =======  ==========
 
 Hold is the worst hold slack in ps, and DRC the router's count or the reason it has none. The hold stage's incremental route prints no overflow figure, so run Third routed pass has none (its global route before the hold stage had no overflow). The global route of run Mesh grid pass was stopped as not converging; its first pass overflowed 21,624.
@@ -42,3 +43,4 @@ Hold is the worst hold slack in ps, and DRC the router's count or the reason it 
 .. _Paired north row pass: paired_north_row_pass.rst
 .. _Leaf-ordered chains pass: leaf_ordered_chains_pass.rst
 .. _Buffered ports pass: buffered_ports_pass.rst
+.. _Release pass: release_pass.rst
