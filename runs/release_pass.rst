@@ -166,8 +166,14 @@ rtl             4 of 6: 4,539 registers and 96 macro inputs not proved
                 u_cutter.seg_mode, s4_cut_position; 15 undecided; the
                 rest unmatched); 173 RTL and 105 netlist registers
                 without a partner
-not finished    the timing checks (slack, clocks, electrical and the
-                rest) and ir, when this record was written
+slack           83 of 84: setup met at SS in every mode; hold in
+                shift at FF misses by 0.2 ps on one endpoint of 64,938,
+                u_csr_sync.ring_wdata[12]_reg to acc_wdata[12]_reg
+electrical      21 of 25: 3 pins over 320 ps of slew at SS in each
+                mode, worst _084822_/A 338.3 ps
+passed later    power, parasitics, corners
+not finished    clocks, ir and the constraint checks, when this record
+                was written
 ==============  ========================================================
 
 The DRC and LVS misses are new: run Buffered ports pass drew the same
