@@ -89,14 +89,14 @@ clock's register mean (*Grossular-TAI specification*, Clocks and modes).
 =============  ==================================  ==================================
 Clock port     SS: earliest to latest (mean), ps   FF: earliest to latest (mean), ps
 =============  ==================================  ==================================
-``clk``        341.9 to 410.6 (368.5)              210.9 to 264.3 (232.3)
-``ring_clk``   398.5 to 404.2 (401.6)              229.0 to 234.5 (232.3)
-``tap_tck``    97.6 to 105.8 (100.4)               60.0 to 65.8 (62.5)
+``clk``        342.6 to 411.7 (368.3)              210.0 to 264.0 (232.2)
+``ring_clk``   398.6 to 404.2 (401.7)              229.1 to 234.8 (232.3)
+``tap_tck``    97.7 to 105.9 (100.6)               60.0 to 66.0 (62.7)
 =============  ==================================  ==================================
 
-The ten SRAM clock pins of ``clk`` arrive 8.4 to 49.6 ps before the register
-mean at SS and 7.0 to 35.2 ps before it at FF. These figures come from the
-own clock tree check on the final layout of run Buffered ports pass.
+The ten SRAM clock pins of ``clk`` arrive 10.2 to 48.5 ps before the register
+mean at SS and 8.6 to 34.5 ps before it at FF. These figures come from the
+own clock tree check on the final layout of run Release pass.
 
 Each reset may be asserted at any time, and its release is synchronized inside
 the block. The clock of each domain must run for the whole minimum length
