@@ -171,9 +171,18 @@ slack           83 of 84: setup met at SS in every mode; hold in
                 u_csr_sync.ring_wdata[12]_reg to acc_wdata[12]_reg
 electrical      21 of 25: 3 pins over 320 ps of slew at SS in each
                 mode, worst _084822_/A 338.3 ps
-passed later    power, parasitics, corners
-not finished    clocks, ir and the constraint checks, when this record
-                was written
+passed later    power, parasitics, corners, ir (VDD 1.51%, VSS 1.25%
+                at 115.2 mW), exceptions, constrained, sdc, macros,
+                goals
+clocks          every item passes (port register skew 43.1 ps at SS,
+                clock pin slew 56.6 ps at TT); the check failed only on
+                the stale pending row, now removed
+routing         5 of 23: corner spacing M2 1,231, M3 8,767, M4 2,584,
+                M5 135, M6 4, and end-of-line and spacing markers; its
+                note: no wire has a patch, since extract_parasitics
+                drops them
+verdict         SIGNOFF FAIL after 3 h 37 min (rtl, routing, drc, lvs,
+                clocks fail; slack and electrical open)
 ==============  ========================================================
 
 The DRC and LVS misses are new: run Buffered ports pass drew the same
@@ -186,8 +195,8 @@ joined paths, and the router's patches (``RECT`` pieces of the DEF, which
 widen wire ends around vias) fall from 194,871 to 1,393. At the five missing pieces read, the
 GDS's wire ends 3 nm short of the database's, where the flop's own M2 lies
 under it. Commit ``c1cf847`` writes the swaps in a session that reads no
-parasitics; it has not been run, so the cause is not yet confirmed, and the
-ECO route's own database, which would show it, was overwritten.
+parasitics; it has not been run. Sign-off's routing check names the same
+cause in its note.
 
 The RTL check's misses are not explained. The same check passed on run
 Buffered ports pass. On this netlist sign-off's equivalence check from the
