@@ -299,16 +299,24 @@ That third session then mends what the new route left by swapping cells
 between the L, R and SL flavours of one cell (``flow/eco_vt.tcl``). The
 flavours of a cell have the same LEF but for their implant layers, so a swap
 moves no cell, keeps every wire, and leaves the extracted parasitics valid.
-Sequential cells, clock gates, hold cells and the cells of the clock network
-are left alone. In rounds, each on the extracted wires:
+Clock gates, latches, hold cells and the cells of the clock network are left
+alone, and flip-flops too except as the driver of a net over the slew limit.
+Hold is read with the scan enable free and with the crossings between
+``ring_clk`` and ``clk`` timed, which the functional constraints leave
+untimed and the shift mode times (*Grossular-TAI specification*, Clocks
+and modes): in run Release pass sign-off found the one hold miss, 0.2 ps at FF,
+on such a crossing in shift mode, which the stage had not timed. In rounds,
+each on the extracted wires:
 
 * setup: every cell on a path that misses at SS goes one flavour faster
-  (R to L, L to SL) where hold through the cell, with the scan enable free,
-  keeps 10 ps;
-* hold, with the scan enable free: every cell on a path that misses goes
-  one flavour slower where setup through it keeps 20 ps;
-* slew: the driver of each net with a pin over the limit goes one flavour
-  faster where hold through it keeps 10 ps.
+  (R to L, L to SL) where hold through the cell keeps 10 ps;
+* hold: every cell on a path under 2 ps goes one flavour slower where setup
+  through it keeps 20 ps;
+* slew: the driver of each net with a pin over the limit, a flip-flop
+  included, goes one flavour faster where hold through it keeps 10 ps; the
+  session prints each driver that stays, and why. In run Release pass the
+  three pins left over the limit were on one scan net, driven by a
+  flip-flop's output over about 105 um.
 
 The session prints the slacks after each round and writes the list of
 swaps. A fourth session (``flow/eco_swaps.tcl``) puts them into the routed

@@ -10,24 +10,29 @@ open_session $build/eco.odb
 set block [ord::get_db_block]
 extract_both_corners $build/eco_after.spef
 lassign [slack_summary "routed, after the ECO"] setup hold slew capacitance
-unset_case_analysis [get_ports scan_en]
-set hold_free [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set_case_analysis 0 [get_ports scan_en]
-puts [format "Timing: routed, after the ECO, hold WNS %.1f ps with the scan enable free" $hold_free]
+# Hold with the scan enable free and the crossings between ring_clk and clk
+# timed as in shift
+proc hold_free {label} {
+    unset_case_analysis [get_ports scan_en]
+    vt_shift_crossings 1
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    vt_shift_crossings 0
+    set_case_analysis 0 [get_ports scan_en]
+    puts [format "Timing: %s, hold WNS %.1f ps with the scan enable free and the shift crossings timed" $label $hold]
+    return $hold
+}
+set hold_free [hold_free "routed, after the ECO"]
 
 set vt_swaps 0
 foreach inst [$block getInsts] {
     set ::vt_before([$inst getName]) [[$inst getMaster] getName]
 }
-if {$setup < 0 || $hold < 0 || $hold_free < 0 || $slew > 0} {
+if {$setup < 0 || $hold < $eco_vt_hold_target || $hold_free < $eco_vt_hold_target || $slew > 0} {
     vt_repair_setup $eco_vt_rounds $eco_vt_hold_guard
-    vt_repair_hold $eco_vt_rounds $eco_vt_setup_guard
+    vt_repair_hold $eco_vt_rounds $eco_vt_setup_guard $eco_vt_hold_target
     vt_repair_slew $eco_vt_rounds $eco_vt_hold_guard
     slack_summary "routed, after $vt_swaps threshold-voltage swaps"
-    unset_case_analysis [get_ports scan_en]
-    puts [format "Timing: routed, after the swaps, hold WNS %.1f ps with the scan enable free" \
-        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-    set_case_analysis 0 [get_ports scan_en]
+    hold_free "routed, after the swaps"
 }
 puts "ECO: $vt_swaps threshold-voltage swaps"
 

@@ -16,3 +16,8 @@ set eco_hold_margin 8
 set eco_vt_rounds 8
 set eco_vt_hold_guard 10
 set eco_vt_setup_guard 20
+
+# Hold target of the swaps to a slower flavour, in ps: sign-off read the one
+# shift-mode crossing of run Release pass 0.2 ps short at FF, on a path that
+# the ECO stage's functional view did not time
+set eco_vt_hold_target 2

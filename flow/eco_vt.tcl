@@ -4,24 +4,36 @@
 # cells between the L, R and SL flavours of one cell. The flavours of a cell
 # share their LEF (size, pins and blockages; only the implant layers differ),
 # so a swap moves no cell and leaves every wire valid, and the extracted
-# parasitics stay those of the block. Sequential cells, clock gates, the
-# clock tree's cells and the hold cells are left as they are.
+# parasitics stay those of the block. Clock gates, the clock tree's cells and
+# the hold cells are left as they are, and flip-flops too except as the
+# driver of a net over the slew limit (a flip-flop's flavour changes its
+# clock pin's load by under 1%, and its clock-to-output on every path that
+# starts there, which the hold guard covers).
 
 set vt_order {R L SL}
 
-# Skip a cell that is sequential, a hold cell or on a clock net
-proc vt_swappable {inst} {
+# Skip a cell that is a latch, clock gate, hold cell or on a clock net, and
+# a flip-flop unless flops is 1 (then only its clock pin may be on a clock
+# net)
+proc vt_swappable {inst {flops 0}} {
     set master [[$inst getMaster] getName]
     if {![regexp {_ASAP7_75t_(L|R|SL)$} $master]} {
         return 0
     }
-    foreach pattern {SDF* DFF* DHL* DLL* ICG* HB*} {
+    set flop [expr {[string match SDF* $master] || [string match DFF* $master]}]
+    if {$flop && !$flops} {
+        return 0
+    }
+    foreach pattern {DHL* DLL* ICG* HB*} {
         if {[string match $pattern $master]} {
             return 0
         }
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
+        if {$flop && [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            continue
+        }
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
             return 0
         }
@@ -83,11 +95,12 @@ proc vt_pin_slack {inst property} {
     return $worst
 }
 
-# Instances on the data part of each path that misses
-proc vt_path_insts {path_delay} {
+# Instances on the data part of each path whose slack is under the target
+# (ps)
+proc vt_path_insts {path_delay {target 0}} {
     global block
     set names [dict create]
-    foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 2000 -endpoint_path_count 1 -slack_max [sta::time_ui_sta $target]] {
         foreach point [get_property $path_end points] {
             set name [vt_pin_inst [get_full_name [get_property $point pin]]]
             if {$name ne ""} {
@@ -120,6 +133,7 @@ proc vt_repair_setup {rounds hold_guard} {
             return
         }
         unset_case_analysis [get_ports scan_en]
+        vt_shift_crossings 1
         set chosen {}
         foreach inst $insts {
             set next [vt_next [[$inst getMaster] getName] 1]
@@ -127,6 +141,7 @@ proc vt_repair_setup {rounds hold_guard} {
                 lappend chosen [list $inst $next]
             }
         }
+        vt_shift_crossings 0
         set_case_analysis 0 [get_ports scan_en]
         if {[llength $chosen] == 0} {
             puts "ECO: setup round $round, [llength $insts] cells on failing paths, none can go faster"
@@ -139,12 +154,28 @@ proc vt_repair_setup {rounds hold_guard} {
     }
 }
 
-# Hold, with the scan enable free: cells on the paths that miss go one
-# flavour slower where setup through them keeps the guard
-proc vt_repair_hold {rounds setup_guard} {
+# Hold between ring_clk and clk, which the functional constraints leave
+# untimed and the shift mode's times, since the tester drives both clocks
+# there (the specification's Clocks and modes): on 1 the hold false paths
+# of the functional constraints are lifted, on 0 they are set again
+proc vt_shift_crossings {on} {
+    foreach {from to} {ring_clk clk clk ring_clk} {
+        if {$on} {
+            unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+        } else {
+            set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+        }
+    }
+}
+
+# Hold, with the scan enable free and the crossings between ring_clk and clk
+# timed as in shift: cells on the paths under the target go one flavour
+# slower where setup through them keeps the guard
+proc vt_repair_hold {rounds setup_guard target} {
     unset_case_analysis [get_ports scan_en]
+    vt_shift_crossings 1
     for {set round 1} {$round <= $rounds} {incr round} {
-        set insts [vt_path_insts min]
+        set insts [vt_path_insts min $target]
         if {[llength $insts] == 0} {
             break
         }
@@ -156,14 +187,15 @@ proc vt_repair_hold {rounds setup_guard} {
             }
         }
         if {[llength $chosen] == 0} {
-            puts "ECO: hold round $round, [llength $insts] cells on failing paths, none can go slower"
+            puts "ECO: hold round $round, [llength $insts] cells on paths under $target ps, none can go slower"
             break
         }
         foreach pair $chosen {
             vt_swap {*}$pair
         }
-        puts "ECO: hold round $round, [llength $chosen] of [llength $insts] cells on failing paths one flavour slower, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps with the scan enable free"
+        puts "ECO: hold round $round, [llength $chosen] of [llength $insts] cells on paths under $target ps one flavour slower, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps with the scan enable free and the shift crossings timed"
     }
+    vt_shift_crossings 0
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -203,20 +235,29 @@ proc vt_repair_slew {rounds hold_guard} {
             foreach net $nets {
                 foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
                     set inst [$block findInst [vt_pin_inst [get_full_name $driver]]]
-                    if {$inst ne "NULL" && [vt_swappable $inst]} {
+                    if {$inst ne "NULL" && [vt_swappable $inst 1]} {
                         dict set drivers [$inst getName] $inst
+                    } else {
+                        puts "ECO: slew round $round, driver [get_full_name $driver] of $name cannot be swapped"
                     }
                 }
             }
         }
         unset_case_analysis [get_ports scan_en]
+        vt_shift_crossings 1
         set chosen {}
         dict for {name inst} $drivers {
-            set next [vt_next [[$inst getMaster] getName] 1]
-            if {$next ne "" && [vt_pin_slack $inst slack_min] >= $hold_guard} {
+            set master [[$inst getMaster] getName]
+            set next [vt_next $master 1]
+            set guard [vt_pin_slack $inst slack_min]
+            if {$next ne "" && $guard >= $hold_guard} {
                 lappend chosen [list $inst $next]
+            } else {
+                puts [format "ECO: slew round %d, driver %s (%s) stays, hold through it %.1f ps" \
+                    $round $name $master $guard]
             }
         }
+        vt_shift_crossings 0
         set_case_analysis 0 [get_ports scan_en]
         if {[llength $chosen] == 0} {
             puts "ECO: slew round $round, [llength $pins] pins over the limit, no driver can go faster"
