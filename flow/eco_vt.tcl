@@ -31,7 +31,7 @@ proc vt_swappable {inst {flops 0}} {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$flop && [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {$flop && [[$iterm getMTerm] getName] eq "CLK"} {
             continue
         }
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
@@ -63,13 +63,15 @@ proc vt_next {master step} {
     return $next
 }
 
-# Instance name of a pin's full name, or "" for a port
-proc vt_pin_inst {name} {
-    set slash [string last / $name]
-    if {$slash < 0} {
+# Database instance of a pin, or "" for a port. The database escapes the
+# brackets of a name and the timer's full names don't, so the instance is
+# found through the timer's own object, not by name.
+proc vt_pin_inst {pin} {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
         return ""
     }
-    return [string range $name 0 [expr {$slash - 1}]]
+    return [sta::sta_to_db_inst $cell]
 }
 
 # Output pins of an instance
@@ -98,20 +100,18 @@ proc vt_pin_slack {inst property} {
 # Instances on the data part of each path whose slack is under the target
 # (ps)
 proc vt_path_insts {path_delay {target 0}} {
-    global block
-    set names [dict create]
-    foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 2000 -endpoint_path_count 1 -slack_max [sta::time_ui_sta $target]] {
+    set found [dict create]
+    foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 2000 -endpoint_path_count 1 -slack_max $target] {
         foreach point [get_property $path_end points] {
-            set name [vt_pin_inst [get_full_name [get_property $point pin]]]
-            if {$name ne ""} {
-                dict set names $name 1
+            set inst [vt_pin_inst [get_property $point pin]]
+            if {$inst ne ""} {
+                dict set found [$inst getName] $inst
             }
         }
     }
     set insts {}
-    foreach name [dict keys $names] {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL" && [vt_swappable $inst]} {
+    dict for {name inst} $found {
+        if {[vt_swappable $inst]} {
             lappend insts $inst
         }
     }
@@ -234,8 +234,8 @@ proc vt_repair_slew {rounds hold_guard} {
             }
             foreach net $nets {
                 foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-                    set inst [$block findInst [vt_pin_inst [get_full_name $driver]]]
-                    if {$inst ne "NULL" && [vt_swappable $inst 1]} {
+                    set inst [vt_pin_inst $driver]
+                    if {$inst ne "" && [vt_swappable $inst 1]} {
                         dict set drivers [$inst getName] $inst
                     } else {
                         puts "ECO: slew round $round, driver [get_full_name $driver] of $name cannot be swapped"
