@@ -13,7 +13,11 @@ foreach line [split [read $swaps] \n] {
     if {$line eq ""} {
         continue
     }
-    lassign $line name master
+    # Names are read as text, not as a Tcl list, which would drop the
+    # backslashes of escaped brackets (u_x.q\[3\]_reg)
+    if {![regexp {^(\S+)\s+(\S+)$} $line -> name master]} {
+        error "swap line '$line' is not an instance and a master"
+    }
     set inst [$block findInst $name]
     set new [$db findMaster $master]
     if {$inst eq "NULL" || $new eq "NULL"} {
