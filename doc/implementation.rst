@@ -15,8 +15,9 @@ Stages
 Target       Database               What it does
 ===========  =====================  =================================================
 synth        ``synth.v``            Yosys synthesis, flop names and vector ports
-                                    kept, clock gates instantiated, own don't-use
-                                    list, parallel-prefix carries kept
+                                    kept, state encodings kept, clock gates
+                                    instantiated, own don't-use list,
+                                    parallel-prefix carries kept
 floorplan    ``floorplan.odb``      frozen outline, macros placed by name, halos,
                                     pins by edge
 pdn          ``pdn.odb``            rails, M5 straps, M8 and M9 mesh of both rails
@@ -39,6 +40,18 @@ eco          ``eco.odb``            timing ECO on the extracted routed block
 final        ``final.odb``          fill, final DEF and netlist
 gds          ``final.gds``          stream-out with the cells' layouts
 ===========  =====================  =================================================
+
+Synthesis keeps the RTL's encoding of every state register (``-nofsm``).
+With Yosys's state machine recoding, the cutter's segment mode
+(``u_cutter.seg_mode``, two bits) became a recoded register, and sign-off's
+RTL check on the synthesis netlist of run Release pass (its floorplan
+database, no scan yet) found 4,539 registers and 96 macro inputs not proved,
+three of them reported as different: the same result as on that run's
+routed and final databases. With the encodings kept, the same check on a
+synthesis netlist of the same RTL passed, 7 of 7 items, with 16 of 62,797
+compare points resting on 20,000 random cycles (89,143 cells against
+89,097). The layouts of runs Release pass and Second release pass were built
+before this change.
 
 ``make signoff`` runs every stage, the own checks and the netlist simulations
 below, and then the sign-off command, whose figures it records in

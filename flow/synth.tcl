@@ -35,9 +35,12 @@ hierarchy -check -top $top
 yosys proc
 setattr -set keep 1 -set register_wire 1 {t:$*dff* %co:+[Q] w:* %i}
 
-# Elaborate and flatten, keeping hierarchical names
-synth -top $top -flatten -noabc -run :fine
-synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
+# Elaborate and flatten, keeping hierarchical names and the RTL's encoding
+# of every state register: recoded by Yosys, the cutter's segment mode left
+# sign-off's RTL check with 4,539 registers not proved on the synthesis
+# netlist of run Release pass, and with the encodings kept it passed
+synth -top $top -flatten -noabc -nofsm -run :fine
+synth -top $top -flatten -noabc -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
 
 # Keep the stages of the RTL's parallel-prefix carries. ABC's delay model
 # has no wire load, so at the 600 ps target it folded such a prefix into a
