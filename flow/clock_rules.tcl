@@ -29,19 +29,6 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_margin 5
 set hold_buffer_percent 20
 
-# Margins of the ECO stage's repair on the routed block. The block is routed
-# again after the repair, and every net gets new wires: in run Buffered ports
-# pass the ECO's own view read +10.1 ps of setup slack (margin 10 ps), no slew
-# miss and no hold miss, and the routed block then read -14.2 ps of setup,
-# -2.0 ps of hold and 32 pins over the slew limit (worst 364.4 ps). The
-# setup margin covers the 24.3 ps that the new route cost, the hold margin
-# the 7 ps, and the slew and capacitance margins (in percent) the 14% by
-# which the worst pin went over.
-set eco_setup_margin 30
-set eco_hold_margin 15
-set eco_slew_margin 20
-set eco_cap_margin 20
-
 # The clock pins of every macro, all on one net before the tree is built
 proc macro_clock_iterms {block} {
     set found {}

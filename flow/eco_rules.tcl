@@ -1,12 +1,20 @@
-# Settings of the ECO stage that came after run Release pass's route stage
-#
-# They stand in a file of their own so that the tree, global route, hold and
-# route stages, whose inputs include flow/clock_rules.tcl, keep their keys.
+# Settings of the ECO stage, apart from flow/clock_rules.tcl so that a change
+# here reruns only the ECO stage
 
-# Hold margin of the ECO stage's repair, in ps, in place of the 15 ps that
-# flow/clock_rules.tcl gives: 15 ps put 6,921 endpoints of the routed block
-# of run Release pass under it, and the repair stopped at its buffer cap
-# (RSZ-0060) after 2,324 buffers
+# Margins of the ECO stage's repair on the routed block. The block is routed
+# again after the repair, and every net gets new wires: in run Buffered ports
+# pass the ECO's own view read +10.1 ps of setup slack (margin 10 ps), no slew
+# miss and no hold miss, and the routed block then read -14.2 ps of setup,
+# -2.0 ps of hold and 32 pins over the slew limit (worst 364.4 ps). The
+# setup margin covers the 24.3 ps that the new route cost, and the slew and
+# capacitance margins (in percent) the 14% by which the worst pin went over.
+set eco_setup_margin 30
+set eco_slew_margin 20
+set eco_cap_margin 20
+
+# Hold margin, in ps: 15 ps put 6,921 endpoints of the routed block of run
+# Release pass under it, and the repair stopped at its buffer cap (RSZ-0060)
+# after 2,324 buffers; 8 ps met the 627 endpoints under it with 610 buffers
 set eco_hold_margin 8
 
 # Threshold-voltage swaps after the ECO stage's route (flow/eco_vt.tcl): at
