@@ -49,12 +49,11 @@ VSS     (75, 25), (175, 25), (275, 25), (25, 75), (125, 75), (225, 75),
 
 The static drop limit is 3% per rail at 1.25 times peak load, shared between
 the block, the chip's grid and the package, since their drops add. The block's own static drop at peak
-load (111.4 mW) is 1.44% on VDD and 1.04% on VSS, from sign-off's drop
-analysis of run Leaf-ordered chains pass, fed at the bump sites above. At
-1.25 times peak load that is 1.80% and 1.30% of the 3%, which leaves 1.20%
-on VDD and 1.70% on VSS for the chip's grid and the package. Run Buffered
-ports pass gives the grid's via stacks four cut rows instead of six, which
-OpenROAD's estimate puts 0.18 to 0.23 points higher.
+load (115.2 mW) is 1.51% on VDD (10.5 mV) and 1.25% on VSS (8.8 mV), from
+sign-off's drop analysis of the final layout of run Second release pass, fed
+at the bump sites above. At 1.25 times peak load that is 1.88% and 1.56% of
+the 3%, which leaves 1.12% on VDD and 1.44% on VSS for the chip's grid and
+the package.
 
 Node ids and the ring
 ---------------------
@@ -96,7 +95,9 @@ Clock port     SS: earliest to latest (mean), ps   FF: earliest to latest (mean)
 
 The ten SRAM clock pins of ``clk`` arrive 10.2 to 48.5 ps before the register
 mean at SS and 8.6 to 34.5 ps before it at FF. These figures come from the
-own clock tree check on the final layout of run Release pass.
+own clock tree check on the final layouts of runs Release pass and Second
+release pass, which read the same (the later run's swaps changed no clock
+cell).
 
 Each reset may be asserted at any time, and its release is synchronized inside
 the block. The clock of each domain must run for the whole minimum length

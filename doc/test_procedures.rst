@@ -190,9 +190,9 @@ Chains    Flops      ``ring_clk``     Lockup latch                    Output
 15        1,244      0                none                            true
 ========  =========  ===============  ==============================  ========
 
-These chains are those of the final databases of runs Buffered ports pass
-and Release pass, whose stitch and tree stages gave the same lengths and
-lockup latches.
+These chains are those of the final databases of runs Buffered ports pass,
+Release pass and Second release pass, whose stitch and tree stages gave the
+same lengths and lockup latches.
 The chains are stitched by place and ordered again by clock leaf once the
 tree is built, so another placement or tree changes which chains cross to
 ``ring_clk``, may change the lengths by a few flops, and changes the order. Take the
@@ -336,8 +336,8 @@ Four-state reset   the three resets from power-up, alone and together, on
 =================  ==========================================================
 
 The counts below were printed by the simulations of the stitched netlist of
-the placement stage, and the final netlists of runs Buffered ports pass and
-Release pass gave the same counts. ``clk``
+the placement stage, and the final netlists of runs Buffered ports pass,
+Release pass and Second release pass gave the same counts. ``clk``
 runs at 100 MHz in the scan shift simulation and at 1.0 GHz in the BIST
 simulation. The key clear simulation runs it at 1.0 GHz for traffic and
 capture and at 100 MHz otherwise.

@@ -20,8 +20,10 @@ Run                            Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DR
 `Keep-out grid trial`_         repair  -35.3     n/a         n/a    n/a       n/a      n/a
 `Paired north row pass`_       hold    -97.6     -2,940      +4.3   0         58,120   18,869
 `Leaf-ordered chains pass`_    eco     -49.4     n/a         +3.1   0         0        16,956
-`Buffered ports pass`_        eco     -14.2     -99.8       -2.0   0         0        17,306
-`Release pass`_               eco     +3.1      0           +0.1   0         0        17,436
+`Buffered ports pass`_         eco     -14.2     -99.8       -2.0   0         0        17,306
+`Release pass`_                eco     +3.1      0           +0.1   0         0        17,436
+`Second release pass`_         eco     +3.1      0           +2.3   0         0        17,436
+`State encoding trial`_        hold    -2.0      -7.4        +5.0   0         n/a      n/a
 =============================  ======  ========  ==========  =====  ========  =======  ==========
 
 Hold is the worst hold slack in ps, and DRC the router's count or the reason it has none. The hold stage's incremental route prints no overflow figure, so run Third routed pass has none (its global route before the hold stage had no overflow). The global route of run Mesh grid pass was stopped as not converging; its first pass overflowed 21,624.
@@ -44,3 +46,5 @@ Hold is the worst hold slack in ps, and DRC the router's count or the reason it 
 .. _Leaf-ordered chains pass: leaf_ordered_chains_pass.rst
 .. _Buffered ports pass: buffered_ports_pass.rst
 .. _Release pass: release_pass.rst
+.. _Second release pass: second_release_pass.rst
+.. _State encoding trial: state_encoding_trial.rst

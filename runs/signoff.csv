@@ -9,7 +9,7 @@ grossular_tai,core_area_um2,58746.5
 grossular_tai,die_area_um2,59837.6
 grossular_tai,excepted_endpoints,734
 grossular_tai,exceptions,22
-grossular_tai,hold_slack_ns,-0.000223
+grossular_tai,hold_slack_ns,0.002336
 grossular_tai,max_delays_ns,1
 grossular_tai,period_ns,1
 grossular_tai,power_mw,115.207

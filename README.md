@@ -2,22 +2,19 @@
 
 Grossular-TAI is the TLS record tracker and alert injector of a decryption-inspection firewall ASIC. It follows the TLS records of up to 512 TCP sessions on one 200G port, carried as 256-bit AXI4-Stream segments, and on a verdict ends a session cleanly: it cuts the session's next segment at the end of the record in flight, drops the session's later traffic, and sends a fatal TLS 1.3 alert sealed with AES-GCM followed by a TCP reset. The block is one flat level, `grossular_tai`, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with ten fakeram SRAM macros, and the chip places it eight times.
 
-![Routed layout of run Release pass](runs/layout.png)
+![Routed layout of run Second release pass](runs/layout.png)
 
-The filled, routed layout of run [Release pass](runs/release_pass.rst), the release run of 1.0, built by `make signoff` in a clean checkout (stages to the detailed route with the files of commit `5b8d5f4`, the ECO stage and everything after it at commit `1579f4d`): the key macros as one facing pair and the IV/H macros as the next in the north row, the state macros south-west, the inject buffers south-east.
+The filled, routed layout of run [Second release pass](runs/second_release_pass.rst), the release run of 1.0: the key macros as one facing pair and the IV/H macros as the next in the north row, the state macros south-west, the inject buffers south-east. Its stages up to the ECO stage's repair are those of run [Release pass](runs/release_pass.rst) (files of commits `5b8d5f4` and `1579f4d`); the ECO stage's detailed route, its swaps and every later step ran at commit `85390c5`.
 
 ## Status
 
-**Release 1.0 is the layout of run [Release pass](runs/release_pass.rst) (commit `1579f4d`), and it is not signed off.** Its `signoff` run ends SIGNOFF FAIL: rtl, routing, drc and lvs fail, slack and electrical are open, and clocks failed only on a stale pending row (now removed). The checks that fail, with their figures, stand in `signoff/pending` and in the run's record:
+**Release 1.0 is the layout of run [Second release pass](runs/second_release_pass.rst) (commit `85390c5`), and it is not signed off.** Sign-off's RTL check does not pass on it; every other check of the `signoff` command passes on that layout. As run, the command ended SIGNOFF FAIL: the RTL check stood open on its pending row, and routing, drc, lvs, slack and electrical passed every item but failed on their own pending rows, which had gone stale and are now removed. The command was not run again after that, so the verdict that the layout now gets (expected: SIGNOFF OPEN, with the RTL check open) has not been shown by a run. Open items, with their figures, stand in `signoff/pending`:
 
-- DRC, LVS and routing: the routing check finds about 12,900 corner spacing and end-of-line markers on M2 to M6, and notes that no wire has a patch. The GDS misses 15 wire pieces of the database on M2, and breaks V1 enclosure by M2 31,211 times and the M2 and M3 corner spacing 3,365 times in the windows drawn. In this run, and in no earlier one, the ECO stage wrote the routed database from a session that had extracted it, and extraction re-encodes the wires (on the routed database, a DEF written after the extraction keeps 1,393 of the router's 194,871 patches, which widen wire ends around vias). Sign-off's routing check names the cause: extraction drops the patches, so the database must be written before it. Commit `c1cf847` writes the swaps in a session of its own; it has not been run.
-- The RTL check: 4,539 registers and 96 macro inputs of the final netlist are not proved equal to the RTL (3 differ, 15 undecided, the rest unmatched). 173 RTL registers and 105 netlist registers have no partner. The same check passed on run Buffered ports pass. On this netlist the equivalence check from synthesis to the final netlist passes, and so do the 24 gate-level runs. The cause has not been found.
-- The views' check: one clock-to-output arc (`out_tdata[166]`, whose buffer stands 48 um from its pin beside an inject buffer macro) reads 10.3 ps early in the FF model, against a tolerance of 10 ps.
-- Slack: setup is met at SS in every mode. One hold endpoint of 64,938 misses by 0.2 ps at FF in shift (`u_csr_sync.ring_wdata[12]_reg` to `acc_wdata[12]_reg`, where shift times `ring_clk` and `clk` together).
-- Electrical: 3 pins over the 320 ps slew limit at SS, worst 338.3 ps.
-- Passed: clocks (port register skew 43.1 ps at SS, clock pin slew 56.6 ps at TT), ir (VDD 1.51%, VSS 1.25%), power, sdc, constrained, exceptions, macros, corners and the rest.
+- The RTL check: 4,539 registers and 96 macro inputs of the final netlist are not proved equal to the RTL (3 reported as different, the rest unmatched). It fails alike on the synthesis netlist of the same run, so the cause is in synthesis: Yosys recoded the state register `u_cutter.seg_mode`. A synthesis that keeps every state encoding (commit `42545f4`) passes the same check on its synthesis netlist, 7 of 7 items, and reached the hold stage with setup -2.0 ps and hold +5.0 ps ([State encoding trial](runs/state_encoding_trial.rst)). It has not been routed or signed off. Run Buffered ports pass passed the check with the same synthesis inputs; what changed since is not known.
+- The views' check (`make check-views`, the project's own): one clock-to-output arc (`out_tdata[166]`, whose buffer stands 48 um from its pin beside an inject buffer macro) reads 10.3 ps early in the FF model, against a tolerance of 10 ps.
+- Passed on the release layout: drc and lvs (no wire missing from the GDS, no short or open, no rule broken in the windows drawn beyond a stock block's), routing (no violation), slack (setup +3.1 ps at SS, hold +2.3 ps at FF in shift and +3.0 ps in the other modes), electrical (worst slew 311.6 ps of 320), clocks (port register skew 43.1 ps at SS, clock pin slew 56.6 ps at TT), ir (VDD 1.51%, VSS 1.25%), and the rest.
 
-Against run Buffered ports pass, the ECO stage now repairs to margins and ends with threshold-voltage swaps that move no cell and no wire. After its new route the block read -49.2 ps of setup, +0.1 ps of hold and 3 slew pins, and one round of 75 swaps took setup to +3.1 ps. The figures below are sign-off's where the table says so, and the flow's own or the own checks' otherwise.
+Against run Release pass, the ECO stage writes its threshold-voltage swaps into the routed database in a session that reads no parasitics, so the router's wire patches reach the GDS; it times the hold of the crossings between `ring_clk` and `clk` as shift does, and may swap a flip-flop that drives a net over the slew limit. The figures below are sign-off's where the table says so, and the flow's own or the own checks' otherwise.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -25,25 +22,25 @@ Against run Buffered ports pass, the ECO stage now repairs to margins and ends w
 | Through latency | at most 9 cycles | 9 | bench `workload` (`e2a0f68`) |
 | Alert interval | at most 64 cycles (`GHASH_DIGIT` 16 to 64) | 51 at `GHASH_DIGIT` = 16 | bench `workload` (`e2a0f68`) |
 | Core clock at SS | WNS no worse than -50 ps after placement | -1.9 ps after repair | [Release pass](runs/release_pass.rst) (`5b8d5f4`) |
-| Size | at most 175,000 cells (twice the 86,551 of synthesis) | 110,761 instances in the final database (own SLVT count); synthesis gave 89,097 cells; sign-off's size check passes | [Release pass](runs/release_pass.rst) (`1579f4d`) |
+| Size | at most 175,000 cells (twice the 86,551 of synthesis) | 110,761 instances in the final database (own SLVT count); synthesis gave 89,097 cells; sign-off's size check passes | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
 | Die area (goal) | at most 59,838 um2 | 59,837.6 um2 (308.664 x 193.860 um, frozen) | [Release pass](runs/release_pass.rst) (`5b8d5f4`) |
 | Starting utilization | 56% | 56.07% of the core before taps in the floorplan stage; 56.37% with taps after placement (own check) | [Release pass](runs/release_pass.rst) (`5b8d5f4`) |
-| SLVT share | at most 28% of instances | 1.7% (1,918 of 110,761) in the final database | [Release pass](runs/release_pass.rst) (`1579f4d`) |
-| Scan chains | 16, lengths within 1% | 16 chains of 1,244 and 1,245 flops, 6 lockup latches, ordered by clock leaf; the chain check passes | [Release pass](runs/release_pass.rst) (`1579f4d`) |
-| Hold buffers | under 8% of cell area | 3.06% (7,319 buffers) in the final database | [Release pass](runs/release_pass.rst) (`1579f4d`) |
-| Clock tree | insertion at most 650 ps, skew at most 150 ps | final layout, extracted: `clk` 342.6 to 411.7 ps, skew 69.2 ps at SS, 54.0 ps at FF; the own check passes | [Release pass](runs/release_pass.rst) (`1579f4d`) |
-| Port register skew, clock pin slew | 50 ps; 60 ps at TT | sign-off on the final layout: `clk` port register skew 43.1 ps at SS and 34.4 ps at TT, clock pin slew 56.6 ps at TT; passes | [Release pass](runs/release_pass.rst) (`1579f4d`) |
-| Setup after the clock tree | closed at SS | sign-off on the final layout: met at SS in every mode (the flow's extraction: +3.1 ps) | [Release pass](runs/release_pass.rst) (`1579f4d`) |
-| Hold after the clock tree | closed at SS and FF | sign-off on the final layout: met at SS and FF in func, capture and bist; in shift at FF one endpoint misses by 0.2 ps (not met) | [Release pass](runs/release_pass.rst) (`1579f4d`) |
+| SLVT share | at most 28% of instances | 1.7% (1,919 of 110,761) in the final database | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
+| Scan chains | 16, lengths within 1% | 16 chains of 1,244 and 1,245 flops, 6 lockup latches, ordered by clock leaf; the chain check passes | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
+| Hold buffers | under 8% of cell area | 3.06% (7,319 buffers) in the final database | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
+| Clock tree | insertion at most 650 ps, skew at most 150 ps | final layout, extracted: `clk` 342.6 to 411.7 ps, skew 69.2 ps at SS, 54.0 ps at FF; the own check passes | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
+| Port register skew, clock pin slew | 50 ps; 60 ps at TT | sign-off on the final layout: `clk` port register skew 43.1 ps at SS and 34.4 ps at TT, clock pin slew 56.6 ps at TT; passes | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
+| Setup after the clock tree | closed at SS | sign-off on the final layout: met at SS in every mode, +3.1 ps (func, `u_cutter.skid_valid_reg` to `u_ingress.s1_keep[7]_reg`) | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
+| Hold after the clock tree | closed at SS and FF | sign-off on the final layout: met in every mode at SS, TT and FF; worst +2.3 ps at FF in shift (`u_csr_sync.ring_wdata[25]_reg` to `acc_wdata[25]_reg`), +3.0 ps in the other modes | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
 | Global route | no overflow | no overflow, 21 minutes with the stage's repair | [Release pass](runs/release_pass.rst) (`5b8d5f4`) |
-| Detailed route | no violation | the router's own count: none after 10 iterations (77 minutes at 12 threads, 43.6 GB peak), and after the ECO stage's route none after 19 (95 minutes, 44.2 GB); sign-off's DRC and LVS checks fail on the GDS (see Status) | [Release pass](runs/release_pass.rst) (`1579f4d`) |
-| Static IR drop | 2.4% per rail at peak load | sign-off on the final layout: VDD 1.51%, VSS 1.25% at 115.2 mW; passes | [Release pass](runs/release_pass.rst) (`1579f4d`) |
-| Test sequences on the final netlist | each under 50,000 cycles | scan shift 1,767 `clk` cycles (883 `tap_tck`), BIST with good memories 24,430, BIST with a stuck bit 16,630 (names macro 5, address 200), key clear 3,241, four-state reset 1,179; all pass | [Release pass](runs/release_pass.rst) (`1579f4d`) |
-| Mutants | 26 of 30 and 14 of 20 caught | sign-off's mutants check passes in this run; 30 of 30 and 15 of 20 at `--only mutants` (`f82c329`; `--seed 2`: 28 and 18, `--seed 3`: 30 and 18, both with the bench of commit `27dcf03`) | [Release pass](runs/release_pass.rst) (`1579f4d`) |
-| Coverage | 90% of lines and branches | sign-off's coverage check passes in this run; 99.6% and 97.7% at `--only coverage` (`f82c329`) | [Release pass](runs/release_pass.rst) (`1579f4d`) |
-| Whole `make signoff` | about six hours from a clean checkout | 4 h 20 min from synthesis to GDS (stage times, without the ECO stage's first attempt of 17 minutes), then about an hour for the own checks, simulations, views and the start of sign-off side by side; sign-off itself took 3 h 37 min at 6 jobs, most of it in its timing and constraint checks | [Release pass](runs/release_pass.rst) |
+| Detailed route | no violation | the router's own count: none after 10 iterations (77 minutes at 12 threads, 43.6 GB peak, run Release pass), and after the ECO stage's route none after 19 (73.5 minutes, 44.0 GB); sign-off's routing, DRC and LVS checks pass on the GDS | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
+| Static IR drop | 2.4% per rail at peak load | sign-off on the final layout: VDD 1.51%, VSS 1.25% at 115.2 mW; passes | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
+| Test sequences on the final netlist | each under 50,000 cycles | scan shift 1,767 `clk` cycles (883 `tap_tck`), BIST with good memories 24,430, BIST with a stuck bit 16,630 (names macro 5, address 200), key clear 3,241, four-state reset 1,179; all pass | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
+| Mutants | 26 of 30 and 14 of 20 caught | sign-off's mutants check passes in this run; 30 of 30 and 15 of 20 at `--only mutants` (`f82c329`; `--seed 2`: 28 and 18, `--seed 3`: 30 and 18, both with the bench of commit `27dcf03`) | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
+| Coverage | 90% of lines and branches | sign-off's coverage check passes in this run; 99.6% and 97.7% at `--only coverage` (`f82c329`) | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
+| Whole `make signoff` | about six hours from a clean checkout | not met as one run: 14,737 s (4 h 6 min) of stage time from synthesis to GDS (runs Release pass and Second release pass), then the own checks, simulations and views beside sign-off, which took 3 h 23 min at 8 jobs (its timing audits run one mode at a time); about 7 h 30 min in all | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
 
-What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass on the RTL and on both netlists, constraints for the four modes, placed timing within the target, scan chain stitching and the chains' order by clock leaf, the frozen outline and the macro positions decided in the floorplan stage, a global route without overflow, detailed routes that the router ends with no violation, a buffer at every port, the hold buffers well under their limit, the clock tree's skew and insertion on the routed wires, sign-off's clocks and static drop checks, setup at SS in every mode on sign-off's timing, the final-netlist simulations, the test procedures (*Grossular-TAI test procedures*), the integration notes (*Grossular-TAI integration notes*), `make views` from the final database, and release 1.0 from run Release pass. What is open: sign-off's DRC, LVS, routing and RTL checks on the release layout (see Status), hold in shift by 0.2 ps on one endpoint, the 3 slew pins at SS, the views' check (one arc 10.3 ps early), a rerun of the ECO stage with the swaps written apart from the extraction, and the rest of `signoff/pending`.
+What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass on the RTL and on both netlists, constraints for the four modes, placed timing within the target, scan chain stitching and the chains' order by clock leaf, the frozen outline and the macro positions decided in the floorplan stage, a global route without overflow, detailed routes that the router ends with no violation, a buffer at every port, the hold buffers well under their limit, the clock tree's skew and insertion on the routed wires, and on the release layout sign-off's routing, DRC, LVS, slack (setup and hold in every mode at every corner), electrical, clocks and static drop checks; the final-netlist simulations, the test procedures (*Grossular-TAI test procedures*), the integration notes (*Grossular-TAI integration notes*), `make views` from the final database, and release 1.0 from run Second release pass. What is open: sign-off's RTL check (the fix, a synthesis that keeps the state encodings, is committed and has reached the hold stage, not a layout), the views' check (one arc 10.3 ps early), a sign-off run that shows the verdict without the stale rows, one uninterrupted `make signoff` from a clean checkout within about six hours (the stages take about 4 h and sign-off about 3 h 23 min), and the rest of `signoff/pending`.
 
 The test procedures list five known limitations of the frozen RTL, among them a BIST start that is lost unless BIST select is set first, and a one-bit path from key material to the scan chains through the BIST compare of the key and IV/H wrappers, which reveals whether a chosen key word is all zeros or all ones (*Grossular-TAI test procedures*, Known limitations).
 
