@@ -30,7 +30,7 @@ KEY := scripts/stage_key.sh
 RUN := scripts/run_stage.sh
 
 .PHONY: synth floorplan pdn place repair stitch timing picture ci-flow check-tests ir-estimate FORCE
-.PHONY: cts clock-report grt hold route eco final gds final-checks final-sims signoff views check-views layout-picture
+.PHONY: cts clock-report grt hold route eco final gds final-checks final-sims signoff signoff-run views views-checked check-views layout-picture
 .PHONY: ci unit model cases netlist-sims
 
 synth: $(BUILD_DIR)/synth.v
@@ -191,10 +191,19 @@ final-sims: $(BUILD_DIR)/final.odb
 	@NETLIST=$(BUILD_DIR)/final.v SIM_DIR=build/netsim/final scripts/sim_key_clear.sh
 	@NETLIST=$(BUILD_DIR)/final.v SIM_DIR=build/netsim/final scripts/sim_reset_x.sh
 
-# Everything from the sources to GDS, the own checks and simulations, then
-# the sign-off run, recorded in runs/signoff.csv
-signoff: $(BUILD_DIR)/final.gds final-checks final-sims views
+# Everything from the sources to GDS, then side by side under make -k -j4:
+# the sign-off run, recorded in runs/signoff.csv, which reads only the
+# synthesis netlist, the final database and the GDS; the own checks; the
+# final-netlist simulations (about an hour, one after the other); the views
+# with their check; and the layout picture. Run one after the other, the
+# simulations added about an hour to the sign-off run's 3 h 23 min.
+signoff: signoff-run final-checks final-sims views-checked layout-picture
+
+signoff-run: $(BUILD_DIR)/final.gds
 	@signoff run signoff/grossular_tai.toml -j $(NUM_THREADS) --record --out build/signoff/grossular_tai
+
+views-checked: views
+	@$(MAKE) --no-print-directory check-views
 
 # Hand-off views of the final layout, under build/views: the abstract, the
 # chain definitions, and each corner's SPEF and timing model in a session of

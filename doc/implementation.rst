@@ -53,9 +53,12 @@ compare points resting on 20,000 random cycles (89,143 cells against
 89,097). The layouts of runs Release pass and Second release pass were built
 before this change.
 
-``make signoff`` runs every stage, the own checks and the netlist simulations
-below, and then the sign-off command, whose figures it records in
-``runs/signoff.csv``. It builds the hand-off views as well.
+``make -k -j4 signoff`` runs every stage and then, side by side, the
+sign-off command (whose figures it records in ``runs/signoff.csv``), the own
+checks, the netlist simulations below, the hand-off views with their check,
+and the layout picture. The sign-off command reads only the synthesis
+netlist, the final database and the GDS, so it need not wait for the
+simulations, which take about an hour one after the other.
 
 Macro placement
 ---------------

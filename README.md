@@ -63,7 +63,7 @@ Other targets:
 | `make ir-estimate`, `make clock-report` | OpenROAD's static drop estimate on the placed database; the clock figures of the tree stage in func and shift |
 | `make timing` | placed timing of the at-speed modes at SS, and the SLVT share |
 | `make final-checks`, `make final-sims` | the own checks and the test simulations on the final database and netlist |
-| `make signoff` | everything to GDS, the own checks and simulations, the hand-off views, then `signoff run` recorded in `runs/signoff.csv` |
+| `make -k -j4 signoff` | everything to GDS, then side by side: `signoff run` recorded in `runs/signoff.csv`, the own checks, the final-netlist simulations, the hand-off views with their check, and the layout picture |
 | `make views`, `make check-views` | the hand-off views under `build/views`; their check against the floorplan's pin edges and the block's own timing at SS and FF |
 | `make netlist-sims` | scan shift, BIST, key clear and four-state reset on the stitched netlist (about 45 minutes) |
 | `make unit`, `make cases`, `make model` | unit testbenches, generated test cases, Murphi models |
