@@ -109,6 +109,15 @@ set_case_analysis 0 [get_ports scan_en]
 set_dont_use $dont_use_cells
 set_dont_use $hold_cells
 
+# Pad the hold and input buffers by one site each side while they are
+# legalized. Without it, at the key ports on the north edge (66 pins in
+# 14 um over the key pair's channel) the input buffers, their hold chains
+# and the key write gates packed a 14 x 11 um box to 82% of its area, and
+# the detailed route of run Stopped clean pass stalled there at about 1,900
+# violations. At 68% in run Release pass that box routed.
+set padded [get_cells {hold* input*}]
+set_placement_padding -instances $padded -left 1 -right 1
+puts "Clock: [llength $padded] hold and input buffers padded by one site each side"
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 estimate_parasitics -placement

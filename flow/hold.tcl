@@ -28,6 +28,9 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_cells
+
+# Pad the hold and input buffers as in the clock tree stage
+set_placement_padding -instances [get_cells {hold* input*}] -left 1 -right 1
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt
 check_placement -verbose
