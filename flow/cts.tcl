@@ -109,15 +109,17 @@ set_case_analysis 0 [get_ports scan_en]
 set_dont_use $dont_use_cells
 set_dont_use $hold_cells
 
-# Pad the hold and input buffers by one site each side while they are
-# legalized. Without it, at the key ports on the north edge (66 pins in
-# 14 um over the key pair's channel) the input buffers, their hold chains
-# and the key write gates packed a 14 x 11 um box to 82% of its area, and
-# the detailed route of run Stopped clean pass stalled there at about 1,900
-# violations. At 68% in run Release pass that box routed.
+# Pad the hold and input buffers by two sites each side while they are
+# legalized. At the key ports on the north edge (66 pins in 14 um over the
+# key pair's channel) the input buffers, their hold chains and the key write
+# gates packed a 14 x 11 um box to 82% of its area, and the detailed route
+# of run Stopped clean pass stalled there at about 1,900 violations. One
+# site of padding took the box to 76%, and the route of run One-site
+# padding pass still held 1,208 violations there after iteration 8. At 68%
+# in run Release pass that box routed.
 set padded [get_cells {hold* input*}]
-set_placement_padding -instances $padded -left 1 -right 1
-puts "Clock: [llength $padded] hold and input buffers padded by one site each side"
+set_placement_padding -instances $padded -left 2 -right 2
+puts "Clock: [llength $padded] hold and input buffers padded by two sites each side"
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 estimate_parasitics -placement

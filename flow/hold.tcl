@@ -30,7 +30,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_cells
 
 # Pad the hold and input buffers as in the clock tree stage
-set_placement_padding -instances [get_cells {hold* input*}] -left 1 -right 1
+set_placement_padding -instances [get_cells {hold* input*}] -left 2 -right 2
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt
 check_placement -verbose
