@@ -226,6 +226,15 @@ reset (only the third passes), follows ``tap_tms`` from exactly the third
 a verdict wait at their ports, after which the slot must have no session and
 no flags. The ordering runs add the ``behind_install`` case, segments sent
 right behind an install of their slot, with egress stalled in some rounds.
+The case first leaves an old session out of sync on each of its slots, and it
+ends with a verdict and a segment without payload on each slot. The segment
+must leave unchanged and the slot must read back pending, so a segment that
+took the old state instead of the install's shows as a cut. The ``split_stall``
+case follows. In each of 20 rounds a new session's first segment ends on the
+high length byte of a 300-byte record, the next segment follows one idle cycle
+later, and an egress stall starts one cycle later than in the round before.
+A gap segment of 10 bytes after 10 lost bytes must then keep the slot in sync,
+which it does only if the record length was taken as 300.
 
 ``+ready_pct=N`` drops ``out_tready`` at random in all but N percent of the
 cycles, and ``+valid_pct=N`` drops ``in_tvalid`` inside segments likewise. The sign-off configuration repeats ``tracking``, ``cut_alert`` and
@@ -313,7 +322,54 @@ the tracker uses it only together with the data offset, which always comes
 later in the header. A replay's IP header length loaded on the wrong cycles is
 right from the replay's second cycle, before the checksum reads it, and a held
 replay beat equals the live one because the buffer is idle while the beat
-waits. On the default draw five control mutants survive (``table_short``
-reset, ``start_pending_q[1]``, ``lane2_snoop``, ``seg_converted`` and the
-install test of stage 2); most of them would need cuts with alerts built in the
-testbench.
+waits.
+
+On the default draw five control mutants survived. One of them is now caught.
+For the other four, the reasoning in the table, made from the RTL and
+backed by probes over the twelve runs, finds no way for them to change an
+output. It is not a proof: sign-off's own equivalence attempt leaves them
+undecided, and they stay survivors in its count (16 of 20 control mutants
+caught, 30 of 30 of the others, at ``--only bench,coverage,mutants`` on the
+testbench of this change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Result
+   * - ``lane2_snoop`` stuck at 0 for ``s2_held`` (``tai_session``, stage 2
+       snoop)
+     - Caught by ``ordering`` and by ``ordering`` with ``+ready_pct=70`` in
+       the ``split_stall`` case. Sign-off mutates the select of
+       ``s2_held`` alone, so the mutant shows only where the held byte is
+       used. A first beat that waits in stage 2 while the segment ahead of it
+       completes keeps the held byte of its read (0) instead of the high
+       length byte, reads the record length as 44 and leaves sync on the gap
+       segment. The run fails with ``register 18: got 00000001, expected
+       00000000`` (OUT_OF_SYNC) and SLOT_STATUS 0001 on slot 316. The
+       ``behind_install`` checks cover the other fields of the same snoop.
+   * - ``table_short`` reset to 1 (``tai_ingress``)
+     - No output changes. A header table entry is read only for beats of its
+       own segment, and the segment's first beat clears ``table_short`` as it
+       is accepted. Installs carry tag 0 without opening it, but every use of
+       the malformed flag in the TCP compare and the cut stage is masked for
+       installs, so the reset value is never read.
+   * - ``start_pending_q[1]`` stuck at 0 in the test for both jobs pending
+       (``tai_inject``)
+     - No output changes, because both flags are never set at once. A buffer
+       with a job stays busy until its replay ends, and the replay waits for
+       the job's result, so while the engine runs a job only the other buffer
+       can take a new one. An idle engine starts a job in the cycle after its
+       flag is set. Coverage lists this branch as never taken.
+   * - ``seg_converted`` set to 1 by an install (``tai_record_tracker``)
+     - No output changes. The value differs only while the next segment's
+       first beat waits in stage 3, where the RTL converts the position early.
+       Nothing reads ``seg_converted``, ``seg_gap`` or ``position_next`` until
+       a later beat walks, and the first beat loads all three as it leaves
+       stage 3.
+   * - ``!s2_install`` stuck at 1 in the stage 3 load (``tai_tcp_tracker``)
+     - No output changes. An install in stage 2 meets a completed state of its
+       own slot only if that segment or install was in stages 1 to 4 when the
+       install entered. The install is held at ingress while anything of its
+       slot is between ingress and the end of the cut stage.

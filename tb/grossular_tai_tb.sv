@@ -1542,11 +1542,34 @@ module grossular_tai_tb;
     logic [8:0]  slots [4];
     logic [8:0]  slot;
     logic [31:0] seq;
+    logic [8:0]  opened [$];
+    logic [8:0]  reused [$];
+    logic [31:0] next_seq [SLOTS];
+    int          out_of_sync;
     slots = '{9'd6, 9'd130, 9'd261, 9'd509};
     @(negedge clk);
     core_reset(32);
     check_ready_after_reset("a core reset");
     begin_built_case("behind_install");
+
+    // Leave an old session out of sync on every slot of the case
+    // The state macros are not reset. A known stale state makes a segment that misses the
+    // install ahead of it take its slot out of sync from every start, not only by chance.
+    reused = '{9'd6, 9'd130, 9'd261, 9'd509, 9'd71, 9'd333};
+    for (int hold = 0; hold < 12; hold++) begin
+      reused.push_back(9'(17 + 41 * hold));
+    end
+    out_of_sync = 0;
+    foreach (reused[i]) begin
+      seq = $urandom;
+      send_install(reused[i], seq);
+      wait_ctx_ready();
+      build_segment(reused[i], seq, 0, 0, 100, 0, 50);
+      send_built(reused[i], 1'b1, 0, 0);
+      build_segment(reused[i], seq + 32'd400, 0, 0, 100, 400, 50);
+      send_built(reused[i], 1'b1, 0, 0);
+      out_of_sync++;
+    end
 
     // Open each slot with a segment right behind its install, then one more in order
     foreach (slots[i]) begin
@@ -1556,6 +1579,8 @@ module grossular_tai_tb;
       send_built(slots[i], 1'b1, 0, 0);
       build_segment(slots[i], seq + 32'd200, 0, 12, 40, 200, 300);
       send_built(slots[i], 1'b1, 0, 0);
+      opened.push_back(slots[i]);
+      next_seq[slots[i]] = seq + 32'd500;
     end
 
     // Stall egress behind a segment of a slot without a session, then an install and the segment behind it
@@ -1577,6 +1602,8 @@ module grossular_tai_tb;
       build_segment(slot, seq, 0, 12, 40, 0, 200);
       send_built(slot, 1'b1, 0, 0);
       wait_ctx_ready();
+      opened.push_back(slot);
+      next_seq[slot] = seq + 32'd200;
     end
 
     // An install waits for an older segment of its slot, and the segment accepted after it waits for the install
@@ -1599,6 +1626,8 @@ module grossular_tai_tb;
       wait_ctx_ready();
       build_segment(slot, seq + 32'd600, 0, 12, 40, 600, 300);
       send_built(slot, 1'b1, 0, 0);
+      opened.push_back(slot);
+      next_seq[slot] = seq + 32'd900;
     end
 
     // Make two slots pending, then install again with a segment right behind
@@ -1611,13 +1640,79 @@ module grossular_tai_tb;
       send_install(slots[i], seq);
       build_segment(slots[i], seq, 40, 40, 30, 0, 400);
       send_built(slots[i], 1'b1, 0, 0);
+      next_seq[slots[i]] = seq + 32'd400;
     end
-    finish_built_case(0);
+
+    // Check the flags before the verdicts
+    wait_unchecked(longint'(expected_packets));
+    repeat (DRAIN_QUIET_CYCLES) @(negedge clk);
     foreach (slots[i]) begin
       expect_slot_status(slots[i], 4'b1001);
     end
     expect_slot_status(9'd71, 4'b1001);
     expect_slot_status(9'd333, 4'b1001);
+
+    // Close with a verdict and an empty segment per slot
+    // A slot still in sync replays the empty segment unchanged and stays pending. Had a segment
+    // right behind an install missed the installed state, its slot would be untracked by now,
+    // and the verdict would cut and close it.
+    foreach (opened[i]) begin
+      send_verdict(opened[i], 8'h60 + 8'(i));
+    end
+    foreach (opened[i]) begin
+      build_segment(opened[i], next_seq[opened[i]], 0, 12, 40, 0, 0);
+      send_built(opened[i], 1'b1, 0, 0);
+    end
+    finish_built_case(out_of_sync);
+    foreach (opened[i]) begin
+      expect_slot_status(opened[i], 4'b1011);
+    end
+    $display("case behind_install: %0d slots read back pending at cycle %0d", opened.size(), cycle);
+  endtask
+
+  // Case: a header split after its high length byte, the next segment stalled behind it
+  task automatic run_split_stall();
+    logic [8:0]  slot;
+    logic [31:0] seq;
+    logic [8:0]  swept [$];
+    @(negedge clk);
+    core_reset(32);
+    check_ready_after_reset("a core reset");
+    begin_built_case("split_stall");
+
+    // Sweep an egress stall over the end of the first segment
+    // The first segment ends on the high length byte of a 300-byte record, and the second follows
+    // one idle cycle later with the low byte. In some rounds the stall holds the second segment's
+    // first beat in stage 2 while the first segment's state completes, and the beat must take the
+    // high byte from that state. A gap segment then stays in sync only if the record length was
+    // 300 and not the 44 of the low byte alone.
+    for (int round = 0; round < 20; round++) begin
+      slot = 9'(40 + 23 * round);
+      seq = $urandom;
+      wait_unchecked(longint'(expected_packets));
+      send_install(slot, seq);
+      wait_ctx_ready();
+      build_segment(slot, seq, 0, 0, 300, 0, 309);
+      fork
+        begin
+          send_built(slot, 1'b1, 0, 0);
+          @(negedge clk);
+          build_segment(slot, seq + 32'd309, 0, 0, 300, 309, 45);
+          send_built(slot, 1'b1, 0, 0);
+        end
+        begin
+          repeat (round) @(negedge clk);
+          egress_hold = 40;
+        end
+      join
+      build_segment(slot, seq + 32'd364, 0, 0, 300, 364, 10);
+      send_built(slot, 1'b1, 0, 0);
+      swept.push_back(slot);
+    end
+    finish_built_case(0);
+    foreach (swept[i]) begin
+      expect_slot_status(swept[i], 4'b1001);
+    end
   endtask
 
   // Case: tracked sessions whose sequence number or data offset arrives after the first beat
@@ -2322,6 +2417,7 @@ module grossular_tai_tb;
       "ordering": begin
         run_case("ordering", 1'b0);
         run_behind_install();
+        run_split_stall();
       end
       "ingress_gaps": begin
         run_case("tracking", 1'b0);
