@@ -10,8 +10,8 @@ The filled, routed layout of run [Second release pass](runs/second_release_pass.
 
 **Release 1.0 is the layout of run [Second release pass](runs/second_release_pass.rst) (commit `85390c5`), and it is not signed off.** Sign-off's RTL check does not pass on it; every other check of the `signoff` command passes on that layout. As run, the command ended SIGNOFF FAIL: the RTL check stood open on its pending row, and routing, drc, lvs, slack and electrical passed every item but failed on their own pending rows, which had gone stale and are now removed. The command was not run again after that, so the verdict that the layout now gets (expected: SIGNOFF OPEN, with the RTL check open) has not been shown by a run. Open items, with their figures, stand in `signoff/pending`:
 
-- The RTL check: 4,539 registers and 96 macro inputs of the final netlist are not proved equal to the RTL (3 reported as different, the rest unmatched). It fails alike on the synthesis netlist of the same run, so the cause is in synthesis: Yosys recoded the state register `u_cutter.seg_mode`. A synthesis that keeps every state encoding (commit `42545f4`) passes the same check on its synthesis netlist, 7 of 7 items, and reached the hold stage with setup -2.0 ps and hold +5.0 ps ([State encoding trial](runs/state_encoding_trial.rst)). It has not been routed or signed off. Run Buffered ports pass passed the check with the same synthesis inputs; what changed since is not known.
-- The views' check (`make check-views`, the project's own): one clock-to-output arc (`out_tdata[166]`, whose buffer stands 48 um from its pin beside an inject buffer macro) reads 10.3 ps early in the FF model, against a tolerance of 10 ps.
+- The RTL check: 4,539 registers and 96 macro inputs of the final netlist are not proved equal to the RTL (3 reported as different, the rest unmatched). It fails alike on the synthesis netlist of the same run, so the cause is in synthesis: Yosys recoded the state register `u_cutter.seg_mode`. A synthesis that keeps every state encoding (commit `42545f4`) passes the same check on its synthesis netlist, 7 of 7 items, and reaches the hold stage with setup -2.0 ps and hold +5.0 ps ([State encoding trial](runs/state_encoding_trial.rst)). Its detailed route has not yet ended clean: in runs [Stopped clean pass](runs/stopped_clean_pass.rst) and [One-site padding pass](runs/one_site_padding_pass.rst) the router stalled at 1,917 and 1,208 violations in one knot at the key ports on the north edge, where the input buffers, their hold chains and the key write gates fill 82% (76% with the hold and input buffers padded by one site) of a 14 x 11 um box. The next run pads them by two sites. Run Buffered ports pass passed the check with the same synthesis inputs; what changed since is not known.
+- The views' check (`make check-views`, the project's own): one clock-to-output arc (`out_tdata[166]`) reads 10.3 ps early in the FF model, against a tolerance of 10 ps. The timing model leaves out the resistance of the wire from a port buffer to its pin, and the floorplan has no rows east of the inject buffer macros below y 50 um, so the 96 outputs with pins below y 30 um on that edge have their buffers 25 to 48 um away. They read 4.8 ps early on average at FF; the 258 outputs whose buffers stand within 10 um read at most 1.5 ps apart. The fix, rows or no pins on that stretch, changes the floorplan and has not been run.
 - Passed on the release layout: drc and lvs (no wire missing from the GDS, no short or open, no rule broken in the windows drawn beyond a stock block's), routing (no violation), slack (setup +3.1 ps at SS, hold +2.3 ps at FF in shift and +3.0 ps in the other modes), electrical (worst slew 311.6 ps of 320), clocks (port register skew 43.1 ps at SS, clock pin slew 56.6 ps at TT), ir (VDD 1.51%, VSS 1.25%), and the rest.
 
 Against run Release pass, the ECO stage writes its threshold-voltage swaps into the routed database in a session that reads no parasitics, so the router's wire patches reach the GDS; it times the hold of the crossings between `ring_clk` and `clk` as shift does, and may swap a flip-flop that drives a net over the slew limit. The figures below are sign-off's where the table says so, and the flow's own or the own checks' otherwise.
@@ -36,11 +36,11 @@ Against run Release pass, the ECO stage writes its threshold-voltage swaps into 
 | Detailed route | no violation | the router's own count: none after 10 iterations (77 minutes at 12 threads, 43.6 GB peak, run Release pass), and after the ECO stage's route none after 19 (73.5 minutes, 44.0 GB); sign-off's routing, DRC and LVS checks pass on the GDS | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
 | Static IR drop | 2.4% per rail at peak load | sign-off on the final layout: VDD 1.51%, VSS 1.25% at 115.2 mW; passes | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
 | Test sequences on the final netlist | each under 50,000 cycles | scan shift 1,767 `clk` cycles (883 `tap_tck`), BIST with good memories 24,430, BIST with a stuck bit 16,630 (names macro 5, address 200), key clear 3,241, four-state reset 1,179; all pass | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
-| Mutants | 26 of 30 and 14 of 20 caught | sign-off's mutants check passes in this run; 30 of 30 and 15 of 20 at `--only mutants` (`f82c329`; `--seed 2`: 28 and 18, `--seed 3`: 30 and 18, both with the bench of commit `27dcf03`) | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
+| Mutants | 26 of 30 and 14 of 20 caught | sign-off's mutants check passes in this run; 30 of 30 and 16 of 20 at `--only bench,coverage,mutants` with the bench of commit `18bdaaa` (15 of 20 at `f82c329`; `--seed 2`: 28 and 18, `--seed 3`: 30 and 18, both with the bench of commit `27dcf03`) | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
 | Coverage | 90% of lines and branches | sign-off's coverage check passes in this run; 99.6% and 97.7% at `--only coverage` (`f82c329`) | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
-| Whole `make signoff` | about six hours from a clean checkout | not met as one run: 14,737 s (4 h 6 min) of stage time from synthesis to GDS (runs Release pass and Second release pass), then the own checks, simulations and views beside sign-off, which took 3 h 23 min at 8 jobs (its timing audits run one mode at a time); about 7 h 30 min in all | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
+| Whole `make signoff` | about six hours from a clean checkout | not met: 14,737 s (4 h 6 min) of stage time from synthesis to GDS (runs Release pass and Second release pass), of which the two detailed routes took 2 h 35 min, then sign-off, 3 h 23 min at 8 jobs (its timing audits run one mode at a time); about 7 h 30 min in all, now that `make -k -j4 signoff` runs the simulations beside sign-off (commit `d71a3c3`) | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
 
-What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass on the RTL and on both netlists, constraints for the four modes, placed timing within the target, scan chain stitching and the chains' order by clock leaf, the frozen outline and the macro positions decided in the floorplan stage, a global route without overflow, detailed routes that the router ends with no violation, a buffer at every port, the hold buffers well under their limit, the clock tree's skew and insertion on the routed wires, and on the release layout sign-off's routing, DRC, LVS, slack (setup and hold in every mode at every corner), electrical, clocks and static drop checks; the final-netlist simulations, the test procedures (*Grossular-TAI test procedures*), the integration notes (*Grossular-TAI integration notes*), `make views` from the final database, and release 1.0 from run Second release pass. What is open: sign-off's RTL check (the fix, a synthesis that keeps the state encodings, is committed and has reached the hold stage, not a layout), the views' check (one arc 10.3 ps early), a sign-off run that shows the verdict without the stale rows, one uninterrupted `make signoff` from a clean checkout within about six hours (the stages take about 4 h and sign-off about 3 h 23 min), and the rest of `signoff/pending`.
+What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass on the RTL and on both netlists, constraints for the four modes, placed timing within the target, scan chain stitching and the chains' order by clock leaf, the frozen outline and the macro positions decided in the floorplan stage, a global route without overflow, detailed routes that the router ends with no violation, a buffer at every port, the hold buffers well under their limit, the clock tree's skew and insertion on the routed wires, and on the release layout sign-off's routing, DRC, LVS, slack (setup and hold in every mode at every corner), electrical, clocks and static drop checks; the final-netlist simulations, the test procedures (*Grossular-TAI test procedures*), the integration notes (*Grossular-TAI integration notes*), `make views` from the final database, and release 1.0 from run Second release pass. What is open: sign-off's RTL check (the fix, a synthesis that keeps the state encodings, is committed; its layout has not yet routed clean, because of the knot at the key ports), the views' check (one arc 10.3 ps early), a sign-off run that shows the verdict without the stale rows, one uninterrupted `make signoff` from a clean checkout within about six hours (the stages take about 4 h and sign-off about 3 h 23 min), and the rest of `signoff/pending`.
 
 The test procedures list five known limitations of the frozen RTL, among them a BIST start that is lost unless BIST select is set first, and a one-bit path from key material to the scan chains through the BIST compare of the key and IV/H wrappers, which reveals whether a chosen key word is all zeros or all ones (*Grossular-TAI test procedures*, Known limitations).
 
