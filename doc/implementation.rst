@@ -274,6 +274,17 @@ attempt at the same repair inside the global route stage had run over 40
 minutes without finishing, which is why it is a stage that can be restarted
 on its own.
 
+The clock tree and hold stages legalize the hold and input buffers with two
+sites of padding on each side. The key ports sit 66 to a 14 um stretch of
+the north edge, and each has an input buffer, a hold chain of about eight
+buffers and a write gate. Unpadded, these filled a 14 x 11 um box there to
+82% of its area, and the detailed route stalled in it at about 1,900
+violations (run Stopped clean pass). One site left it at 76% (run One-site
+padding pass), and two sites bring it to 68% (run Two-site padding pass),
+where run Release pass routed. The padding costs hold at global route
+(-40.2 ps against -12.0 ps with one site), which the hold stage and the ECO
+stage repair.
+
 The detailed router ends after its iteration numbered ``DRT_ITERATIONS``
 (its ``-droute_end_iter``, counted from 0), a make variable that is part of
 the route stage's key, 30 by default. It stops sooner once no violation is
