@@ -4,8 +4,10 @@ Two-site padding pass
 This run is ``make -k -j4 signoff`` from an empty build folder at commit
 ``d60c5cf``, which pads the hold and input buffers by two sites each side
 while the clock tree and hold stages legalize them. The record covers the
-stages up to the hold stage. The detailed route was still running when it
-was written, so its outcome and everything after it are not recorded here.
+stages up to the hold stage. The detailed route had ended its first pass
+with 43,931 violations (run Release pass: 39,612) when the session that ran
+it ended, which stopped the route. Nothing after the hold stage is recorded
+here.
 
 ===========  ==========  ================================================
 Stage        Time (s)    Result
