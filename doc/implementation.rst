@@ -88,7 +88,21 @@ rules, and no later stage moves it:
 
 The stage takes the first place east of the one asked that meets all three,
 and the next macro of a row is placed from there, so the channels keep their
-planned widths. The east strip is then 16.64 um wide, over its 15 um minimum.
+planned widths. The east strip is then 16.50 um wide, over its 15 um minimum.
+
+The inject buffers' pair is the exception. Stepping east took
+``u_sram_buf1`` 5.5 um past the north row's east end, which left 8.9 um of
+row east of it after its keep-out, and the row cut drops rows under 14 um.
+With no rows there, the placer put the buffers of the output pins on that
+stretch of the east edge west of the macro or above it, up to 48 um from
+their pins (107 of them over 20 um on the repaired database of run Two-site
+padding pass), and the timing model, which leaves out the resistance of that
+wire, read those outputs' clock-to-output up to 10.3 ps early (run Second
+release pass). The stage now asks the pair further west until
+``u_sram_buf1`` ends no further east than the north row, and stops with an
+error unless the rows east of it fill the macro's height (173 rows, against
+0 before). On the repaired database of run Delay cell pass every output's
+buffer stands within 3.0 um of its pin.
 The stage's log lists each macro's place and the one asked, and the
 floorplan check holds the placed database to the same rules.
 
@@ -241,7 +255,16 @@ No chain ends on a synchronizer's first stage.
 Setup is repaired first, then hold at SS and FF with a margin of 5 ps. Hold
 repair runs with ``scan_en`` free, so that the scan shift paths are repaired
 together with the functional ones, and it may use the HB delay cells, which
-are kept out of every other step.
+are kept out of every other step. OpenROAD's hold repair takes its buffer
+from a pruned list that keeps only the least leaky threshold voltage, and the
+HB cells exist only in LVT, so up to run Two-site padding pass it never used
+them: all of that run's 6,144 hold buffers were BUFx2 RVT, about 15 ps a cell
+at FF. Each stage therefore turns buffer pruning off just before its hold
+repair, its last repair (``allow_hold_delay_cells`` in
+``flow/clock_rules.tcl``), and the repair takes HB4xp67, the buffer with the
+most hold delay per area. On the placement of run Two-site padding pass the
+clock tree stage then inserted 2,852 hold buffers, all HB4xp67, against
+5,416 BUFx2 before.
 
 ``make clock-report`` reads ``cts.odb`` in func at SS, FF and TT and in shift
 at SS and FF, and prints the arrivals of each clock's registers and SRAMs, the

@@ -29,6 +29,36 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_margin 5
 set hold_buffer_percent 20
 
+# Let hold repair choose among every buffer that is not dont-use. OpenROAD
+# otherwise picks its hold buffer from a pruned list of the least leaky
+# threshold voltage alone, which leaves out the delay cells (LVT only): all
+# 6,144 hold buffers of run Two-site padding pass were BUFx2 RVT, about 15 ps
+# a cell at FF. The key ports' hold chains of four to five of them, with their
+# input buffers, packed the 14 x 11 um box at the key ports to 65% after the
+# hold stage (3,049 signal pins; run Release pass 59% and 2,816), and that
+# run's detailed route stalled there. With pruning off OpenROAD takes the
+# buffer with the most hold delay per area, HB4xp67. The setting holds for
+# the rest of the session, so it is made just before the hold repair, which
+# is each stage's last repair.
+proc allow_hold_delay_cells {} {
+    global hold_cells
+    unset_dont_use $hold_cells
+    set_opt_config -disable_buffer_pruning true
+}
+
+# Hold the delay cells fixed through a setup repair, which is not to remove
+# or resize a hold buffer. The delay cells are dont-use outside hold repair.
+proc fix_hold_delay_cells {fixed} {
+    global hold_cells
+    set cells [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_L"]
+    if {$fixed} {
+        set_dont_touch $cells
+    } else {
+        unset_dont_touch $cells
+    }
+    return [llength $cells]
+}
+
 # The clock pins of every macro, all on one net before the tree is built
 proc macro_clock_iterms {block} {
     set found {}

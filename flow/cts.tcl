@@ -102,7 +102,7 @@ report_worst_slack -min
 repair_design
 repair_timing -setup -repair_tns 100
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
+allow_hold_delay_cells
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]

@@ -43,8 +43,13 @@ slack_summary "routed, extracted again over the placement's estimate"
 # changed net on the placement's estimate. Each is repaired to a margin, since
 # the route that follows gives every net new wires, not only the changed ones.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
-unset_dont_use $hold_cells
+puts "ECO: [fix_hold_delay_cells 1] delay cells held through the setup repair"
+# Without threshold voltage swaps, as in the global route stage, where the
+# swaps crash the repair once delay cells are in the database; the ECO
+# stage's own swaps follow the route (flow/eco_vt.tcl)
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_vt_swap
+fix_hold_delay_cells 0
+allow_hold_delay_cells
 unset_case_analysis [get_ports scan_en]
 # Should the repair reach its buffer cap (RSZ-0060), the buffers that it
 # inserted stay, and the stage goes on with the misses that are left

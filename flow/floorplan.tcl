@@ -166,10 +166,32 @@ foreach kind {key ivh} {
 }
 set north_east [expr {$x - 2 * $halo}]
 
-# Inject buffers south-east as a facing pair, below the north row's east end
-set x [expr {$north_east - 2 * $wide_width - $pair_channel}]
-set x [put_macro u_sram_buf0 $x $core_y MY]
-put_macro u_sram_buf1 [expr {$x + $wide_width + $pair_channel}] $core_y R0
+# Inject buffers south-east as a facing pair, below the north row's east end.
+# Each macro steps east to clear the M5 straps, which in run Two-site padding
+# pass took the east one 5.5 um past the north row's end: the strip east of
+# it then held rows of 8.9 um, which the row cut below drops, and the output
+# ports on that stretch of the east edge had their buffers 25 to 48 um away.
+# The pair is asked further west until the east one ends no further east than
+# the north row.
+set ask [expr {$north_east - 2 * $wide_width - $pair_channel}]
+for {set try 0} {$try < 8} {incr try} {
+    # place_macro locks a macro that it places: take the pair off again
+    if {$try > 0} {
+        foreach wrapper {u_sram_buf0 u_sram_buf1} {
+            [find_macro $wrapper] setPlacementStatus UNPLACED
+        }
+    }
+    set buf_west [put_macro u_sram_buf0 $ask $core_y MY]
+    set buf_east [put_macro u_sram_buf1 [expr {$buf_west + $wide_width + $pair_channel}] $core_y R0]
+    set overshoot [expr {$buf_east + $wide_width - $north_end}]
+    if {$overshoot <= 0.0005} {
+        break
+    }
+    set ask [expr {$ask - $overshoot}]
+}
+if {$overshoot > 0.0005} {
+    error [format "the inject buffers end %.3f um east of the north row after %d tries" $overshoot $try]
+}
 set east_strip [expr {$core_right - $north_end}]
 puts [format "Floorplan: state macros end at x %.2f, north row at x %.2f to %.2f, east strip %.2f um" \
     $state_east [expr {$state_east + 2 * $halo}] $north_end $east_strip]
@@ -183,7 +205,25 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
-cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14.0
+set row_min_width 14.0
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $row_min_width
+
+# The output ports beside the inject buffers need rows east of them for their
+# buffers: count the row width there
+set buf_top [microns [[[find_macro u_sram_buf1] getBBox] yMax]]
+set buf_right [microns [[[find_macro u_sram_buf1] getBBox] xMax]]
+set east_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box xMin]] >= $buf_right && [microns [$box yMax]] <= $buf_top} {
+        incr east_rows
+    }
+}
+set expected_rows [expr {int(($buf_top - $core_y) / 0.27) - 2}]
+puts [format "Floorplan: %d rows east of the inject buffers, below y %.2f um" $east_rows $buf_top]
+if {$east_rows < $expected_rows} {
+    error "only $east_rows rows east of the inject buffers, expected at least $expected_rows"
+}
 
 # No blockage in the channels: the north channels hold the context register
 # and the write path, which drive pins on both sides, and the inject buffers'
@@ -194,7 +234,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14.0
 # Pins by edge, on M4 to M7
 set west_from [expr {$core_y + 2 * $tcp_height + 4 * $halo}]
 set south_from [expr {$state_east + 2 * $halo}]
-set south_to [expr {$north_east - 2 * $wide_width - $pair_channel - 2 * $halo}]
+set south_to [expr {$buf_west - 2 * $halo}]
 set_io_pin_constraint -pin_names {in_*} -region [format "left:%.2f-%.2f" $west_from $core_top]
 set_io_pin_constraint -pin_names {out_*} -region "right:*"
 # The key and IV/H context ports lie above their pair, the rest of the

@@ -25,7 +25,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -repair_tns 100
+# The repair runs without its threshold voltage swaps: with delay cells in
+# the database (runs HB hold trial and Delay cell pass) repair_timing -setup
+# crashed with signal 11 while it set up its moves, with the delay cells
+# held or not, and without the swaps it ran
+puts "Route: [fix_hold_delay_cells 1] delay cells held through the setup repair"
+repair_timing -setup -repair_tns 100 -skip_vt_swap
+fix_hold_delay_cells 0
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

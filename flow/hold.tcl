@@ -23,7 +23,7 @@ slack_summary "global route, before hold repair"
 # chains' shift paths are repaired with the functional ones; the delay cells
 # are allowed here alone
 global_route -start_incremental
-unset_dont_use $hold_cells
+allow_hold_delay_cells
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
