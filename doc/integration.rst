@@ -214,6 +214,10 @@ Note the following about the arcs:
   there stand more than 20 um from their pins (no other output's does), up
   to 48.3 um (``out_tdata[166]``, pin at x = 308.6, y = 6.3 um, buffer at x = 260.6 um,
   west of the macro). Those outputs carry that wire inside the block.
+  The floorplan of commit ``c396916`` keeps rows east of the macro, and on
+  the repaired database of run Delay cell pass every output's buffer stands
+  within 3.0 um of its pin; views of a layout with that floorplan have not
+  been written yet.
 * The models list ``VDD`` and ``VSS`` as plain inputs without arcs. Connect
   them as the block's supplies.
 * The macros have a typical-corner Liberty view only, so the timing of paths
