@@ -35,6 +35,8 @@ grt          1,424       no overflow, 1,218,347 um of wire; setup -5.1 ps,
 hold         210         443 hold buffers; setup -6.6 ps, hold -4.9 ps;
                          3,165 HB4xp67 in all (run Two-site padding pass:
                          6,144 BUFx2)
+route        3,324       no violation after iteration 7, 43.5 GB at its
+                         peak (12 threads)
 ===========  ==========  ================================================
 
 Windows of 14 x 14 um across the core, stepped by 2 um, read on the
@@ -56,3 +58,24 @@ fullest.
 
 The floorplan stage's new check was run once on a bad input: with a row
 minimum of 20 um it found 0 rows east of the inject buffers and stopped.
+
+The detailed route at 12 threads read:
+
+=========  ==========  ===========  ==========
+Iteration  Violations  Time (min)   Peak (GB)
+=========  ==========  ===========  ==========
+0          38,819      16.8         40.8
+1          6,577       15.9         43.5
+2          4,865       10.2         43.5
+3          263         4.9          43.5
+4          16          0.9          43.5
+5          6           0.4          43.5
+6          6           0.4          43.5
+7          0           1.3          43.5
+=========  ==========  ===========  ==========
+
+The route took 55 minutes in all, against 77 for run Release pass, which
+ended clean after iteration 10, and the knot at the key ports did not come
+back. The ECO stage was started on the routed database at the same commit;
+the session ended before it was through, so nothing after the route is
+recorded here.

@@ -10,7 +10,7 @@ The filled, routed layout of run [Second release pass](runs/second_release_pass.
 
 **Release 1.0 is the layout of run [Second release pass](runs/second_release_pass.rst) (commit `85390c5`), and it is not signed off.** Sign-off's RTL check does not pass on it; every other check of the `signoff` command passes on that layout. As run, the command ended SIGNOFF FAIL: the RTL check stood open on its pending row, and routing, drc, lvs, slack and electrical passed every item but failed on their own pending rows, which had gone stale and are now removed. The command was not run again after that, so the verdict that the layout now gets (expected: SIGNOFF OPEN, with the RTL check open) has not been shown by a run. Open items, with their figures, stand in `signoff/pending`:
 
-- The RTL check: 4,539 registers and 96 macro inputs of the final netlist are not proved equal to the RTL (3 reported as different, the rest unmatched). It fails alike on the synthesis netlist of the same run, so the cause is in synthesis: Yosys recoded the state register `u_cutter.seg_mode`. A synthesis that keeps every state encoding (commit `42545f4`) passes the same check on its synthesis netlist, 7 of 7 items, and reaches the hold stage with setup -2.0 ps and hold +5.0 ps ([State encoding trial](runs/state_encoding_trial.rst)). Its detailed route has not yet ended clean: in runs [Stopped clean pass](runs/stopped_clean_pass.rst) and [One-site padding pass](runs/one_site_padding_pass.rst) the router stalled at 1,917 and 1,208 violations in one knot at the key ports on the north edge, where the input buffers, their hold chains and the key write gates fill 82% (76% with the hold and input buffers padded by one site) of a 14 x 11 um box. Run [Two-site padding pass](runs/two_site_padding_pass.rst) (commit `d60c5cf`, from an empty build folder) padded them by two sites, and its route stalled in the same place (1,814 of 1,837 violations there after iteration 5), so it was stopped. The cause found: every hold buffer was a BUFx2 RVT, since OpenROAD's hold repair picks its buffer from a pruned list of the least leaky threshold voltage and so never used the HB delay cells (LVT only), and the key ports need four to five of them each, because the key registers' clock gates are clocked about 84 ps after the mean register arrival at FF. Commit `c396916` turns buffer pruning off before each hold repair, so that it takes HB4xp67, and runs the setup repairs without threshold voltage swaps, which crash with delay cells present ([HB hold trial](runs/hb_hold_trial.rst)). Run [Delay cell pass](runs/delay_cell_pass.rst) (commit `c396916`) reached the hold stage with 3,165 hold buffers (6,144 before), setup -6.6 ps and hold -4.9 ps, and the key port box at 56% and 2,451 pins (run Release pass: 59% and 2,816); its detailed route is running at this commit. Run Buffered ports pass passed the check with the same synthesis inputs; what changed since is not known.
+- The RTL check: 4,539 registers and 96 macro inputs of the final netlist are not proved equal to the RTL (3 reported as different, the rest unmatched). It fails alike on the synthesis netlist of the same run, so the cause is in synthesis: Yosys recoded the state register `u_cutter.seg_mode`. A synthesis that keeps every state encoding (commit `42545f4`) passes the same check on its synthesis netlist, 7 of 7 items, and reaches the hold stage with setup -2.0 ps and hold +5.0 ps ([State encoding trial](runs/state_encoding_trial.rst)). Its detailed route has not yet ended clean: in runs [Stopped clean pass](runs/stopped_clean_pass.rst) and [One-site padding pass](runs/one_site_padding_pass.rst) the router stalled at 1,917 and 1,208 violations in one knot at the key ports on the north edge, where the input buffers, their hold chains and the key write gates fill 82% (76% with the hold and input buffers padded by one site) of a 14 x 11 um box. Run [Two-site padding pass](runs/two_site_padding_pass.rst) (commit `d60c5cf`, from an empty build folder) padded them by two sites, and its route stalled in the same place (1,814 of 1,837 violations there after iteration 5), so it was stopped. The cause found: every hold buffer was a BUFx2 RVT, since OpenROAD's hold repair picks its buffer from a pruned list of the least leaky threshold voltage and so never used the HB delay cells (LVT only), and the key ports need four to five of them each, because the key registers' clock gates are clocked about 84 ps after the mean register arrival at FF. Commit `c396916` turns buffer pruning off before each hold repair, so that it takes HB4xp67, and runs the setup repairs without threshold voltage swaps, which crash with delay cells present ([HB hold trial](runs/hb_hold_trial.rst)). Run [Delay cell pass](runs/delay_cell_pass.rst) (commit `c396916`) reached the hold stage with 3,165 hold buffers (6,144 before), setup -6.6 ps and hold -4.9 ps, and the key port box at 56% and 2,451 pins (run Release pass: 59% and 2,816); its detailed route ended with no violation after iteration 7, in 55 minutes (run Release pass: 77), so the knot is gone. Its ECO stage, final stage and sign-off remain to be run from the routed database, and sign-off's RTL check on that layout decides this item. Run Buffered ports pass passed the check with the same synthesis inputs; what changed since is not known.
 - The views' check (`make check-views`, the project's own): one clock-to-output arc (`out_tdata[166]`) reads 10.3 ps early in the FF model, against a tolerance of 10 ps. The timing model leaves out the resistance of the wire from a port buffer to its pin, and the floorplan has no rows east of the inject buffer macros below y 50 um, so the 96 outputs with pins below y 30 um on that edge have their buffers 25 to 48 um away. They read 4.8 ps early on average at FF; the 258 outputs whose buffers stand within 10 um read at most 1.5 ps apart. The floorplan of commit `c396916` keeps rows on that stretch, and on the repaired database of run Delay cell pass every output buffer stands within 3.0 um of its pin; views of a layout with that floorplan have not been written or checked yet.
 - Passed on the release layout: drc and lvs (no wire missing from the GDS, no short or open, no rule broken in the windows drawn beyond a stock block's), routing (no violation), slack (setup +3.1 ps at SS, hold +2.3 ps at FF in shift and +3.0 ps in the other modes), electrical (worst slew 311.6 ps of 320), clocks (port register skew 43.1 ps at SS, clock pin slew 56.6 ps at TT), ir (VDD 1.51%, VSS 1.25%), and the rest.
 
@@ -40,7 +40,7 @@ Against run Release pass, the ECO stage writes its threshold-voltage swaps into 
 | Coverage | 90% of lines and branches | sign-off's coverage check passes in this run; 99.6% and 97.7% at `--only coverage` (`f82c329`) | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
 | Whole `make signoff` | about six hours from a clean checkout | not met: 14,737 s (4 h 6 min) of stage time from synthesis to GDS (runs Release pass and Second release pass), of which the two detailed routes took 2 h 35 min, then sign-off, 3 h 23 min at 8 jobs (its timing audits run one mode at a time); about 7 h 30 min in all, now that `make -k -j4 signoff` runs the simulations beside sign-off (commit `d71a3c3`) | [Second release pass](runs/second_release_pass.rst) (`85390c5`) |
 
-What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass on the RTL and on both netlists, constraints for the four modes, placed timing within the target, scan chain stitching and the chains' order by clock leaf, the frozen outline and the macro positions decided in the floorplan stage, a global route without overflow, detailed routes that the router ends with no violation, a buffer at every port, the hold buffers well under their limit, the clock tree's skew and insertion on the routed wires, and on the release layout sign-off's routing, DRC, LVS, slack (setup and hold in every mode at every corner), electrical, clocks and static drop checks; the final-netlist simulations, the test procedures (*Grossular-TAI test procedures*), the integration notes (*Grossular-TAI integration notes*), `make views` from the final database, and release 1.0 from run Second release pass. What is open: sign-off's RTL check (the fix, a synthesis that keeps the state encodings, is committed; its layout has not yet routed clean, because of the knot at the key ports), the views' check (one arc 10.3 ps early), a sign-off run that shows the verdict without the stale rows, one uninterrupted `make signoff` from a clean checkout within about six hours (the stages take about 4 h and sign-off about 3 h 23 min), and the rest of `signoff/pending`.
+What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass on the RTL and on both netlists, constraints for the four modes, placed timing within the target, scan chain stitching and the chains' order by clock leaf, the frozen outline and the macro positions decided in the floorplan stage, a global route without overflow, detailed routes that the router ends with no violation, a buffer at every port, the hold buffers well under their limit, the clock tree's skew and insertion on the routed wires, and on the release layout sign-off's routing, DRC, LVS, slack (setup and hold in every mode at every corner), electrical, clocks and static drop checks; the final-netlist simulations, the test procedures (*Grossular-TAI test procedures*), the integration notes (*Grossular-TAI integration notes*), `make views` from the final database, and release 1.0 from run Second release pass. What is open: sign-off's RTL check (the fix, a synthesis that keeps the state encodings, is committed; its layout, run Delay cell pass at commit `c396916`, routed clean, and its ECO stage and sign-off have not run yet), the views' check (one arc 10.3 ps early on release 1.0; the floorplan fix is committed and its views not yet checked), a sign-off run that shows the verdict without the stale rows, one uninterrupted `make signoff` from a clean checkout within about six hours (the stages take about 4 h and sign-off about 3 h 23 min), and the rest of `signoff/pending`.
 
 The test procedures list five known limitations of the frozen RTL, among them a BIST start that is lost unless BIST select is set first, and a one-bit path from key material to the scan chains through the BIST compare of the key and IV/H wrappers, which reveals whether a chosen key word is all zeros or all ones (*Grossular-TAI test procedures*, Known limitations).
 
