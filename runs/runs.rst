@@ -28,7 +28,7 @@ Run                            Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DR
 `One-site padding pass`_       hold    -2.0      n/a         +4.9   0         stopped  n/a
 `Two-site padding pass`_       hold    -3.0      n/a         -1.7   0         stopped  n/a
 `HB hold trial`_               grt     -14.5     n/a         -11.6  0         n/a      n/a
-`Delay cell pass`_             hold    -6.6      n/a         -4.9   0         0        n/a
+`Delay cell pass`_             eco     -15.0     n/a         +5.9   0         0        n/a
 =============================  ======  ========  ==========  =====  ========  =======  ==========
 
 Hold is the worst hold slack in ps, and DRC the router's count or the reason it has none. The hold stage's incremental route prints no overflow figure, so run Third routed pass has none (its global route before the hold stage had no overflow). The global route of run Mesh grid pass was stopped as not converging; its first pass overflowed 21,624.

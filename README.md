@@ -10,7 +10,7 @@ The filled, routed layout of run [Second release pass](runs/second_release_pass.
 
 **Release 1.0 is the layout of run [Second release pass](runs/second_release_pass.rst) (commit `85390c5`), and it is not signed off.** Sign-off's RTL check does not pass on it; every other check of the `signoff` command passes on that layout. As run, the command ended SIGNOFF FAIL: the RTL check stood open on its pending row, and routing, drc, lvs, slack and electrical passed every item but failed on their own pending rows, which had gone stale and are now removed. The command was not run again after that, so the verdict that the layout now gets (expected: SIGNOFF OPEN, with the RTL check open) has not been shown by a run. Open items, with their figures, stand in `signoff/pending`:
 
-- The RTL check: 4,539 registers and 96 macro inputs of the final netlist are not proved equal to the RTL (3 reported as different, the rest unmatched). It fails alike on the synthesis netlist of the same run, so the cause is in synthesis: Yosys recoded the state register `u_cutter.seg_mode`. A synthesis that keeps every state encoding (commit `42545f4`) passes the same check on its synthesis netlist, 7 of 7 items, and reaches the hold stage with setup -2.0 ps and hold +5.0 ps ([State encoding trial](runs/state_encoding_trial.rst)). Its detailed route has not yet ended clean: in runs [Stopped clean pass](runs/stopped_clean_pass.rst) and [One-site padding pass](runs/one_site_padding_pass.rst) the router stalled at 1,917 and 1,208 violations in one knot at the key ports on the north edge, where the input buffers, their hold chains and the key write gates fill 82% (76% with the hold and input buffers padded by one site) of a 14 x 11 um box. Run [Two-site padding pass](runs/two_site_padding_pass.rst) (commit `d60c5cf`, from an empty build folder) padded them by two sites, and its route stalled in the same place (1,814 of 1,837 violations there after iteration 5), so it was stopped. The cause found: every hold buffer was a BUFx2 RVT, since OpenROAD's hold repair picks its buffer from a pruned list of the least leaky threshold voltage and so never used the HB delay cells (LVT only), and the key ports need four to five of them each, because the key registers' clock gates are clocked about 84 ps after the mean register arrival at FF. Commit `c396916` turns buffer pruning off before each hold repair, so that it takes HB4xp67, and runs the setup repairs without threshold voltage swaps, which crash with delay cells present ([HB hold trial](runs/hb_hold_trial.rst)). Run [Delay cell pass](runs/delay_cell_pass.rst) (commit `c396916`) reached the hold stage with 3,165 hold buffers (6,144 before), setup -6.6 ps and hold -4.9 ps, and the key port box at 56% and 2,451 pins (run Release pass: 59% and 2,816); its detailed route ended with no violation after iteration 7, in 55 minutes (run Release pass: 77), so the knot is gone. Its ECO stage's repair took the routed block from setup -27.0 ps and hold -5.1 ps (run Release pass: -54.0 ps and -4.5 ps); the ECO stage's detailed route was stopped by the end of the session, so that stage, the final stage and sign-off remain to be run, and sign-off's RTL check on that layout decides this item. Run Buffered ports pass passed the check with the same synthesis inputs; what changed since is not known.
+- The RTL check: 4,539 registers and 96 macro inputs of the final netlist are not proved equal to the RTL (3 reported as different, the rest unmatched). It fails alike on the synthesis netlist of the same run, so the cause is in synthesis: Yosys recoded the state register `u_cutter.seg_mode`. A synthesis that keeps every state encoding (commit `42545f4`) passes the same check on its synthesis netlist, 7 of 7 items, and reaches the hold stage with setup -2.0 ps and hold +5.0 ps ([State encoding trial](runs/state_encoding_trial.rst)). Its detailed route has not yet ended clean: in runs [Stopped clean pass](runs/stopped_clean_pass.rst) and [One-site padding pass](runs/one_site_padding_pass.rst) the router stalled at 1,917 and 1,208 violations in one knot at the key ports on the north edge, where the input buffers, their hold chains and the key write gates fill 82% (76% with the hold and input buffers padded by one site) of a 14 x 11 um box. Run [Two-site padding pass](runs/two_site_padding_pass.rst) (commit `d60c5cf`, from an empty build folder) padded them by two sites, and its route stalled in the same place (1,814 of 1,837 violations there after iteration 5), so it was stopped. The cause found: every hold buffer was a BUFx2 RVT, since OpenROAD's hold repair picks its buffer from a pruned list of the least leaky threshold voltage and so never used the HB delay cells (LVT only), and the key ports need four to five of them each, because the key registers' clock gates are clocked about 84 ps after the mean register arrival at FF. Commit `c396916` turns buffer pruning off before each hold repair, so that it takes HB4xp67, and runs the setup repairs without threshold voltage swaps, which crash with delay cells present ([HB hold trial](runs/hb_hold_trial.rst)). Run [Delay cell pass](runs/delay_cell_pass.rst) (commit `c396916`) reached the hold stage with 3,165 hold buffers (6,144 before), setup -6.6 ps and hold -4.9 ps, and the key port box at 56% and 2,451 pins (run Release pass: 59% and 2,816); its detailed route ended with no violation after iteration 7, in 55 minutes (run Release pass: 77), so the knot is gone. Its ECO stage's repair took the routed block from setup -27.0 ps and hold -5.1 ps (run Release pass: -54.0 ps and -4.5 ps); after its route (no violation after iteration 7) and swaps it reads setup -15.0 ps, hold +5.9 ps and 10 pins over slew, so setup is not yet closed on this layout (the setup repairs now run without threshold voltage swaps); the final stage and sign-off have not run, and sign-off's RTL check on that layout decides this item. Run Buffered ports pass passed the check with the same synthesis inputs; what changed since is not known.
 - The views' check (`make check-views`, the project's own): one clock-to-output arc (`out_tdata[166]`) reads 10.3 ps early in the FF model, against a tolerance of 10 ps. The timing model leaves out the resistance of the wire from a port buffer to its pin, and the floorplan has no rows east of the inject buffer macros below y 50 um, so the 96 outputs with pins below y 30 um on that edge have their buffers 25 to 48 um away. They read 4.8 ps early on average at FF; the 258 outputs whose buffers stand within 10 um read at most 1.5 ps apart. The floorplan of commit `c396916` keeps rows on that stretch, and on the repaired database of run Delay cell pass every output buffer stands within 3.0 um of its pin; views of a layout with that floorplan have not been written or checked yet.
 - Passed on the release layout: drc and lvs (no wire missing from the GDS, no short or open, no rule broken in the windows drawn beyond a stock block's), routing (no violation), slack (setup +3.1 ps at SS, hold +2.3 ps at FF in shift and +3.0 ps in the other modes), electrical (worst slew 311.6 ps of 320), clocks (port register skew 43.1 ps at SS, clock pin slew 56.6 ps at TT), ir (VDD 1.51%, VSS 1.25%), and the rest.
 
