@@ -142,13 +142,16 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.key
 	@$(RUN) route openroad -no_init -exit -threads $(ROUTE_THREADS) flow/drt.tcl
 
 $(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.odb FORCE
-	@$(KEY) $@ flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_vt.tcl flow/eco_swaps.tcl flow/eco_rules.tcl flow/session.tcl flow/clock_rules.tcl flow/platform.tcl $(FLOW_SDC) $< DRT_ITERATIONS=$(DRT_ITERATIONS) ROUTE_THREADS=$(ROUTE_THREADS)
+	@$(KEY) $@ flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_vt.tcl flow/eco_swaps.tcl flow/eco_split_plan.tcl flow/eco_split.tcl flow/eco_rules.tcl flow/session.tcl flow/clock_rules.tcl flow/platform.tcl $(FLOW_SDC) $< DRT_ITERATIONS=$(DRT_ITERATIONS) ROUTE_THREADS=$(ROUTE_THREADS)
 
 # Repair and global route, then the detailed route alone on the machine as in
-# the route stage, then the timing on extracted wires
+# the route stage, then a buffer for the far loads of each net that the route
+# left over the slew limit, then the timing on extracted wires
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.key
 	@$(RUN) eco $(OPENROAD) flow/eco.tcl
 	@$(RUN) eco_route openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl
+	@$(RUN) eco_split_plan $(OPENROAD) flow/eco_split_plan.tcl
+	@$(RUN) eco_split openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_split.tcl
 	@$(RUN) eco_check $(OPENROAD) flow/eco_check.tcl
 	@$(RUN) eco_swaps $(OPENROAD) flow/eco_swaps.tcl
 

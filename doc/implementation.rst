@@ -345,8 +345,26 @@ route stage's thread count, destroys every signal wire and routes the block
 again in detail from those global routes, as the route stage does, and a
 third session extracts the result and prints its slacks.
 
-That third session then mends what the new route left by swapping cells
-between the L, R and SL flavours of one cell (``flow/eco_vt.tcl``). The
+Two sessions then split the nets that the new route left over the slew
+limit (``flow/eco_split_plan.tcl``, ``flow/eco_split.tcl``). Such a net is
+one whose far loads hang on a long wire, which a faster driver does not
+mend: in run Delay cell pass one net, a BUFx24 SL driving 45 loads over
+63 um, was left with its 10 farthest loads at 320.9 to 326.9 ps against
+320, and the 12 setup misses that the run kept after its swaps all ran
+through it (100.6 ps of wire delay, then 107 ps in the OA211x2 behind it).
+The first session reads the block on extracted wires and, for each such
+net, parts its loads into two clusters, one held at the driver and one
+that moves to the centre of the loads nearer to it than to the driver. It
+plans a BUFx4f SL at the centre of the far cluster when that centre lies
+20 um or more from the driver, and writes no database. The second adds the
+buffers, moves the far loads onto them, legalizes the new buffers alone
+(every other cell locked), destroys the wires of the split nets, routes them
+globally in the incremental mode and in detail inside the routed block, and
+writes the database; every other wire stays as it was. The sessions print
+each net that they do not split, and why.
+
+A fifth session extracts the block again and mends what is left by swapping
+cells between the L, R and SL flavours of one cell (``flow/eco_vt.tcl``). The
 flavours of a cell have the same LEF but for their implant layers, so a swap
 moves no cell, keeps every wire, and leaves the extracted parasitics valid.
 Clock gates, latches, hold cells and the cells of the clock network are left
@@ -369,7 +387,7 @@ each on the extracted wires:
   flip-flop's output over about 105 um.
 
 The session prints the slacks after each round and writes the list of
-swaps. A fourth session (``flow/eco_swaps.tcl``) puts them into the routed
+swaps. A last session (``flow/eco_swaps.tcl``) puts them into the routed
 database, checking that each new master has the old one's size, and reads
 no parasitics: extraction re-encodes the wires of the database that it
 reads (on the routed database of run Release pass, a DEF written after

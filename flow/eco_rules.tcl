@@ -29,3 +29,9 @@ set eco_vt_setup_guard 20
 # shift-mode crossing of run Release pass 0.2 ps short at FF, on a path that
 # the ECO stage's functional view did not time
 set eco_vt_hold_target 2
+
+# Load split after the ECO stage's route (flow/eco_split_plan.tcl): the
+# buffer that takes a net's far loads, and the least distance, in um, from
+# the driver to the centre of those loads for a split
+set eco_split_buffer BUFx4f_ASAP7_75t_SL
+set eco_split_min_distance 20
