@@ -354,9 +354,11 @@ mend: in run Delay cell pass one net, a BUFx24 SL driving 45 loads over
 through it (100.6 ps of wire delay, then 107 ps in the OA211x2 behind it).
 The first session reads the block on extracted wires and, for each such
 net, parts its loads into two clusters, one held at the driver and one
-that moves to the centre of the loads nearer to it than to the driver. It
-plans a BUFx4f SL at the centre of the far cluster when that centre lies
-20 um or more from the driver, and writes no database. The second adds the
+that moves to the centre of the loads nearer to it than to the driver. When
+that centre lies 20 um or more from the driver, it plans a BUFx4f SL half
+way from the driver to it, so that the driver and the buffer each drive half
+the length (the delay of an unbuffered wire grows with the square of its
+length), and it writes no database. The second adds the
 buffers, moves the far loads onto them, legalizes the new buffers alone
 (every other cell locked), destroys the wires of the split nets, routes them
 globally in the incremental mode and in detail inside the routed block, and

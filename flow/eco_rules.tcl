@@ -35,3 +35,8 @@ set eco_vt_hold_target 2
 # the driver to the centre of those loads for a split
 set eco_split_buffer BUFx4f_ASAP7_75t_SL
 set eco_split_min_distance 20
+# Where the buffer stands, as a fraction of the way from the driver to the
+# centre of the far loads: at the middle, each of the two wires has half the
+# length, and the delay of an unbuffered wire grows with the square of its
+# length
+set eco_split_position 0.5

@@ -8,7 +8,8 @@
 # run all ran through it (100.6 ps of wire delay, then 107 ps in the
 # OA211x2 behind it). This session reads the block on extracted wires and
 # plans, for each net with a pin over the slew limit, one buffer that
-# drives the cluster of loads far from the driver; flow/eco_split.tcl puts
+# drives the cluster of loads far from the driver, placed part of the way
+# from the driver to that cluster; flow/eco_split.tcl puts
 # the buffers in and routes the changed nets. Extraction re-encodes the
 # wires of the database that it reads, so this session writes no database
 # (flow/eco_check.tcl says why).
@@ -110,14 +111,19 @@ dict for {name net} $nets {
             $name [llength $loads] [llength $members] $spread]
         continue
     }
+    # The buffer stands part of the way from the driver to the far centre,
+    # so that the driver's wire and the buffer's wire share the length
+    set at [list \
+        [expr {[lindex $origin 0] + $eco_split_position * ([lindex $far 0] - [lindex $origin 0])}] \
+        [expr {[lindex $origin 1] + $eco_split_position * ([lindex $far 1] - [lindex $origin 1])}]]
     set pins {}
     foreach iterm $members {
         lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
     }
     # One Tcl list a line, so that escaped names read back unchanged
-    puts $plan [list $name $eco_split_buffer [format %.3f [lindex $far 0]] [format %.3f [lindex $far 1]] $pins]
-    puts [format "ECO: net %s, driver %s at (%.1f, %.1f): %d of %d loads split off to a buffer at (%.1f, %.1f), %.1f um away" \
-        $name [$driver getName] {*}$origin [llength $members] [llength $loads] {*}$far $spread]
+    puts $plan [list $name $eco_split_buffer [format %.3f [lindex $at 0]] [format %.3f [lindex $at 1]] $pins]
+    puts [format "ECO: net %s, driver %s at (%.1f, %.1f): %d of %d loads, centred at (%.1f, %.1f) %.1f um away, split off to a buffer at (%.1f, %.1f)" \
+        $name [$driver getName] {*}$origin [llength $members] [llength $loads] {*}$far $spread {*}$at]
     incr planned
 }
 close $plan
