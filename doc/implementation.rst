@@ -360,9 +360,12 @@ way from the driver to it, so that the driver and the buffer each drive half
 the length (the delay of an unbuffered wire grows with the square of its
 length), and it writes no database. The second adds the
 buffers, moves the far loads onto them, legalizes the new buffers alone
-(every other cell locked), destroys the wires of the split nets, routes them
-globally in the incremental mode and in detail inside the routed block, and
-writes the database; every other wire stays as it was. The sessions print
+(every other cell locked), routes the split nets globally in the incremental
+mode, and then routes the whole block in detail again from its guides, as
+the route before it does, and writes the database. A detailed route of the
+split nets alone inside the routed block stopped in run Load split pass with
+DRT-1231 (a scan enable pin without access point on a net that it had not
+touched), having read 42.4 GB at 40% of its first pass. The sessions print
 each net that they do not split, and why.
 
 A fifth session extracts the block again and mends what is left by swapping

@@ -3,17 +3,22 @@
 #
 # Each planned buffer is added beside the centre of its loads, which move
 # from the old net to the buffer's output. The new buffers alone are
-# legalized (every other cell is locked meanwhile), the wires of the split
-# nets are destroyed, and the router routes them inside the routed block;
-# every other wire stays as it is. The session reads no parasitics, so that
-# the wires are written as the router left them.
+# legalized (every other cell is locked meanwhile), the split nets are
+# routed globally inside the block's global routes, and the whole block is
+# routed in detail again from its guides, as in the ECO stage's route. The
+# session reads no parasitics, so that the wires are written as the router
+# left them.
 
 source flow/platform.tcl
+source flow/eco_common.tcl
 source flow/eco_rules.tcl
 set build $::env(BUILD_DIR)
 
 read_views slow
 read_db $build/eco.odb
+if {![grt::have_routes]} {
+    error "the database holds no global routes"
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -110,7 +115,9 @@ foreach inst $placed {
         [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Route the split nets again, inside the routed block
+# Route the split nets globally, inside the global routes of the block,
+# then the whole block in detail from its guides (flow/eco_common.tcl says
+# why not the split nets alone)
 foreach net $split_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -118,6 +125,7 @@ foreach net $split_nets {
     }
 }
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_split.rpt
+destroy_signal_wires $block
 detailed_route \
     -output_drc $build/reports/eco_split_drc.rpt \
     -droute_end_iter $::env(DRT_ITERATIONS) \
