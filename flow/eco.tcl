@@ -10,8 +10,11 @@ source flow/eco_rules.tcl
 extract_both_corners $build/eco_before.spef
 lassign [slack_summary "routed, before the ECO"] setup hold slew capacitance
 unset_case_analysis [get_ports scan_en]
+shift_crossings 1
 set hold_free [sta::time_sta_ui [sta::worst_slack_cmd min]]
+shift_crossings 0
 set_case_analysis 0 [get_ports scan_en]
+puts [format "Timing: routed, before the ECO, hold WNS %.1f ps with the scan enable free and the shift crossings timed" $hold_free]
 if {$setup >= 0 && $hold >= 0 && $hold_free >= 0 && $slew == 0 && $capacitance == 0} {
     puts "ECO: nothing to repair"
     write_db $build/eco_groute.odb
@@ -39,7 +42,7 @@ read_spef -corner fast $build/eco_before.spef
 slack_summary "routed, extracted again over the placement's estimate"
 
 # Slew and capacitance, setup, then hold with the scan enable free as in the
-# earlier stages; the repairs time the extracted wires, and each new or
+# earlier stages and the shift crossings timed; the repairs time the extracted wires, and each new or
 # changed net on the placement's estimate. Each is repaired to a margin, since
 # the route that follows gives every net new wires, not only the changed ones.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -50,7 +53,15 @@ puts "ECO: [fix_hold_delay_cells 1] delay cells held through the setup repair"
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_vt_swap
 fix_hold_delay_cells 0
 allow_hold_delay_cells
+# The crossings between ring_clk and clk are timed for hold as in shift,
+# where the tester drives both clocks. Left out of this repair, two of them
+# read -41.5 ps at SS and -19.4 ps at FF in shift on the routed block of run
+# Load split pass (u_csr_sync.core_ack_reg into u_ack_sync.sync_stage1_reg,
+# and core_error_reg into ring_rsp_error_reg, ring_clk arriving about 50 ps
+# after clk there), which the threshold voltage swaps after the route could
+# not mend.
 unset_case_analysis [get_ports scan_en]
+shift_crossings 1
 # Should the repair reach its buffer cap (RSZ-0060), the buffers that it
 # inserted stay, and the stage goes on with the misses that are left
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2} message]} {
@@ -59,6 +70,7 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percen
     }
     puts "ECO: hold repair stopped at its buffer cap: $message"
 }
+shift_crossings 0
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_cells
 

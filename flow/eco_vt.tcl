@@ -133,7 +133,7 @@ proc vt_repair_setup {rounds hold_guard} {
             return
         }
         unset_case_analysis [get_ports scan_en]
-        vt_shift_crossings 1
+        shift_crossings 1
         set chosen {}
         foreach inst $insts {
             set next [vt_next [[$inst getMaster] getName] 1]
@@ -141,7 +141,7 @@ proc vt_repair_setup {rounds hold_guard} {
                 lappend chosen [list $inst $next]
             }
         }
-        vt_shift_crossings 0
+        shift_crossings 0
         set_case_analysis 0 [get_ports scan_en]
         if {[llength $chosen] == 0} {
             puts "ECO: setup round $round, [llength $insts] cells on failing paths, none can go faster"
@@ -154,33 +154,12 @@ proc vt_repair_setup {rounds hold_guard} {
     }
 }
 
-# Hold between ring_clk and clk, which the functional constraints leave
-# untimed and the shift mode's times, since the tester drives both clocks
-# there (the specification's Clocks and modes): on 1 the hold false paths
-# of the functional constraints are lifted, on 0 they are set again. The
-# scan enable stays untimed into ring_clk's registers, as in every mode,
-# where it is a constant (lifted with the rest, it read -75.5 ps at the
-# scan enable pins of u_ring_node, a path that no mode times)
-proc vt_shift_crossings {on} {
-    if {$on} {
-        foreach {from to} {ring_clk clk clk ring_clk} {
-            unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
-        }
-        set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
-    } else {
-        unset_path_exceptions -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
-        foreach {from to} {ring_clk clk clk ring_clk} {
-            set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
-        }
-    }
-}
-
 # Hold, with the scan enable free and the crossings between ring_clk and clk
 # timed as in shift: cells on the paths under the target go one flavour
 # slower where setup through them keeps the guard
 proc vt_repair_hold {rounds setup_guard target} {
     unset_case_analysis [get_ports scan_en]
-    vt_shift_crossings 1
+    shift_crossings 1
     for {set round 1} {$round <= $rounds} {incr round} {
         set insts [vt_path_insts min $target]
         if {[llength $insts] == 0} {
@@ -202,7 +181,7 @@ proc vt_repair_hold {rounds setup_guard target} {
         }
         puts "ECO: hold round $round, [llength $chosen] of [llength $insts] cells on paths under $target ps one flavour slower, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps with the scan enable free and the shift crossings timed"
     }
-    vt_shift_crossings 0
+    shift_crossings 0
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -251,7 +230,7 @@ proc vt_repair_slew {rounds hold_guard} {
             }
         }
         unset_case_analysis [get_ports scan_en]
-        vt_shift_crossings 1
+        shift_crossings 1
         set chosen {}
         dict for {name inst} $drivers {
             set master [[$inst getMaster] getName]
@@ -264,7 +243,7 @@ proc vt_repair_slew {rounds hold_guard} {
                     $round $name $master $guard]
             }
         }
-        vt_shift_crossings 0
+        shift_crossings 0
         set_case_analysis 0 [get_ports scan_en]
         if {[llength $chosen] == 0} {
             puts "ECO: slew round $round, [llength $pins] pins over the limit, no driver can go faster"
