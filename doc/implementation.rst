@@ -329,7 +329,19 @@ The ECO stage extracts the routed block and repairs slew, capacitance,
 setup and hold on the extracted wires. The nets that the repair creates or
 changes are timed on the placement's estimate, and each repair works to a
 margin, because the route that follows gives every net new wires: setup to
-30 ps, hold to 8 ps, slew and capacitance to 20% under their limits. In run
+30 ps, hold to 8 ps, slew and capacitance to 20% under their limits. Hold
+is repaired with the scan enable free and with the crossings between
+``ring_clk`` and ``clk`` timed as the shift mode times them. Before commit
+``3ad9f8f`` the repair left those crossings out, and on the final layout of
+run Load split pass sign-off found two of them short in shift, -41.5 ps at
+SS and -19.4 ps at FF (``u_csr_sync.core_ack_reg`` into
+``u_ack_sync.sync_stage1_reg``, and ``core_error_reg`` into
+``ring_rsp_error_reg``): on that layout ``ring_clk`` reaches its registers
+at 415.7 ps at SS, 42 ps after the mean of ``clk``'s, and the swaps after the
+route can make no cell on those paths slower. With them timed, the repair on
+the same routed database put one HB4xp67 on each path, and they read +8.2 and
++17.4 ps at FF on the repair's own view (a session at 4 threads; that
+repair's route has not run). In run
 Buffered ports pass, with a setup margin of 10 ps and the flow's hold margin
 of 5 ps, the repair met +10.1 ps of setup, +5.0 ps of hold and no slew miss
 on its own view, and the new route then read -14.2 ps, -2.0 ps and 32 pins
