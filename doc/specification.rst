@@ -64,13 +64,14 @@ to 0 and N to ``ctx_rec_seq``, and it makes the slot valid, not pending and not
 closed. Segments of a slot that is not valid, or not in sync, pass untracked.
 
 For a segment of a valid, in-sync slot with sequence number S and payload
-length L, the TCP tracker applies the first rule that matches:
+length L, the TCP tracker applies the first rule that matches. S <= E means
+that E - S, read as a 32-bit two's-complement number, is 0 or more.
 
 =========================  ===================================================
 Case                       Action
 =========================  ===================================================
 L = 0                      passes, no state changes
-S + L <= E                 retransmission: passes untouched, no state changes
+S <= E and S + L <= E      retransmission: passes untouched, no state changes
 S <= E < S + L             tracked from payload offset E - S, then E := S + L
 S > E, no held bytes and   gap rule: B := B - g with g = S - E, the whole
 g + L <= B                 payload is walked as record body, then E := S + L
@@ -144,10 +145,14 @@ E the expected one:
      - none, so the segment is replayed unchanged and the slot stays pending
      - none
 
-With a cut point, the slot is closed and the replay sends, back to back, the
-cut segment, the alert segment (when the table gives one) and the reset
-segment. Every later segment of a closed slot is dropped, malformed ones
-included, and nothing of it leaves at egress.
+With a cut point, the slot is closed, its pending flag is cleared, and the
+replay sends, back to back, the cut segment, the alert segment (when the table
+gives one) and the reset segment. Every later segment of a closed slot is
+dropped, malformed ones included, and nothing of it leaves at egress. A
+dropped segment changes none of the slot's flags, its description or the
+in-sync bit of SLOT_STATUS, and it counts only in SEG_IN and SEG_DROPPED, not
+in OUT_OF_SYNC. The trackers still walk it, but the state they write back is
+replaced by the install that opens the slot again.
 
 Segment formats
 ~~~~~~~~~~~~~~~
@@ -219,8 +224,8 @@ Stage  Unit                    Work
 
 The pipeline moves one beat per cycle. It stalls in these cases only:
 
-* A beat that holds more than one record header takes one extra cycle in the
-  record tracker for each extra header.
+* A beat takes at most one extra cycle in the record tracker for each record
+  header after the first that has a byte in the beat.
 * After a one-beat segment, ingress leaves one empty cycle, so segments start
   at most every other cycle. The empty cycle travels down the pipeline like a
   beat and is never closed up by a stall. With at least 40 bytes of headers, a
@@ -352,8 +357,9 @@ Buffer busy, 48-beat segment cut to 1,452 bytes,  109
 44-cycle engine
 ================================================  ==========================
 
-The ``workload`` run measures one alert every 51 cycles with verdicts queued
-on 1,536-byte segments.
+The ``workload`` run measures one alert every 51 cycles, the mean over 12
+sessions with a verdict queued, each of which sends one 1,536-byte segment cut
+at its first record end. The interval depends on where the cut falls.
 
 The S-boxes use the composite field GF(((2^2)^2)^2) as in "Fault Detection
 Structures of the S-boxes and the Inverse S-boxes for the Advanced Encryption
