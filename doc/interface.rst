@@ -90,9 +90,9 @@ Port               Direction  Width  Meaning
 ``vrd_alert``      in         8      TLS alert description sent in the alert
 =================  =========  =====  =============================================
 
-The port holds two verdicts. A verdict that waits for an install of its slot
-also holds every later verdict, of any slot, and ``vrd_ready`` falls when
-both entries are full.
+The port holds one verdict. ``vrd_ready`` is low in the cycle after each
+accepted verdict and stays low while that verdict waits for an install of its
+slot, so the port takes at most one verdict every two cycles.
 
 South edge, register ring (``ring_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,8 +166,9 @@ A request whose node field equals ``ring_node_id`` is taken off the ring, and
 an idle cycle (``ring_out_valid`` low) goes out in its place. The response
 carries the same node, address and write bit, with the response bit set and
 the read data, or the written data for a write. It is sent in the first cycle
-after the access completes in which the incoming ring cycle is idle. Responses,
-and requests for other nodes, pass unchanged.
+after the access completes in which the incoming ring cycle is idle. With
+``clk`` at 1.0 GHz, an access completes within 10 ``ring_clk`` cycles after its
+request arrives. Responses, and requests for other nodes, pass unchanged.
 
 An unmapped address gives read data 0, ignores a write and sets the error bit.
 A write to a read-only register is ignored and answered without the error bit.
@@ -196,8 +197,12 @@ Address  Name             Access  Contents
 0x18     OUT_OF_SYNC      RW      segments that took their slot out of sync
 0x20     SLOT_SELECT      RW      [8:0] slot for SLOT_STATUS, [31:9] read as 0
 0x21     SLOT_STATUS      RO      flags of the selected slot: [0] valid,
-                                  [1] pending, [2] closed, [3] in sync,
-                                  [15:8] alert description, others 0
+                                  [1] pending, [2] closed, [3] in sync (0
+                                  when not valid), [15:8] description of the
+                                  slot's last verdict that took effect, kept
+                                  through installs and core resets and
+                                  undefined until its first verdict after
+                                  power-up, others 0
 =======  ===============  ======  ==================================================
 
 The counters reset to 0, wrap at 2^32, and load the written value on a write.
@@ -280,10 +285,6 @@ follows.
        applied. The segments ahead of the install are diverted or cut under the
        old session, and the install then clears the flags, so the verdict has no
        effect on the new session.
-   * - A verdict waiting in the verdict port's second entry, and an install
-       of its own slot accepted after it
-     - The verdict is taken as newer than the install and applies to the new
-       session. This departs from the first rule, and no testbench drives it.
    * - Two verdicts on one slot
      - The second is accepted and has no effect. The first one's description is
        sent.
@@ -328,12 +329,14 @@ follows.
    * - A ring request for this node while one is outstanding
      - It passes on unchanged, and the ring master sees it return.
    * - A ring request for this node while the core is in reset
-     - It is answered with the error bit set, and no access is made.
+     - It is answered with the error bit set and read data 0, or the written
+       data for a write, and no access is made.
    * - A ring request in flight when the core reset is asserted
-     - It is answered with the error bit set, unless the access has completed
-       and its acknowledge reaches the ring side ahead of the reset, in which
-       case it is answered normally. Whether a write answered with the error
-       bit took place is free.
+     - It is answered with the error bit set and read data 0, or the written
+       data for a write, unless the access has completed and its acknowledge
+       reaches the ring side ahead of the reset, in which case it is answered
+       normally. Whether a write answered with the error bit took place is
+       free.
    * - A ring request in flight when the ring reset is asserted
      - It is lost, with no response. The ``clk`` side finishes the access it
        has started.
