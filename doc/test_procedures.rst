@@ -70,7 +70,9 @@ Bit    TEST_CTRL    Effect
 0      test mode    starts the key clear, then enables scan, zeroes the
                     context input and the key and IV/H read data, and
                     holds ``ctx_ready`` low
-1      BIST select  gives the macros to the BIST controller
+1      BIST select  gives the macros to the BIST controller, and has
+                    no effect without test mode apart from the core
+                    reset at its fall
 2      BIST start   a rise starts BIST, once test mode, BIST select and
                     the key-clear flag are all set
 =====  ===========  ===================================================
@@ -270,12 +272,13 @@ Leaving test mode
 #. Optionally read BIST_STATUS (30 cycles), which reads all zeros.
 
 Counted in rising ``clk`` edges after the update, test mode falls out of the
-synchronizer on edge 2 and starts a core reset of 32 cycles. The qualified
-``scan_en`` and the key-clear flag clear on edge 3, the core reset register
-releases on edge 35, and ``in_tready``, ``ctx_ready`` and ``vrd_ready`` rise on
-edge 37. Every slot is then not valid, so the control plane must install its
-sessions again. Flops without a reset keep their last scanned-in value until
-functional traffic overwrites them.
+synchronizer on edge 2. The core reset register is set on edge 3, when the
+qualified ``scan_en`` and the key-clear flag clear, and it releases on edge 35,
+32 cycles later. ``in_tready``, ``ctx_ready`` and ``vrd_ready`` are low from
+edge 3 until they rise on edge 37, and a beat or verdict taken on edge 3 is
+lost in the reset. Every slot is then not valid, so the control plane must
+install its sessions again. Flops without a reset keep their last scanned-in
+value until functional traffic overwrites them.
 
 TAP reset
 ~~~~~~~~~
