@@ -177,8 +177,15 @@ File                                   Contents
 ``grossular_tai.v``                    final netlist, with scan chains and lockup latches,
                                        without taps and fill
 ``func.sdc``, ``shift.sdc``,           the block's constraints, one file per mode, and the
-``capture.sdc``, ``bist.sdc``,         two files that every mode reads
-``common.sdc``, ``ports.sdc``
+``capture.sdc``, ``bist.sdc``,         two files that every mode reads. They source the
+``common.sdc``, ``ports.sdc``          sign-off command's SDC helper and set every port
+                                       delay against the mean clock arrival of the
+                                       registers in the loaded design. Read them where
+                                       that command is installed, with the final netlist
+                                       and SPEF and with ``::clock_tree_built`` set to 1
+                                       (otherwise the delays count from the ideal clock
+                                       edge), or carry the delays they resolve to into
+                                       your own constraints.
 ``grossular_tai.chains``               scan chain definitions (see below)
 =====================================  ===================================================
 
