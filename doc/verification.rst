@@ -234,7 +234,14 @@ case follows. In each of 20 rounds a new session's first segment ends on the
 high length byte of a 300-byte record, the next segment follows one idle cycle
 later, and an egress stall starts one cycle later than in the round before.
 A gap segment of 10 bytes after 10 lost bytes must then keep the slot in sync,
-which it does only if the record length was taken as 300.
+which it does only if the record length was taken as 300. In each of six rounds
+of the ``install_replay`` case that follows, an install is accepted in the same
+cycle as a retransmission of its pending slot, which is replayed unchanged, and
+the new session's first segment arrives 4 or 8 cycles later and is held at
+ingress. With no other traffic, the install must enter within 1,000 cycles of
+that segment, and the segment must then leave. A two-beat pad segment of
+another slot moves the ingress buffer position from round to round, so that
+with each delay the held segment lands on every buffer entry.
 
 ``+ready_pct=N`` drops ``out_tready`` at random in all but N percent of the
 cycles, and ``+valid_pct=N`` drops ``in_tvalid`` inside segments likewise. The sign-off configuration repeats ``tracking``, ``cut_alert`` and

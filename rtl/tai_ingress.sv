@@ -442,9 +442,11 @@ module tai_ingress (
     end
   end
 
+  // Take each entry's distance from the read pointer at full width, because
+  // DEPTH is not a power of two and a two-bit difference would wrap at 4.
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      buffer_valid[e] = ((2'(e) - read_pointer + 2'(DEPTH)) % 2'(DEPTH)) < count && !buffer_behind[e];
+      buffer_valid[e] = ((e - int'(read_pointer) + DEPTH) % DEPTH) < int'(count) && !buffer_behind[e];
       buffer_slot[9*e +: 9] = buffer_slot_entry[e];
     end
   end

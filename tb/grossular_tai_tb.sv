@@ -1834,6 +1834,71 @@ module grossular_tai_tb;
     $display("case descriptions: 512 slots read at cycle %0d", cycle);
   endtask
 
+  // Case: an install waits for a replay of its slot while the new session's first segment waits behind it
+  // The ingress buffer entries that the slot's older segment used still hold its slot once they are
+  // read. A two-beat pad segment of another slot moves the buffer position from round to round, so
+  // that with each delay the held segment lands on every entry.
+  task automatic run_install_replay();
+    logic [8:0]  slot;
+    logic [31:0] seq;
+    logic [31:0] next_seq;
+    logic [8:0]  opened [$];
+    longint      start;
+    @(negedge clk);
+    core_reset(32);
+    check_ready_after_reset("a core reset");
+    begin_built_case("install_replay");
+    for (int round = 0; round < 6; round++) begin
+      slot = 9'(90 + 37 * round);
+      seq = $urandom;
+      next_seq = $urandom;
+
+      // Open the old session and make it pending
+      send_install(slot, seq);
+      wait_ctx_ready();
+      build_segment(slot, seq, 0, 0, 100, 0, 65);
+      send_built(slot, 1'b1, 0, 0);
+      wait_unchecked(longint'(expected_packets));
+      send_verdict(slot, 8'h40 + 8'(round));
+
+      // Move the buffer position by two entries
+      build_segment(9'd401, 32'(round), 0, 0, 100, 0, 10);
+      send_built(9'd401, 1'b1, 0, 0);
+      wait_unchecked(longint'(expected_packets));
+      repeat (DRAIN_QUIET_CYCLES) @(negedge clk);
+
+      // Send a retransmission and the install in one cycle, then the new session's segment
+      // The retransmission has no cut point, so it is replayed unchanged, and the install waits for the replay.
+      build_segment(slot, seq, 0, 0, 100, 0, 55);
+      fork
+        send_built(slot, 1'b1, 0, 0);
+        send_install(slot, next_seq);
+        begin
+          repeat (round < 3 ? 4 : 8) @(negedge clk);
+          build_segment(slot, next_seq, 0, 0, 5, 0, 10);
+          send_built(slot, 1'b1, 0, 0);
+        end
+      join
+
+      // Expect the install to enter once the replay has ended, with no other traffic
+      start = cycle;
+      while (!ctx_ready && cycle - start < 1000) begin
+        @(negedge clk);
+      end
+      if (!ctx_ready) begin
+        mismatch($sformatf("slot %0d: install still waiting %0d cycles after the held segment, %0d of %0d packets out",
+                           slot, cycle - start, packets_out, expected_packets));
+      end
+      wait_unchecked(longint'(expected_packets));
+      $display("case install_replay: round %0d, slot %0d installed again by cycle %0d", round, slot, cycle);
+      opened.push_back(slot);
+    end
+    finish_built_case(0);
+    foreach (opened[i]) begin
+      expect_slot_status(opened[i], 4'b1001);
+    end
+  endtask
+
   // Run: workload
   task automatic run_workload();
     longint rate;
@@ -2418,6 +2483,7 @@ module grossular_tai_tb;
         run_case("ordering", 1'b0);
         run_behind_install();
         run_split_stall();
+        run_install_replay();
       end
       "ingress_gaps": begin
         run_case("tracking", 1'b0);
