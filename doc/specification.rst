@@ -39,7 +39,8 @@ A segment is malformed when its IP version is not 4, its protocol is not 6,
 IHL or the data offset is below 5, or its headers are longer than the segment.
 A malformed segment passes untouched and is not tracked. It is never diverted,
 and the slot flags apply to it only in that a closed slot's malformed segment is
-dropped.
+dropped and a pending slot's malformed segment waits for the slot's diverted
+segments, as given under Verdict and cut.
 
 Session tracking
 ~~~~~~~~~~~~~~~~
@@ -108,7 +109,9 @@ reset only.
 
 Every segment of a pending slot that reaches the cut stage is diverted into an
 inject buffer instead of going straight to egress. A malformed segment is never
-diverted. The two buffers are used in turn and replayed in the order of
+diverted. It waits at the cut stage until no earlier segment of its slot is on
+its way to an inject buffer or held in one, and then passes, so it leaves after
+their replay. The two buffers are used in turn and replayed in the order of
 diversion, so the order within a slot is kept.
 
 The cut point is the first payload position in the segment's tracked range at
@@ -241,7 +244,9 @@ The pipeline moves one beat per cycle. It stalls in these cases only:
   first beat had reached the compare. This happens only when ``in_tvalid``
   falls inside the headers.
 * A pending slot's first beat waits at the cut stage until the segment's
-  headers have all arrived and the inject buffer next in turn is free.
+  headers have all arrived and the inject buffer next in turn is free. A
+  malformed segment's first beat waits instead until no earlier segment of its
+  slot is on its way to an inject buffer or held in one.
 * A replay holds the egress port. The replay takes the port at every packet
   boundary at which it is waiting.
 * ``out_tready`` is low.

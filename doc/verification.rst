@@ -241,7 +241,12 @@ the new session's first segment arrives 4 or 8 cycles later and is held at
 ingress. With no other traffic, the install must enter within 1,000 cycles of
 that segment, and the segment must then leave. A two-beat pad segment of
 another slot moves the ingress buffer position from round to round, so that
-with each delay the held segment lands on every buffer entry.
+with each delay the held segment lands on every buffer entry. The
+``malformed_behind_replay`` case then sends a segment with IP version 2 right
+behind a retransmission of its pending slot. On a second slot, a segment
+without payload and a malformed segment are held at ingress behind an install
+while a verdict waits on the install. In both, the malformed segment must leave
+after the replayed segment ahead of it.
 
 ``+ready_pct=N`` drops ``out_tready`` at random in all but N percent of the
 cycles, and ``+valid_pct=N`` drops ``in_tvalid`` inside segments likewise. The sign-off configuration repeats ``tracking``, ``cut_alert`` and

@@ -52,7 +52,7 @@ synth -top $top -flatten -noabc -nofsm -extra-map $::env(FLOW_HOME)/platforms/co
 # output of ABC's logic and the mapped prefix keeps the RTL's depth (10 cells
 # to s5_seq instead of 24). Each line must give cells, or synthesis stops.
 set prefix_lines {
-    tai_cutter.sv 181 tai_cutter.sv 632 tai_cutter.sv 633
+    tai_cutter.sv 185 tai_cutter.sv 638 tai_cutter.sv 639
     tai_record_tracker.sv 224 tai_record_tracker.sv 188 tai_record_tracker.sv 189
     tai_tcp_tracker.sv 115 tai_tcp_tracker.sv 116
     tai_ingress.sv 187 tai_ingress.sv 188

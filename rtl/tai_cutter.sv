@@ -81,6 +81,10 @@ module tai_cutter (
   output logic [10:0]  div_kept,
   output logic [15:0]  div_kept_sum,
 
+  // Slots held by the inject buffers
+  input  logic [1:0]      hold_valid,
+  input  logic [1:0][8:0] hold_slot,
+
   // Slots past the cut stage, for the install check
   output logic [4:0]   busy_valid,
   output logic [44:0]  busy_slot,
@@ -378,6 +382,7 @@ module tai_cutter (
   logic       divert_open;
   logic       start_stall;
   logic [1:0] start_mode;
+  logic       slot_diverted;
 
   // Hold a segment for one cycle right behind an install of its slot. The
   // skid entry can close the gap ingress leaves, and a verdict released by the
@@ -390,7 +395,8 @@ module tai_cutter (
                        ~(skid_valid & skid_divert & skid_first) & ~recent_divert;
   assign start_stall = segment_start &
                        (install_behind |
-                        (~closed_now & pending_now & (~table_complete | (~table_malformed & ~divert_open))));
+                        (~closed_now & pending_now & (~table_complete | (~table_malformed & ~divert_open) |
+                                                      (table_malformed & slot_diverted))));
 
   always_comb begin
     if (closed_now) begin
@@ -753,5 +759,12 @@ module tai_cutter (
 
   assign busy_valid = {recent_divert, skid_valid, main_valid, s5_valid, skid4_valid};
   assign busy_slot = {recent_slot, skid_entry[ENTRY-292 -: 9], out_slot, s5_slot, skid4_slot};
+
+  // Find diverted segments of the cut stage's slot, which a malformed segment must not overtake
+  assign slot_diverted = (s5_valid & s5_divert & s5_slot == c_slot) |
+                         (main_valid & main_divert & out_slot == c_slot) |
+                         (skid_valid & skid_divert & skid_entry[ENTRY-292 -: 9] == c_slot) |
+                         (hold_valid[0] & hold_slot[0] == c_slot) |
+                         (hold_valid[1] & hold_slot[1] == c_slot);
 
 endmodule

@@ -615,6 +615,8 @@ module tai_pipeline (
     .div_cut             (div_cut),
     .div_kept            (div_kept),
     .div_kept_sum        (div_kept_sum),
+    .hold_valid          (hold_valid[1:0]),
+    .hold_slot           (hold_slot[1:0]),
     .busy_valid          (cut_busy_valid),
     .busy_slot           (cut_busy_slot),
     .skid_install        (skid_install),

@@ -1899,6 +1899,54 @@ module grossular_tai_tb;
     end
   endtask
 
+  // Case: a malformed segment right behind a segment of its pending slot that waits for its replay
+  task automatic run_malformed_behind_replay();
+    logic [8:0]  slot;
+    logic [31:0] seq;
+    @(negedge clk);
+    core_reset(32);
+    check_ready_after_reset("a core reset");
+    begin_built_case("malformed_behind_replay");
+
+    // Send a retransmission of a pending slot, then a segment with IP version 2
+    slot = 9'd58;
+    send_install(slot, 32'd1000);
+    wait_ctx_ready();
+    build_segment(slot, 32'd1000, 0, 0, 300, 0, 305);
+    send_built(slot, 1'b1, 0, 0);
+    wait_unchecked(longint'(expected_packets));
+    send_verdict(slot, 8'h2F);
+    repeat (20) @(negedge clk);
+    build_segment(slot, 32'd1000, 0, 0, 300, 0, 305);
+    send_built(slot, 1'b1, 0, 0);
+    build_segment(slot, 32'd1305, 0, 0, 300, 305, 31);
+    segment_bytes[0] = 8'h25;
+    send_built(slot, 1'b1, 0, 0);
+
+    // Hold a segment without payload and a malformed one behind an install, with a verdict waiting on it
+    slot = 9'd313;
+    seq = $urandom;
+    wait_unchecked(longint'(expected_packets));
+    build_segment(slot, 32'h0, 0, 0, 100, 0, 1400);
+    fork
+      send_built(slot, 1'b1, 0, 0);
+      begin
+        repeat (4) @(negedge clk);
+        send_install(slot, seq);
+        send_verdict(slot, 8'h31);
+      end
+    join
+    build_segment(slot, seq, 0, 0, 100, 0, 0);
+    send_built(slot, 1'b1, 0, 0);
+    build_segment(slot, seq, 0, 0, 100, 0, 31);
+    segment_bytes[0] = 8'h25;
+    send_built(slot, 1'b1, 0, 0);
+
+    finish_built_case(0);
+    expect_slot_status(9'd58, 4'b1011);
+    expect_slot_status(9'd313, 4'b1011);
+  endtask
+
   // Run: workload
   task automatic run_workload();
     longint rate;
@@ -2484,6 +2532,7 @@ module grossular_tai_tb;
         run_behind_install();
         run_split_stall();
         run_install_replay();
+        run_malformed_behind_replay();
       end
       "ingress_gaps": begin
         run_case("tracking", 1'b0);
