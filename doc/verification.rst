@@ -248,6 +248,12 @@ without payload and a malformed segment are held at ingress behind an install
 while a verdict waits on the install. In both, the malformed segment must leave
 after the replayed segment ahead of it.
 
+The ``cut_alert`` runs end with the ``injected_counts`` case. It stalls egress
+on the first beat of an alert, and in a second round on the first beat of a
+reset, and reads ALERTS, RESETS, SEG_OUT and SEG_CUT while that segment's last
+beat waits inside egress. The stalled segment must not be counted yet, and
+every count must be complete once egress runs again.
+
 ``+ready_pct=N`` drops ``out_tready`` at random in all but N percent of the
 cycles, and ``+valid_pct=N`` drops ``in_tvalid`` inside segments likewise. The sign-off configuration repeats ``tracking``, ``cut_alert`` and
 ``ordering`` with it. ``+max_errors=N`` lets a run go on past the first mismatch.

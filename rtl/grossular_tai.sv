@@ -552,6 +552,7 @@ module grossular_tai #(
   logic         rep_last;
   logic [8:0]   rep_slot;
   logic         rep_injected;
+  logic         rep_alert;
   logic         ev_alert;
   logic         ev_reset;
   logic         ev_seg_out;
@@ -602,8 +603,7 @@ module grossular_tai #(
     .rep_last     (rep_last),
     .rep_slot     (rep_slot),
     .rep_injected (rep_injected),
-    .ev_alert     (ev_alert),
-    .ev_reset     (ev_reset)
+    .rep_alert    (rep_alert)
   );
 
   // Egress
@@ -624,13 +624,16 @@ module grossular_tai #(
     .rep_last     (rep_last),
     .rep_slot     (rep_slot),
     .rep_injected (rep_injected),
+    .rep_alert    (rep_alert),
     .out_tvalid   (out_tvalid_core),
     .out_tready   (out_tready_open),
     .out_tdata    (out_tdata),
     .out_tkeep    (out_tkeep),
     .out_tlast    (out_tlast),
     .out_tuser    (out_tuser),
-    .ev_seg_out   (ev_seg_out)
+    .ev_seg_out   (ev_seg_out),
+    .ev_alert     (ev_alert),
+    .ev_reset     (ev_reset)
   );
 
   // Registers and the ring

@@ -19,6 +19,7 @@ module tai_egress (
     input  logic         rep_last,
     input  logic [8:0]   rep_slot,
     input  logic         rep_injected,
+    input  logic         rep_alert,
 
     output logic         out_tvalid,
     input  logic         out_tready,
@@ -27,10 +28,12 @@ module tai_egress (
     output logic         out_tlast,
     output logic [9:0]   out_tuser,
 
-    output logic         ev_seg_out
+    output logic         ev_seg_out,
+    output logic         ev_alert,
+    output logic         ev_reset
 );
 
-    localparam int BeatBits = 256 + 32 + 1 + 10;
+    localparam int BeatBits = 256 + 32 + 1 + 1 + 10;
 
     logic                busy_q;
     logic                owner_q;
@@ -60,8 +63,8 @@ module tai_egress (
     assign pick_replay = busy_q ? owner_q : rep_valid;
     assign source_valid = pick_replay ? rep_valid : thr_valid;
     assign source_last = pick_replay ? rep_last : thr_last;
-    assign source_beat = pick_replay ? {rep_data, rep_keep, rep_last, rep_injected, rep_slot}
-                                     : {thr_data, thr_keep, thr_last, 1'b0, thr_slot};
+    assign source_beat = pick_replay ? {rep_data, rep_keep, rep_last, rep_alert, rep_injected, rep_slot}
+                                     : {thr_data, thr_keep, thr_last, 2'b00, thr_slot};
 
     assign stage_ready = ~stage_valid_q | ~skid_valid_q;
     assign thr_ready = stage_ready & ~pick_replay;
@@ -131,9 +134,9 @@ module tai_egress (
     always_ff @(posedge out_clk) begin
         out_q[BeatBits-1 -: 256] <= skid_valid_q ? skid_q[BeatBits-1 -: 256] : stage_q[BeatBits-1 -: 256];
         if (rst) begin
-            out_q[42:0] <= '0;
+            out_q[43:0] <= '0;
         end else begin
-            out_q[42:0] <= skid_valid_q ? skid_q[42:0] : stage_q[42:0];
+            out_q[43:0] <= skid_valid_q ? skid_q[43:0] : stage_q[43:0];
         end
     end
 
@@ -150,16 +153,24 @@ module tai_egress (
 
     assign out_tvalid = out_valid_q & ~rst;
     assign out_tdata = out_q[BeatBits-1 -: 256];
-    assign out_tkeep = out_q[11 +: 32];
-    assign out_tlast = out_q[10];
+    assign out_tkeep = out_q[12 +: 32];
+    assign out_tlast = out_q[11];
     assign out_tuser = out_q[9:0];
 
-    // Count segments out
+    // Count segments, alerts and resets as their last beat leaves
+    logic segment_end;
+
+    assign segment_end = out_valid_q & out_tready & out_q[11];
+
     always_ff @(posedge clk) begin
         if (rst) begin
             ev_seg_out <= 1'b0;
+            ev_alert <= 1'b0;
+            ev_reset <= 1'b0;
         end else begin
-            ev_seg_out <= out_valid_q & out_tready & out_q[10];
+            ev_seg_out <= segment_end;
+            ev_alert <= segment_end & out_q[9] & out_q[10];
+            ev_reset <= segment_end & out_q[9] & ~out_q[10];
         end
     end
 

@@ -51,9 +51,7 @@ module tai_inject (
     output logic            rep_last,
     output logic [8:0]      rep_slot,
     output logic            rep_injected,
-
-    output logic            ev_alert,
-    output logic            ev_reset
+    output logic            rep_alert
 );
 
     typedef enum logic [1:0] {
@@ -944,16 +942,6 @@ module tai_inject (
     assign rep_last = out_last_q;
     assign rep_slot = rp_slot_q;
     assign rep_injected = (out_kind_q == KindAlert) | (out_kind_q == KindReset);
-
-    // Count events
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            ev_alert <= 1'b0;
-            ev_reset <= 1'b0;
-        end else begin
-            ev_alert <= consume & out_last_q & (out_kind_q == KindAlert);
-            ev_reset <= consume & out_last_q & (out_kind_q == KindReset);
-        end
-    end
+    assign rep_alert = out_kind_q == KindAlert;
 
 endmodule

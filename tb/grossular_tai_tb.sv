@@ -53,6 +53,8 @@ module grossular_tai_tb;
   localparam logic [7:0] REG_SEG_OUT = 8'h11;
   localparam logic [7:0] REG_SEG_DROPPED = 8'h12;
   localparam logic [7:0] REG_SEG_CUT = 8'h13;
+  localparam logic [7:0] REG_ALERTS = 8'h14;
+  localparam logic [7:0] REG_RESETS = 8'h15;
   localparam logic [7:0] REG_VERDICTS = 8'h16;
   localparam logic [7:0] REG_INSTALLS = 8'h17;
   localparam logic [7:0] REG_OUT_OF_SYNC = 8'h18;
@@ -1947,6 +1949,65 @@ module grossular_tai_tb;
     expect_slot_status(9'd313, 4'b1011);
   endtask
 
+  // Case: ALERTS and RESETS count an injected segment once its last beat has left
+  // Egress stalls on the first beat of the alert in round 0 and of the reset in round 1, while the
+  // counters are read. The cut and injected segments are checked by the cut_alert case, not here.
+  task automatic run_injected_counts();
+    logic [8:0]  slot;
+    logic [31:0] seq;
+    longint      base;
+    @(negedge clk);
+    core_reset(32);
+    check_ready_after_reset("a core reset");
+    begin_built_case("injected_counts");
+    checking = 1'b0;
+    for (int round = 0; round < 2; round++) begin
+      slot = 9'(66 + 200 * round);
+      seq = $urandom;
+
+      // Open a session with a record in flight and make it pending
+      send_install(slot, seq);
+      wait_ctx_ready();
+      build_segment(slot, seq, 0, 0, 100, 0, 60);
+      send_built(slot, 1'b0, 0, 0);
+      wait_unchecked(longint'(4 * round + 1));
+      send_verdict(slot, 8'h3A);
+
+      // Cut 45 bytes in and stall egress on the first beat of the injected segment
+      base = packets_out;
+      build_segment(slot, seq + 32'd60, 0, 0, 100, 60, 80);
+      fork
+        send_built(slot, 1'b0, 0, 0);
+        begin
+          do begin
+            @(negedge clk);
+          end while (!(packets_out == base + 1 + round && out_tvalid && out_tuser == {1'b1, slot}));
+          egress_hold = 100000;
+        end
+      join
+      $display("case injected_counts: egress stalled on the %0s of slot %0d at cycle %0d",
+               round == 0 ? "alert" : "reset", slot, cycle);
+
+      // Read the counters while the last beat waits inside egress
+      repeat (DRAIN_QUIET_CYCLES) @(negedge clk);
+      ring_expect(REG_ALERTS, 32'(2 * round), 32'hFFFF_FFFF);
+      ring_expect(REG_RESETS, 32'(round), 32'hFFFF_FFFF);
+      ring_expect(REG_SEG_OUT, 32'(2 + 5 * round), 32'hFFFF_FFFF);
+      ring_expect(REG_SEG_CUT, 32'(1 + round), 32'hFFFF_FFFF);
+      egress_hold = 0;
+      wait_unchecked(base + 3);
+    end
+
+    // Count both alerts and resets once they have left
+    repeat (DRAIN_QUIET_CYCLES) @(negedge clk);
+    ring_expect(REG_ALERTS, 32'd2, 32'hFFFF_FFFF);
+    ring_expect(REG_RESETS, 32'd2, 32'hFFFF_FFFF);
+    ring_expect(REG_SEG_OUT, 32'd8, 32'hFFFF_FFFF);
+    ring_expect(REG_SEG_CUT, 32'd2, 32'hFFFF_FFFF);
+    ring_expect(REG_SEG_IN, 32'd4, 32'hFFFF_FFFF);
+    $display("case injected_counts: counters checked at cycle %0d", cycle);
+  endtask
+
   // Run: workload
   task automatic run_workload();
     longint rate;
@@ -2526,6 +2587,7 @@ module grossular_tai_tb;
       "cut_alert": begin
         run_case("cut_alert", 1'b0);
         run_case("slots", 1'b1);
+        run_injected_counts();
       end
       "ordering": begin
         run_case("ordering", 1'b0);

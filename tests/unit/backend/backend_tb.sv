@@ -182,8 +182,7 @@ module backend_tb;
     logic            rep_last;
     logic [8:0]      rep_slot;
     logic            rep_injected;
-    logic            ev_alert;
-    logic            ev_reset;
+    logic            rep_alert;
 
     tai_inject u_inject (
         .clk          (clk),
@@ -231,8 +230,7 @@ module backend_tb;
         .rep_last     (rep_last),
         .rep_slot     (rep_slot),
         .rep_injected (rep_injected),
-        .ev_alert     (ev_alert),
-        .ev_reset     (ev_reset)
+        .rep_alert    (rep_alert)
     );
 
     for (genvar m = 0; m < 2; m++) begin : g_buffer_macro
@@ -275,6 +273,8 @@ module backend_tb;
     logic         out_tlast;
     logic [9:0]   out_tuser;
     logic         ev_seg_out;
+    logic         ev_alert;
+    logic         ev_reset;
 
     tai_egress u_egress (
         .clk          (clk),
@@ -293,13 +293,16 @@ module backend_tb;
         .rep_last     (rep_last),
         .rep_slot     (rep_slot),
         .rep_injected (rep_injected),
+        .rep_alert    (rep_alert),
         .out_tvalid   (out_tvalid),
         .out_tready   (out_tready),
         .out_tdata    (out_tdata),
         .out_tkeep    (out_tkeep),
         .out_tlast    (out_tlast),
         .out_tuser    (out_tuser),
-        .ev_seg_out   (ev_seg_out)
+        .ev_seg_out   (ev_seg_out),
+        .ev_alert     (ev_alert),
+        .ev_reset     (ev_reset)
     );
 
     // ------------------------------------------------------------------
