@@ -53,6 +53,8 @@ module grossular_tai_tb;
   localparam logic [7:0] REG_SEG_OUT = 8'h11;
   localparam logic [7:0] REG_SEG_DROPPED = 8'h12;
   localparam logic [7:0] REG_SEG_CUT = 8'h13;
+  localparam logic [7:0] REG_ALERTS = 8'h14;
+  localparam logic [7:0] REG_RESETS = 8'h15;
   localparam logic [7:0] REG_VERDICTS = 8'h16;
   localparam logic [7:0] REG_INSTALLS = 8'h17;
   localparam logic [7:0] REG_OUT_OF_SYNC = 8'h18;
@@ -1834,6 +1836,178 @@ module grossular_tai_tb;
     $display("case descriptions: 512 slots read at cycle %0d", cycle);
   endtask
 
+  // Case: an install waits for a replay of its slot while the new session's first segment waits behind it
+  // The ingress buffer entries that the slot's older segment used still hold its slot once they are
+  // read. A two-beat pad segment of another slot moves the buffer position from round to round, so
+  // that with each delay the held segment lands on every entry.
+  task automatic run_install_replay();
+    logic [8:0]  slot;
+    logic [31:0] seq;
+    logic [31:0] next_seq;
+    logic [8:0]  opened [$];
+    longint      start;
+    @(negedge clk);
+    core_reset(32);
+    check_ready_after_reset("a core reset");
+    begin_built_case("install_replay");
+    for (int round = 0; round < 6; round++) begin
+      slot = 9'(90 + 37 * round);
+      seq = $urandom;
+      next_seq = $urandom;
+
+      // Open the old session and make it pending
+      send_install(slot, seq);
+      wait_ctx_ready();
+      build_segment(slot, seq, 0, 0, 100, 0, 65);
+      send_built(slot, 1'b1, 0, 0);
+      wait_unchecked(longint'(expected_packets));
+      send_verdict(slot, 8'h40 + 8'(round));
+
+      // Move the buffer position by two entries
+      build_segment(9'd401, 32'(round), 0, 0, 100, 0, 10);
+      send_built(9'd401, 1'b1, 0, 0);
+      wait_unchecked(longint'(expected_packets));
+      repeat (DRAIN_QUIET_CYCLES) @(negedge clk);
+
+      // Send a retransmission and the install in one cycle, then the new session's segment
+      // The retransmission has no cut point, so it is replayed unchanged, and the install waits for the replay.
+      build_segment(slot, seq, 0, 0, 100, 0, 55);
+      fork
+        send_built(slot, 1'b1, 0, 0);
+        send_install(slot, next_seq);
+        begin
+          repeat (round < 3 ? 4 : 8) @(negedge clk);
+          build_segment(slot, next_seq, 0, 0, 5, 0, 10);
+          send_built(slot, 1'b1, 0, 0);
+        end
+      join
+
+      // Expect the install to enter once the replay has ended, with no other traffic
+      start = cycle;
+      while (!ctx_ready && cycle - start < 1000) begin
+        @(negedge clk);
+      end
+      if (!ctx_ready) begin
+        mismatch($sformatf("slot %0d: install still waiting %0d cycles after the held segment, %0d of %0d packets out",
+                           slot, cycle - start, packets_out, expected_packets));
+      end
+      wait_unchecked(longint'(expected_packets));
+      $display("case install_replay: round %0d, slot %0d installed again by cycle %0d", round, slot, cycle);
+      opened.push_back(slot);
+    end
+    finish_built_case(0);
+    foreach (opened[i]) begin
+      expect_slot_status(opened[i], 4'b1001);
+    end
+  endtask
+
+  // Case: a malformed segment right behind a segment of its pending slot that waits for its replay
+  task automatic run_malformed_behind_replay();
+    logic [8:0]  slot;
+    logic [31:0] seq;
+    @(negedge clk);
+    core_reset(32);
+    check_ready_after_reset("a core reset");
+    begin_built_case("malformed_behind_replay");
+
+    // Send a retransmission of a pending slot, then a segment with IP version 2
+    slot = 9'd58;
+    send_install(slot, 32'd1000);
+    wait_ctx_ready();
+    build_segment(slot, 32'd1000, 0, 0, 300, 0, 305);
+    send_built(slot, 1'b1, 0, 0);
+    wait_unchecked(longint'(expected_packets));
+    send_verdict(slot, 8'h2F);
+    repeat (20) @(negedge clk);
+    build_segment(slot, 32'd1000, 0, 0, 300, 0, 305);
+    send_built(slot, 1'b1, 0, 0);
+    build_segment(slot, 32'd1305, 0, 0, 300, 305, 31);
+    segment_bytes[0] = 8'h25;
+    send_built(slot, 1'b1, 0, 0);
+
+    // Hold a segment without payload and a malformed one behind an install, with a verdict waiting on it
+    slot = 9'd313;
+    seq = $urandom;
+    wait_unchecked(longint'(expected_packets));
+    build_segment(slot, 32'h0, 0, 0, 100, 0, 1400);
+    fork
+      send_built(slot, 1'b1, 0, 0);
+      begin
+        repeat (4) @(negedge clk);
+        send_install(slot, seq);
+        send_verdict(slot, 8'h31);
+      end
+    join
+    build_segment(slot, seq, 0, 0, 100, 0, 0);
+    send_built(slot, 1'b1, 0, 0);
+    build_segment(slot, seq, 0, 0, 100, 0, 31);
+    segment_bytes[0] = 8'h25;
+    send_built(slot, 1'b1, 0, 0);
+
+    finish_built_case(0);
+    expect_slot_status(9'd58, 4'b1011);
+    expect_slot_status(9'd313, 4'b1011);
+  endtask
+
+  // Case: ALERTS and RESETS count an injected segment once its last beat has left
+  // Egress stalls on the first beat of the alert in round 0 and of the reset in round 1, while the
+  // counters are read. The cut and injected segments are checked by the cut_alert case, not here.
+  task automatic run_injected_counts();
+    logic [8:0]  slot;
+    logic [31:0] seq;
+    longint      base;
+    @(negedge clk);
+    core_reset(32);
+    check_ready_after_reset("a core reset");
+    begin_built_case("injected_counts");
+    checking = 1'b0;
+    for (int round = 0; round < 2; round++) begin
+      slot = 9'(66 + 200 * round);
+      seq = $urandom;
+
+      // Open a session with a record in flight and make it pending
+      send_install(slot, seq);
+      wait_ctx_ready();
+      build_segment(slot, seq, 0, 0, 100, 0, 60);
+      send_built(slot, 1'b0, 0, 0);
+      wait_unchecked(longint'(4 * round + 1));
+      send_verdict(slot, 8'h3A);
+
+      // Cut 45 bytes in and stall egress on the first beat of the injected segment
+      base = packets_out;
+      build_segment(slot, seq + 32'd60, 0, 0, 100, 60, 80);
+      fork
+        send_built(slot, 1'b0, 0, 0);
+        begin
+          do begin
+            @(negedge clk);
+          end while (!(packets_out == base + 1 + round && out_tvalid && out_tuser == {1'b1, slot}));
+          egress_hold = 100000;
+        end
+      join
+      $display("case injected_counts: egress stalled on the %0s of slot %0d at cycle %0d",
+               round == 0 ? "alert" : "reset", slot, cycle);
+
+      // Read the counters while the last beat waits inside egress
+      repeat (DRAIN_QUIET_CYCLES) @(negedge clk);
+      ring_expect(REG_ALERTS, 32'(2 * round), 32'hFFFF_FFFF);
+      ring_expect(REG_RESETS, 32'(round), 32'hFFFF_FFFF);
+      ring_expect(REG_SEG_OUT, 32'(2 + 5 * round), 32'hFFFF_FFFF);
+      ring_expect(REG_SEG_CUT, 32'(1 + round), 32'hFFFF_FFFF);
+      egress_hold = 0;
+      wait_unchecked(base + 3);
+    end
+
+    // Count both alerts and resets once they have left
+    repeat (DRAIN_QUIET_CYCLES) @(negedge clk);
+    ring_expect(REG_ALERTS, 32'd2, 32'hFFFF_FFFF);
+    ring_expect(REG_RESETS, 32'd2, 32'hFFFF_FFFF);
+    ring_expect(REG_SEG_OUT, 32'd8, 32'hFFFF_FFFF);
+    ring_expect(REG_SEG_CUT, 32'd2, 32'hFFFF_FFFF);
+    ring_expect(REG_SEG_IN, 32'd4, 32'hFFFF_FFFF);
+    $display("case injected_counts: counters checked at cycle %0d", cycle);
+  endtask
+
   // Run: workload
   task automatic run_workload();
     longint rate;
@@ -2413,11 +2587,14 @@ module grossular_tai_tb;
       "cut_alert": begin
         run_case("cut_alert", 1'b0);
         run_case("slots", 1'b1);
+        run_injected_counts();
       end
       "ordering": begin
         run_case("ordering", 1'b0);
         run_behind_install();
         run_split_stall();
+        run_install_replay();
+        run_malformed_behind_replay();
       end
       "ingress_gaps": begin
         run_case("tracking", 1'b0);
