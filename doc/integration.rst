@@ -101,7 +101,9 @@ cell).
 
 Each reset may be asserted at any time, and its release is synchronized inside
 the block. The clock of each domain must run for the whole minimum length
-below, because every flop outside the synchronizers resets synchronously.
+below, because the flops outside the synchronizers reset synchronously. The
+TAP is the exception: ``tap_trst_n`` resets it at once, with ``tap_tck``
+running or stopped.
 
 ==============  ===================  =============================================
 Reset           Minimum length       What it clears
@@ -112,8 +114,8 @@ Reset           Minimum length       What it clears
 ``ring_rst_n``  4 ``ring_clk``       the ring node and the ring side of the
                 cycles               register crossing; an outstanding request is
                                      lost without a response
-``tap_trst_n``  2 ``tap_tck``        the TAP, which goes to Test-Logic-Reset, and
-                cycles               TEST_CTRL; a fall of test mode or BIST select
+``tap_trst_n``  none                 the TAP, which goes to Test-Logic-Reset, and
+                                     TEST_CTRL; a fall of test mode or BIST select
                                      then holds the core in reset for 32 ``clk``
                                      cycles
 ==============  ===================  =============================================

@@ -208,6 +208,7 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
 loads 0001. Test-Logic-Reset, entered through ``tap_trst_n`` or by five
 ``tap_tck`` cycles with ``tap_tms`` high, selects IDCODE and clears TEST_CTRL.
+``tap_trst_n`` acts at once, also while ``tap_tck`` is stopped.
 
 =============  ===========  =====  ================================================
 Instruction    Code         Bits   Data register

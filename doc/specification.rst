@@ -658,7 +658,11 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. Every other flop has a synchronous reset,
-because no ASAP7 scan flop has an asynchronous one.
+because no ASAP7 scan flop has an asynchronous one, with one exception. The
+``tap_tck`` flops of ``tai_tap`` and ``tai_test_ctrl`` are off the chains, and
+the output of the TAP reset synchronizer resets them asynchronously, as IEEE
+1149.1 asks of ``tap_trst_n``. They reset as soon as ``tap_trst_n`` falls,
+whether ``tap_tck`` runs or not.
 
 .. list-table::
    :header-rows: 1
@@ -683,9 +687,10 @@ because no ASAP7 scan flop has an asynchronous one.
        request.
    * - ``tap_trst_n``
      - ``tap_tck``
-     - 2 ``tap_tck`` cycles
-     - The TAP moves to Test-Logic-Reset at once, and the release needs two
-       ``tap_tck`` edges through its synchronizer.
+     - none
+     - The TAP moves to Test-Logic-Reset and TEST_CTRL clears at once, without
+       a ``tap_tck`` edge. The release needs two ``tap_tck`` edges through the
+       synchronizer in any case.
 
 While a domain is in reset, none of its ports accepts a transfer. During a
 core reset ``in_tready``, ``ctx_ready`` and ``vrd_ready`` are low and

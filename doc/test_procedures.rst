@@ -285,11 +285,11 @@ selects IDCODE. You can reach it in two ways:
 
 * Five ``tap_tck`` cycles with ``tap_tms`` high, from any state. TEST_CTRL
   clears on the falling edge in Test-Logic-Reset.
-* ``tap_trst_n`` low for at least two ``tap_tck`` cycles with ``tap_tck``
-  running. TEST_CTRL clears on the first falling edge and BIST_STATUS on the
-  first rising edge. The TAP stays in Test-Logic-Reset for two rising edges
-  after the release and follows ``tap_tms`` from the third, so give the
-  six-cycle TAP reset after the release to reach Run-Test/Idle.
+* ``tap_trst_n`` low, with ``tap_tck`` running or stopped. The TAP state,
+  the instruction, TEST_CTRL and BIST_STATUS clear as soon as ``tap_trst_n``
+  falls. The TAP stays in Test-Logic-Reset for two rising edges after the
+  release and follows ``tap_tms`` from the third, so give the six-cycle TAP
+  reset after the release to reach Run-Test/Idle.
 
 ============================  ===================================================
 State at the reset            Result
@@ -376,13 +376,6 @@ reset and entry take the same cycles as the good run.
 Known limitations
 -----------------
 
-#. ``tap_trst_n`` acts only while ``tap_tck`` runs. Every TAP register has a
-   synchronous reset, so TEST_CTRL clears only on a falling ``tap_tck`` edge
-   while ``tap_trst_n`` is low. With ``tap_tck`` held, asserting ``tap_trst_n``
-   leaves test mode and BIST select set. IEEE 1149.1 makes the test reset
-   asynchronous, so a board-level controller that stops the clock during reset
-   will not reset this TAP. Keep ``tap_tck`` running for at least two cycles of
-   every test reset.
 #. A BIST start that rises before the key-clear flag and BIST select are
    both seen in the ``clk`` domain is lost. A single write of 111 from 000,
    or 101 followed by 111, never starts BIST. A write of 111 from 001 starts it

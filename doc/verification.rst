@@ -215,7 +215,10 @@ Run                     What it checks
 ``core_release``        The ``clk`` edges from the ``rst_n`` release to the
                         open ports. ``in_tready``, ``ctx_ready`` and
                         ``vrd_ready`` must be low after edges 1 to 4 and high
-                        after edge 5.
+                        after edge 5. Then a TAP reset in test mode with
+                        ``tap_tck`` held low and a core reset of 60 cycles,
+                        after which the ports must open and stay open, and
+                        TEST_CTRL and BIST_STATUS must read 0.
 ======================  ===================================================
 
 The ``workload`` run fails below 1,000 beats per kcycle, above 9 cycles of

@@ -74,7 +74,9 @@ module tai_tap (
     endcase
   end
 
-  always_ff @(posedge tck) begin
+  // Reset every TAP register as soon as tap_rst rises, so that tap_trst_n
+  // acts with tap_tck stopped. None of them is on a scan chain.
+  always_ff @(posedge tck or posedge tap_rst) begin
     if (tap_rst) begin
       state <= TEST_LOGIC_RESET;
     end else begin
@@ -83,7 +85,7 @@ module tai_tap (
   end
 
   // Capture and shift the instruction
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or posedge tap_rst) begin
     if (tap_rst) begin
       ir_shift <= 4'b0001;
     end else if (state == CAPTURE_IR) begin
@@ -94,7 +96,7 @@ module tai_tap (
   end
 
   // Update the instruction on the falling edge
-  always_ff @(negedge tck) begin
+  always_ff @(negedge tck or posedge tap_rst) begin
     if (tap_rst) begin
       instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -105,7 +107,7 @@ module tai_tap (
   end
 
   // Capture and shift the selected data register
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or posedge tap_rst) begin
     if (tap_rst) begin
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
@@ -126,7 +128,7 @@ module tai_tap (
   end
 
   // Update TEST_CTRL on the falling edge
-  always_ff @(negedge tck) begin
+  always_ff @(negedge tck or posedge tap_rst) begin
     if (tap_rst) begin
       test_mode <= 1'b0;
       bist_select <= 1'b0;
@@ -143,7 +145,7 @@ module tai_tap (
   end
 
   // Drive TDO on the falling edge
-  always_ff @(negedge tck) begin
+  always_ff @(negedge tck or posedge tap_rst) begin
     if (tap_rst) begin
       tdo_q <= 1'b0;
     end else if (state == SHIFT_IR) begin

@@ -164,14 +164,19 @@ module tai_test_ctrl (
   assign test_en = scan_en & scan_qual;
 
   // Return the status to the TCK domain
-  tai_sync u_done_sync (
+  // Like the TAP, these reset as soon as tap_rst rises.
+  tai_sync #(
+    .ASYNC_RESET (1'b1)
+  ) u_done_sync (
     .clk (tck),
     .rst (tap_rst),
     .d   (bist_done),
     .q   (done_sync)
   );
 
-  tai_sync u_kc_flag_sync (
+  tai_sync #(
+    .ASYNC_RESET (1'b1)
+  ) u_kc_flag_sync (
     .clk (tck),
     .rst (tap_rst),
     .d   (kc_flag),
@@ -179,7 +184,7 @@ module tai_test_ctrl (
   );
 
   // Load the result once, on the rise of done, because it is stable only while done is set
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or posedge tap_rst) begin
     if (tap_rst) begin
       status_done <= 1'b0;
       status_pass <= 1'b0;

@@ -263,12 +263,15 @@ module grossular_tai_tb;
     end
   end
 
+  // Hold tap_tck low while tck_held is set
+  bit tck_held = 1'b0;
+
   initial begin
     tap_tck = 1'b0;
     #3.13;
     forever begin
       #10.0;
-      tap_tck = ~tap_tck;
+      tap_tck = ~tap_tck & ~tck_held;
     end
   end
 
@@ -2081,6 +2084,44 @@ module grossular_tai_tb;
     $display("resets: core reset release opened the ports on clk edge 5 at cycle %0d", cycle);
   endtask
 
+  // Reset the TAP from test mode with tap_tck held low, then the core
+  task automatic check_tap_reset_without_tck();
+    logic [14:0] status;
+    logic [31:0] value;
+    enter_test_mode();
+    check_ctx_blocked = 1'b0;
+    @(negedge tap_tck);
+    tck_held = 1'b1;
+    #($urandom_range(900) / 100.0);
+    tap_trst_n = 1'b0;
+    $display("resets: TAP reset with tap_tck held low at cycle %0d", cycle);
+    core_reset(60);
+    check_ready_after_reset("rst_n with tap_trst_n low and tap_tck held low");
+    repeat (100) @(negedge clk);
+    if (!(in_tready && ctx_ready && vrd_ready)) begin
+      mismatch($sformatf("ports closed after the core reset with the TAP reset held: in_tready %b ctx_ready %b vrd_ready %b",
+                         in_tready, ctx_ready, vrd_ready));
+    end
+    check_scan_out = 1'b1;
+
+    // Release the TAP reset, then start tap_tck; edge 3 leaves Test-Logic-Reset
+    tap_trst_n = 1'b1;
+    repeat (10) @(negedge clk);
+    tck_held = 1'b0;
+    tap_idle(3, 1'b0);
+    tap_check_idcode("after a TAP reset with tap_tck held low");
+    tap_instruction(IR_TEST_CTRL);
+    tap_shift_dr(32'h0, 3, value);
+    if (value[2:0] != 3'b000) begin
+      mismatch($sformatf("TEST_CTRL %b after a TAP reset with tap_tck held low", value[2:0]));
+    end
+    tap_bist_status(status);
+    if (status != 15'h0) begin
+      mismatch($sformatf("BIST_STATUS %h after a TAP reset with tap_tck held low", status));
+    end
+    $display("resets: functional mode after the TAP reset without tap_tck, at cycle %0d", cycle);
+  endtask
+
   task automatic check_ring_release();
     logic [63:0] flit;
     @(negedge ring_clk);
@@ -2424,7 +2465,10 @@ module grossular_tai_tb;
         run_late_headers();
         run_description_sweep();
       end
-      "core_release": check_core_release();
+      "core_release": begin
+        check_core_release();
+        check_tap_reset_without_tck();
+      end
       "resets": run_resets();
       "ring_tap_bist": run_ring_tap_bist();
       "bist_fault": run_bist_fault();

@@ -435,6 +435,8 @@ module tb_test;
     runs = reset_runs;
     @(negedge tck);
     trst_n = 1'b0;
+    #1;
+    check(!tap_test_mode && !tap_bist_select && !tap_bist_start, "TAP reset clears TEST_CTRL without a tck edge");
     repeat (2) @(negedge tck);
     trst_n = 1'b1;
     reset_run(runs, length);

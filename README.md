@@ -44,7 +44,7 @@ The figures below are sign-off's where the table says so, and the flow's own or 
 
 What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size, a testbench whose twelve runs pass on the RTL and on both netlists, constraints for the four modes, placed timing within the target, scan chain stitching and the chains' order by clock leaf, the frozen outline and the macro positions decided in the floorplan stage, a global route without overflow, detailed routes that the router ends with no violation, a buffer at every port, the hold buffers well under their limit, the clock tree's skew and insertion on the routed wires; on the layout of run Load split pass sign-off's RTL, routing, DRC, LVS, electrical, clocks and static drop checks and setup in every mode, with 27 of its 28 checks passed, and there the views' check, the own checks and the final-netlist simulations; the test procedures (*Grossular-TAI test procedures*), the integration notes (*Grossular-TAI integration notes*), `make views` from the final database, and release 1.0 from run Second release pass. What is open: hold in shift mode on the layout of run Load split pass (two `clk` to `ring_clk` crossings, -41.5 ps at SS; the fix, commit `3ad9f8f`, has not been built through its route and sign-off), so no layout is signed off; a release from a signed-off layout with `signoff run --release`; one uninterrupted `make signoff` from a clean checkout within about six hours (about 6 h 55 min now); and the rest of `signoff/pending`. Release 1.0 keeps its two misses (the RTL check and one arc of the views' check), which the newer layout no longer has.
 
-The test procedures list five known limitations of the frozen RTL, among them a BIST start that is lost unless BIST select is set first, and a one-bit path from key material to the scan chains through the BIST compare of the key and IV/H wrappers, which reveals whether a chosen key word is all zeros or all ones (*Grossular-TAI test procedures*, Known limitations).
+The test procedures list four known limitations of the frozen RTL, among them a BIST start that is lost unless BIST select is set first, and a one-bit path from key material to the scan chains through the BIST compare of the key and IV/H wrappers, which reveals whether a chosen key word is all zeros or all ones (*Grossular-TAI test procedures*, Known limitations).
 
 ## Using the repository
 
