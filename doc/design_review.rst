@@ -78,11 +78,13 @@ check, and ir is the sign-off drop check.
        clear. ``scan_out`` opened before the clear, a capture could load a
        live context, and BIST could run during traffic.
      - high
-     - A fall of test mode or BIST select resets the core and clears the flag.
+     - A fall of test mode or BIST select resets the core and clears the flag,
+       and a fall of test mode also clears the ring side.
        ``scan_en`` and ``scan_out`` are qualified by test mode and the flag.
        In test mode ``ctx_ready`` is low and context data is zeroed. BIST runs
        only after the clear.
-     - ``ring_tap_bist``, ``resets``, key-clear run of the final netlist
+     - ``ring_tap_bist``, ``resets``, key-clear run of the final netlist,
+       test-mode exit simulation of the RTL
    * - 7
      - Slot 12 was cut at cycle 0 while the alert engine was busy, a new
        session was installed in slot 12 at cycle 20, and the engine read the

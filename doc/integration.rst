@@ -117,7 +117,9 @@ Reset           Minimum length       What it clears
 ``tap_trst_n``  none                 the TAP, which goes to Test-Logic-Reset, and
                                      TEST_CTRL; a fall of test mode or BIST select
                                      then holds the core in reset for 32 ``clk``
-                                     cycles
+                                     cycles, and a fall of test mode also clears
+                                     the ring node and the ring side of the
+                                     register crossing
 ==============  ===================  =============================================
 
 After a core reset:

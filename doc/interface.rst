@@ -338,6 +338,12 @@ follows.
    * - A ring request in flight when the ring reset is asserted
      - It is lost, with no response. The ``clk`` side finishes the access it
        has started.
+   * - A ring request in flight when test mode ends
+     - It is lost, with no response, because the end of test mode clears the
+       ring side. Whether a write took place is free.
+   * - A ring request for this node while the ring side is cleared at the end
+       of test mode
+     - It passes on unchanged, and the ring master sees it return.
    * - A replay and through traffic at egress
      - The replay takes the port at every packet boundary at which it waits,
        so the cut, alert and reset segments of one buffer leave back to back.

@@ -591,13 +591,16 @@ These flops are not on any chain, and the chain script refuses them by name:
 * every stage of every reset synchronizer,
 * every flop of ``tai_test_ctrl``: the test-mode, BIST select and BIST start
   synchronizers and their edge detectors, the reset-hold counter, the
-  key-clear sequencer and flag, the scan qualifier and the BIST status,
+  key-clear sequencer and flag, the scan qualifier, the ring clear and the
+  BIST status,
 * every flop of ``tai_tap``.
 
 The key-clear flag gates ``scan_en``. Every flop that feeds the qualified
 ``scan_en``, or the core reset that clears the flag, is in this list, because
 on a chain it could load a 0 during shift, the qualified ``scan_en`` would fall
-and the shift would turn into a capture.
+and the shift would turn into a capture. Every flop that drives a reset is in
+the list too, so that no scan pattern can reset a domain. The ring clear and
+the ring node's clear synchronizer are such flops.
 
 Key clear and test mode
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -626,13 +629,25 @@ A fall of the synchronized test mode or BIST select holds the core in reset for
 32 ``clk`` cycles, the minimum core reset. That reset clears the flag, so the
 core never runs functionally from a scanned-in state.
 
+The ring node and the ring side of the register crossing are scan flops too,
+and ``ring_rst_n`` is shared by every node on the ring, so the block clears
+its ring side itself. On a fall of the synchronized test mode, and on a core
+reset that begins while it is set, the test controller sends a one-cycle ring
+clear. It sets a reset synchronizer in the ring node, which resets the node's
+request and response state and the ring side of the crossing, and releases
+them on the second rising ``ring_clk`` edge after the pulse. The node keeps
+passing flits meanwhile, and a request for the node passes on while the clear
+lasts. A request outstanding at that moment is lost, with no response. The
+core then serves only requests raised after both sides have left reset.
+
 A test session runs as follows:
 
 #. Load TEST_CTRL with test mode set.
 #. Read BIST_STATUS until bit 14 is set.
 #. Shift with ``scan_en`` high and ``clk`` and ``ring_clk`` at 100 MHz, and
    capture at speed with ``scan_en`` low.
-#. Clear TEST_CTRL. The core is reset and returns to functional mode.
+#. Clear TEST_CTRL. The core and the ring side are reset, and the block
+   returns to functional mode.
 
 BIST
 ~~~~
@@ -696,7 +711,8 @@ While a domain is in reset, none of its ports accepts a transfer. During a
 core reset ``in_tready``, ``ctx_ready`` and ``vrd_ready`` are low and
 ``out_tvalid`` is low, masked from the first cycle of the reset, and during a
 ring reset ``ring_out_valid`` is low. During a core reset the ring node still
-passes flits and answers requests for its node with an error.
+passes flits and answers requests for its node with an error, apart from the
+ring clear at the end of test mode, during which it passes them on.
 
 Each reset ends a fixed number of edges after its input is released:
 
@@ -731,5 +747,6 @@ A reset of one domain alone does the following:
   with no response, and the ``clk`` side finishes any access it has started.
 * TAP reset. TEST_CTRL clears and the instruction becomes IDCODE. If test mode
   or BIST select was set, its fall holds the core in reset for 32 ``clk``
-  cycles. Otherwise the core is not affected. Test-Logic-Reset entered through
-  ``tap_tms`` has the same effect.
+  cycles, and a fall of test mode also clears the ring side. Otherwise the
+  core is not affected. Test-Logic-Reset entered through ``tap_tms`` has the
+  same effect.

@@ -277,6 +277,14 @@ edge 37. Every slot is then not valid, so the control plane must install its
 sessions again. Flops without a reset keep their last scanned-in value until
 functional traffic overwrites them.
 
+The ring side is cleared as well, without ``ring_rst_n``. The test controller
+pulses its ring clear on edge 3, which resets the ring node's request and
+response state and the ring side of the register crossing at once and releases
+them on the second rising ``ring_clk`` edge after edge 4. Flits keep passing
+through the node meanwhile. A request for the node is passed on while the
+clear lasts and answered with the error bit from then until the core reset
+ends. A request outstanding when test mode falls is lost, with no response.
+
 TAP reset
 ~~~~~~~~~
 

@@ -306,6 +306,14 @@ egress beat with a wrong ``out_tkeep``, which the RTL, without chains, cannot
 do. ``scan_en`` now falls with the reset's release, and the reset itself,
 with ``scan_en`` high, is still checked; with that, ``signoff run --only
 bench,gatesim`` passes every run on both netlists from every start.
+The testbench cannot load the ring side as a scan load leaves it either. A
+simulation of the RTL, run by ``scripts/sim_reset_x.sh`` after its four-state
+reset of the RTL, forces two such states in test mode: a request level with
+no request pending that holds a write of SCRATCH, and a busy ring node with no
+response to come. After each it leaves test mode by a TEST_CTRL write while
+flits of another node pass, checks that the ring node and the ring side of the
+crossing are in their reset state, and reads SCRATCH twice and ID. Every flit
+must pass unchanged and every read must be answered with the right data.
 The order of requests that meet in one cycle on one slot at two ports (a
 verdict and an install) is not driven, because the testbench cannot make both
 handshakes fall in one cycle. A write against a counter increment in one cycle

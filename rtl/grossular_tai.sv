@@ -63,6 +63,7 @@ module grossular_tai #(
   logic        test_en;
   logic        bist_select;
   logic        bist_go;
+  logic        ring_clear;
   logic        bist_done;
   logic        bist_pass;
   logic [3:0]  bist_fail_macro;
@@ -86,6 +87,7 @@ module grossular_tai #(
     .test_en           (test_en),
     .bist_select       (bist_select),
     .bist_go           (bist_go),
+    .ring_clear        (ring_clear),
     .bist_done         (bist_done),
     .bist_pass         (bist_pass),
     .bist_fail_macro   (bist_fail_macro),
@@ -697,6 +699,7 @@ module grossular_tai #(
   tai_ring_node u_ring_node (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
+    .ring_clear     (ring_clear),
     .ring_rst       (ring_rst),
     .ring_node_id   (ring_node_id),
     .ring_in_valid  (ring_in_valid),

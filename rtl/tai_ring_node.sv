@@ -3,6 +3,7 @@
 module tai_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        ring_clear,
   output logic        ring_rst,
   input  logic [5:0]  ring_node_id,
 
@@ -20,6 +21,8 @@ module tai_ring_node (
   input  logic        rsp_error
 );
 
+  logic        port_rst;
+  logic        clear_rst;
   logic        request_hit;
   logic        take;
   logic        insert;
@@ -35,19 +38,29 @@ module tai_ring_node (
   tai_reset_sync u_ring_reset_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
-    .rst   (ring_rst)
+    .rst   (port_rst)
   );
+
+  // Reset the request state and the crossing after a test session, without
+  // ring_rst_n, which the other nodes share. Flits keep passing meanwhile.
+  tai_reset_sync u_clear_reset_sync (
+    .clk   (ring_clk),
+    .rst_n (~ring_clear),
+    .rst   (clear_rst)
+  );
+
+  assign ring_rst = port_rst | clear_rst;
 
   // Decode a request for this node
   assign request_hit = ring_in_valid && !ring_in_data[57] && ring_in_data[63:58] == ring_node_id;
-  assign take = request_hit && !busy;
-  assign insert = response_ready && !ring_in_valid;
+  assign take = request_hit && !busy && !ring_rst;
+  assign insert = response_ready && !ring_in_valid && !ring_rst;
 
   assign response_flit = {response_node, 1'b1, response_write, response_error, 7'd0, response_addr, 8'd0, response_data};
 
   // Pass, remove or insert one flit per cycle
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (port_rst) begin
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
     end else if (take) begin

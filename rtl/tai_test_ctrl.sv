@@ -14,6 +14,7 @@ module tai_test_ctrl (
   output logic        test_en,
   output logic        bist_select,
   output logic        bist_go,
+  output logic        ring_clear,
 
   input  logic        bist_done,
   input  logic        bist_pass,
@@ -105,6 +106,13 @@ module tai_test_ctrl (
   end
 
   assign core_reset = reset_in | mode_fall | (reset_hold_count != '0);
+
+  // Clear the ring side when test mode ends, under rst_n too, because a scan
+  // load can leave its flops in any state. The pulse asserts the ring node's
+  // clear synchronizer asynchronously.
+  always_ff @(posedge clk) begin
+    ring_clear <= test_mode_last & (reset_in | ~test_mode_sync);
+  end
 
   always_ff @(posedge clk) begin
     rst <= core_reset;

@@ -10,6 +10,7 @@ module tb_ring;
   logic        rst;
   logic        ring_clk;
   logic        ring_rst_n;
+  logic        ring_clear;
   logic        ring_rst;
   logic        ring_in_valid;
   logic [63:0] ring_in_data;
@@ -64,6 +65,7 @@ module tb_ring;
   tai_ring_node u_node (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
+    .ring_clear     (ring_clear),
     .ring_rst       (ring_rst),
     .ring_node_id   (NODE_ID),
     .ring_in_valid  (ring_in_valid),
@@ -225,6 +227,7 @@ module tb_ring;
     checking = 1'b0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    ring_clear = 1'b0;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
     repeat (40) @(negedge clk);
@@ -339,6 +342,24 @@ module tb_ring;
       expect_access(1'b0, 8'h00, 32'd0, 1'b0, 32'h7A110001,
                     $sformatf("read after a ring reset %0d ring cycles into a write", delay));
     end
+
+    // A clear pulse from the core side resets the request state, and other flits pass meanwhile
+    send(flit(NODE_ID, 1'b0, 1'b1, 1'b0, 8'h01, 32'h0C1E_A400));
+    @(negedge clk);
+    ring_clear = 1'b1;
+    @(negedge clk);
+    ring_clear = 1'b0;
+    check(ring_rst == 1'b1, "ring side held in reset by the clear");
+    while (ring_rst) begin
+      send(flit(OTHER_ID, 1'b0, 1'b0, 1'b0, 8'h00, 32'h2));
+      check(ring_out_valid && ring_out_data == flit(OTHER_ID, 1'b0, 1'b0, 1'b0, 8'h00, 32'h2),
+            "flit of another node passes during the clear");
+    end
+    ring_cycles(2);
+    #1;
+    responses.delete();
+    check(!u_node.busy && !u_node.response_ready, "node idle after the clear");
+    expect_access(1'b0, 8'h00, 32'd0, 1'b0, 32'h7A110001, "read after the clear");
 
     // Both resets together
     send(flit(NODE_ID, 1'b0, 1'b1, 1'b0, 8'h01, 32'h4242_4242));

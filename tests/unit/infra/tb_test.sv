@@ -26,6 +26,8 @@ module tb_test;
   logic         test_en;
   logic         bist_select;
   logic         bist_go;
+  logic         ring_clear;
+  int           ring_clears;
 
   logic         bist_en;
   logic [9:0]   bist_we;
@@ -90,6 +92,7 @@ module tb_test;
     .test_en           (test_en),
     .bist_select       (bist_select),
     .bist_go           (bist_go),
+    .ring_clear        (ring_clear),
     .bist_done         (bist_done),
     .bist_pass         (bist_pass),
     .bist_fail_macro   (bist_fail_macro),
@@ -158,6 +161,9 @@ module tb_test;
   always @(posedge clk) begin
     if (key_clear) begin
       key_clear_cycles <= key_clear_cycles + 1;
+    end
+    if (ring_clear) begin
+      ring_clears <= ring_clears + 1;
     end
     if (rst) begin
       reset_cycles <= reset_cycles + 1;
@@ -311,10 +317,12 @@ module tb_test;
     int length;
     int start;
     int runs;
+    int clears;
 
     errors = 0;
     passed = 0;
     key_clear_cycles = 0;
+    ring_clears = 0;
     reset_cycles = 0;
     reset_runs = 0;
     last_reset_length = 0;
@@ -411,18 +419,22 @@ module tb_test;
     // A fall of BIST select holds the core in reset, then the key clear runs again
     start = key_clear_cycles;
     runs = reset_runs;
+    clears = ring_clears;
     write_test_ctrl(3'b001);
     reset_run(runs, length);
     check(length == 32, $sformatf("BIST select fall holds reset for %0d clk cycles", length));
+    check(ring_clears == clears, "BIST select fall leaves the ring side alone");
     check(!kc_flag || key_clear_cycles - start == 4, "flag cleared by the reset");
     repeat (12) @(negedge clk);
     check(kc_flag && key_clear_cycles - start == 4, "key clear runs again while test mode stays set");
 
     // A fall of test mode holds the core in reset and clears the flag
     runs = reset_runs;
+    clears = ring_clears;
     write_test_ctrl(3'b000);
     reset_run(runs, length);
     check(length == 32, $sformatf("test mode fall holds reset for %0d clk cycles", length));
+    check(ring_clears - clears == 1, $sformatf("test mode fall clears the ring side for %0d clk cycle", ring_clears - clears));
     check(!kc_flag && !scan_qual && !test_en && !test_mode, "flag and scan qualification cleared");
     read_status(status);
     check(status == 15'h0000, "BIST_STATUS clear after leaving test mode");
@@ -460,10 +472,12 @@ module tb_test;
     write_test_ctrl(3'b001);
     repeat (12) @(negedge clk);
     start = key_clear_cycles;
+    clears = ring_clears;
     @(negedge clk);
     rst_n = 1'b0;
     repeat (32) @(negedge clk);
     check(rst && !kc_flag && !scan_qual, "core reset clears the flag");
+    check(ring_clears - clears == 1, "core reset in test mode clears the ring side");
     rst_n = 1'b1;
     repeat (16) @(negedge clk);
     check(kc_flag && key_clear_cycles - start == 4, "key clear runs after the core reset in test mode");
