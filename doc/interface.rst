@@ -213,6 +213,7 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
 loads 0001. Test-Logic-Reset, entered through ``tap_trst_n`` or by five
 ``tap_tck`` cycles with ``tap_tms`` high, selects IDCODE and clears TEST_CTRL.
+``tap_trst_n`` acts at once, also while ``tap_tck`` is stopped.
 
 =============  ===========  =====  ================================================
 Instruction    Code         Bits   Data register
@@ -340,6 +341,12 @@ follows.
    * - A ring request in flight when the ring reset is asserted
      - It is lost, with no response. The ``clk`` side finishes the access it
        has started.
+   * - A ring request in flight when test mode ends
+     - It is lost, with no response, because the end of test mode clears the
+       ring side. Whether a write took place is free.
+   * - A ring request for this node while the ring side is cleared at the end
+       of test mode
+     - It passes on unchanged, and the ring master sees it return.
    * - A replay and through traffic at egress
      - The replay takes the port at every packet boundary at which it waits,
        so the cut, alert and reset segments of one buffer leave back to back.

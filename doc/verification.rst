@@ -215,7 +215,10 @@ Run                     What it checks
 ``core_release``        The ``clk`` edges from the ``rst_n`` release to the
                         open ports. ``in_tready``, ``ctx_ready`` and
                         ``vrd_ready`` must be low after edges 1 to 4 and high
-                        after edge 5.
+                        after edge 5. Then a TAP reset in test mode with
+                        ``tap_tck`` held low and a core reset of 60 cycles,
+                        after which the ports must open and stay open, and
+                        TEST_CTRL and BIST_STATUS must read 0.
 ======================  ===================================================
 
 The ``workload`` run fails below 1,000 beats per kcycle, above 9 cycles of
@@ -321,6 +324,14 @@ egress beat with a wrong ``out_tkeep``, which the RTL, without chains, cannot
 do. ``scan_en`` now falls with the reset's release, and the reset itself,
 with ``scan_en`` high, is still checked; with that, ``signoff run --only
 bench,gatesim`` passes every run on both netlists from every start.
+The testbench cannot load the ring side as a scan load leaves it either. A
+simulation of the RTL, run by ``scripts/sim_reset_x.sh`` after its four-state
+reset of the RTL, forces two such states in test mode: a request level with
+no request pending that holds a write of SCRATCH, and a busy ring node with no
+response to come. After each it leaves test mode by a TEST_CTRL write while
+flits of another node pass, checks that the ring node and the ring side of the
+crossing are in their reset state, and reads SCRATCH twice and ID. Every flit
+must pass unchanged and every read must be answered with the right data.
 The order of requests that meet in one cycle on one slot at two ports (a
 verdict and an install) is not driven, because the testbench cannot make both
 handshakes fall in one cycle. A write against a counter increment in one cycle

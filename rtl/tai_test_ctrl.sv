@@ -14,6 +14,7 @@ module tai_test_ctrl (
   output logic        test_en,
   output logic        bist_select,
   output logic        bist_go,
+  output logic        ring_clear,
 
   input  logic        bist_done,
   input  logic        bist_pass,
@@ -106,6 +107,13 @@ module tai_test_ctrl (
 
   assign core_reset = reset_in | mode_fall | (reset_hold_count != '0);
 
+  // Clear the ring side when test mode ends, under rst_n too, because a scan
+  // load can leave its flops in any state. The pulse asserts the ring node's
+  // clear synchronizer asynchronously.
+  always_ff @(posedge clk) begin
+    ring_clear <= test_mode_last & (reset_in | ~test_mode_sync);
+  end
+
   always_ff @(posedge clk) begin
     rst <= core_reset;
   end
@@ -164,14 +172,19 @@ module tai_test_ctrl (
   assign test_en = scan_en & scan_qual;
 
   // Return the status to the TCK domain
-  tai_sync u_done_sync (
+  // Like the TAP, these reset as soon as tap_rst rises.
+  tai_sync #(
+    .ASYNC_RESET (1'b1)
+  ) u_done_sync (
     .clk (tck),
     .rst (tap_rst),
     .d   (bist_done),
     .q   (done_sync)
   );
 
-  tai_sync u_kc_flag_sync (
+  tai_sync #(
+    .ASYNC_RESET (1'b1)
+  ) u_kc_flag_sync (
     .clk (tck),
     .rst (tap_rst),
     .d   (kc_flag),
@@ -179,7 +192,7 @@ module tai_test_ctrl (
   );
 
   // Load the result once, on the rise of done, because it is stable only while done is set
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or posedge tap_rst) begin
     if (tap_rst) begin
       status_done <= 1'b0;
       status_pass <= 1'b0;
