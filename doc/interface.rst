@@ -133,13 +133,16 @@ Port                Direction  Width  Meaning
 ==================  =========  =====  =============================================
 ``scan_en``         in         1      scan enable, qualified inside the block
 ``scan_in``         in         16     chain inputs
-``scan_out``        out        16     chain outputs, qualified inside the block
+``scan_out``        out        16     chain outputs, 0 while ``scan_en`` is low
 ``clk``             in         1      core clock, 1.0 GHz
 ``rst_n``           in         1      core reset, active low, asynchronous assert
 ==================  =========  =====  =============================================
 
 ``scan_en`` and ``scan_out`` take effect only in test mode after the key clear,
-as *Grossular-TAI specification* describes.
+as *Grossular-TAI specification* describes. Each chain output passes an AND
+gate with the qualified ``scan_en``, so ``scan_out`` shows the last cell of its
+chain only while ``scan_en`` is high, and it is 0 through capture and BIST,
+when ``scan_en`` is low.
 
 Register ring
 -------------

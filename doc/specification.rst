@@ -584,7 +584,8 @@ clock pins, so that consecutive flops share a leaf wherever they can. A ``DLLx1`
 passes from one clock to another, and no chain ends on a synchronizer's first
 stage. Clock gates are ``tai_clock_gate`` instances whose test enable is the
 qualified ``scan_en``. In the RTL, ``scan_out[i]`` is ``scan_in[i]`` gated by
-the qualification, and the chain script inserts the flops between them.
+the qualified ``scan_en``, and the chain script inserts the flops between them,
+so a chain's last flop reaches its output only in shift.
 
 These flops are not on any chain, and the chain script refuses them by name:
 

@@ -203,7 +203,7 @@ A bit driven on ``scan_in[i]`` appears on ``scan_out[i]`` after L shifts,
 inverted when L is odd. A flop at position p (0 next to ``scan_in``) loads the
 bit driven p shifts before the last load shift, inverted p times. On unload it
 appears after L - 1 - p shifts, inverted L - p times, and the tail flop is on
-``scan_out`` before the first shift. These are the values the scan cells store.
+``scan_out`` once ``scan_en`` is high, before the first shift. These are the values the scan cells store.
 Your ATPG tool works from the netlist, so this matters only when you read a
 register by hand.
 
@@ -231,8 +231,11 @@ Capture
 #. Raise ``scan_en`` and unload, loading the next pattern at the same time.
 
 Test mode zeroes the key and IV/H read data and the context input, so a
-capture cannot load a live key from the macros or the port. Outside test mode
-and before the flag is set, ``scan_en`` has no effect and ``scan_out`` is 0.
+capture cannot load a live key from the macros or the port. ``scan_out`` is 0
+whenever ``scan_en`` is low, so it stays 0 through the capture cycles and
+shows the chains' tails again when ``scan_en`` rises for the unload. Outside
+test mode and before the flag is set, ``scan_en`` has no effect and
+``scan_out`` is 0.
 
 Memory BIST
 -----------

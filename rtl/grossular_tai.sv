@@ -59,7 +59,6 @@ module grossular_tai #(
   logic        port_block;
   logic        test_mode;
   logic        key_clear;
-  logic        scan_qual;
   logic        test_en;
   logic        bist_select;
   logic        bist_go;
@@ -82,7 +81,7 @@ module grossular_tai #(
     .test_mode         (test_mode),
     .key_clear         (key_clear),
     .kc_flag           (),
-    .scan_qual         (scan_qual),
+    .scan_qual         (),
     .test_en           (test_en),
     .bist_select       (bist_select),
     .bist_go           (bist_go),
@@ -140,9 +139,11 @@ module grossular_tai #(
   end
 
   // Scan outputs
-  // The chains are stitched between scan_in and this gate after placement,
-  // so a chain tail never reaches the pin before the key clear has run.
-  assign scan_out = scan_in & {16{scan_qual}};
+  // The chains are stitched between scan_in and this gate after placement.
+  // The gate takes the qualified scan_en, so a chain tail reaches the pin
+  // only in shift: never before the key clear, and never from a ring_clk
+  // flop while clk runs at speed in capture or BIST.
+  assign scan_out = scan_in & {16{test_en}};
 
   // Memory BIST
   logic       bist_en;

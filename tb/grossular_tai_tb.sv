@@ -1211,6 +1211,24 @@ module grossular_tai_tb;
     $display("test mode left, BIST_STATUS %h at cycle %0d", status, cycle);
   endtask
 
+  // In test mode scan_out follows scan_in while scan_en is high (the RTL has no
+  // chains between them) and stays 0 while it is low
+  task automatic check_scan_out_gate();
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < 16; i++) begin
+      @(negedge clk);
+      scan_en = i < 8;
+      #(period_ns / 4.0);
+      if (scan_out !== (scan_en ? scan_in : 16'h0000)) begin
+        mismatch($sformatf("test mode, scan_en %b: scan_out %h with scan_in %h", scan_en, scan_out, scan_in));
+        wrong++;
+      end
+    end
+    scan_en = 1'b0;
+    $display("scan_out gate: 8 cycles with scan_en high, 8 low, %0d wrong, at cycle %0d", wrong, cycle);
+  endtask
+
   // Reset the core with test mode held; scan stays shut until the key clear has run again
   task automatic core_reset_in_test_mode();
     logic [14:0] status;
@@ -2304,6 +2322,7 @@ module grossular_tai_tb;
     if (!status[1] || !status[14]) begin
       mismatch($sformatf("BIST on good memories: status %h, expected done, pass and key-clear", status));
     end
+    check_scan_out_gate();
     core_reset_in_test_mode();
     ctx_valid = 1'b0;
     leave_test_mode();

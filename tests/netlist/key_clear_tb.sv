@@ -313,6 +313,8 @@ module key_clear_tb;
     sequence_begin();
     scan_en = 1'b1;
     scan_in = '0;
+    // Let scan_out open behind scan_en before the first sample
+    #1;
     for (int k = 0; k < longest; k++) begin
       for (int c = 0; c < CHAINS; c++) begin
         unloaded[c][k] = scan_out[c];
