@@ -253,7 +253,9 @@ and the tail again, removes the buffers left without load, and writes
 No chain ends on a synchronizer's first stage.
 
 Setup is repaired first, then hold at SS and FF with a margin of 5 ps. Hold
-repair runs with ``scan_en`` free, so that the scan shift paths are repaired
+repair runs with ``scan_en`` free and with the crossings between ``ring_clk``
+and ``clk`` timed, as the shift mode times them, so that the scan shift paths
+and the paths of ``scan_en`` into both clocks' registers are repaired
 together with the functional ones, and it may use the HB delay cells, which
 are kept out of every other step. OpenROAD's hold repair takes its buffer
 from a pruned list that keeps only the least leaky threshold voltage, and the
@@ -269,16 +271,17 @@ clock tree stage then inserted 2,852 hold buffers, all HB4xp67, against
 ``make clock-report`` reads ``cts.odb`` in func at SS, FF and TT and in shift
 at SS and FF, and prints the arrivals of each clock's registers and SRAMs, the
 register on a port path farthest from the mean arrival, the largest clock pin
-slew, the worst slacks, hold between ``ring_clk`` and ``clk`` both ways and
-the worst scan output hold.
+slew, the worst slacks, hold between ``ring_clk`` and ``clk`` both ways, the
+worst scan output hold, and in shift the worst setup and hold of ``scan_en``
+into each clock.
 
 Routing
 -------
 
-The global route stage first buffers the qualified scan enable. Every mode
-holds ``scan_en`` constant by case analysis, so no earlier repair sees its net
-of about 21,000 scan enable pins, and the stage repairs it with ``scan_en``
-free.
+The global route stage first buffers the qualified scan enable. The
+functional constraints, which the stages read, hold ``scan_en`` at 0 by case
+analysis, so no earlier slew repair sees its net of about 21,000 scan enable
+pins, and the stage repairs it with ``scan_en`` free.
 
 Signals are routed on M2 to M7, with clocks on M4 to M7. Power is on M1 and M2
 (rails), M5 (straps) and M8 and M9 (the mesh). Global routing
@@ -289,7 +292,8 @@ log gives the overflow that the runs record. ``build/flow/reports`` keeps the
 congestion map. The stage repairs setup against the global routes'
 parasitics. Hold is repaired in a stage of its own, ``hold``, which reads the
 global-routed database, repairs hold at SS and FF against the global routes'
-parasitics with ``scan_en`` free and the HB delay cells allowed, legalizes
+parasitics with ``scan_en`` free, the crossings between ``ring_clk`` and
+``clk`` timed and the HB delay cells allowed, legalizes
 and routes the changed nets again incrementally. It takes about 35 minutes at
 4 threads; in run Third routed pass it inserted 7,741 buffers and took hold
 from -97.2 ps to -14.1 ps, for setup -107.3 ps to -111.6 ps. An earlier

@@ -437,7 +437,7 @@ crossing with a maximum delay and drop its hold check.
 Mode     Constraints                  Case analysis                           Clocks (ns)
 =======  ===========================  ======================================  ============
 func     ``constraints/func.sdc``     test mode 0, ``scan_en`` 0              1.0, 5.0, 20
-shift    ``constraints/shift.sdc``    test mode 1, ``scan_en`` 1              10, 10, 20
+shift    ``constraints/shift.sdc``    test mode 1                             10, 10, 20
 capture  ``constraints/capture.sdc``  test mode 1, ``scan_en`` 0              1.0, 5.0, 20
 bist     ``constraints/bist.sdc``     test mode 1, ``scan_en`` 0, BIST        1.0, 5.0, 20
                                       select 1
@@ -447,6 +447,13 @@ The clocks are listed in the order ``clk``, ``ring_clk``, ``tap_tck``.
 Every mode must close setup at SS and hold at SS and FF. The macros have a
 typical-corner Liberty view only, so their timing at SS and FF is derated and
 is an estimate.
+
+Shift leaves ``scan_en`` free, so its rise and fall are timed from the port,
+with 40% of the period outside the block, to every scan enable and clock
+gate test enable of both clocks' registers, setup and hold, against the next
+shift edge. The clock arrivals do not depend on the period, so the same paths
+set how long before the first capture edge ``scan_en`` must fall. The other
+modes hold it at the value that the tester drives in them.
 
 The clock tree must keep within these limits at SS and FF, counted over every
 register and macro clock pin of the clock:

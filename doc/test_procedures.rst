@@ -217,18 +217,22 @@ Shift
 
 #. Enter test mode and wait for bit 14.
 #. Set ``clk`` and ``ring_clk`` to 100 MHz.
-#. Raise ``scan_en`` while ``clk`` is low.
+#. Raise ``scan_en`` while ``clk`` is low, at least the lead given under Scan
+   enable timing before the next rising edge.
 #. Drive ``scan_in`` and sample ``scan_out`` while ``clk`` is low. Each rising
    edge shifts one bit. A full load or unload takes 1,245 ``clk`` cycles.
 
 Capture
 ~~~~~~~
 
-#. Lower ``scan_en`` while ``clk`` is low, after the last load shift.
+#. Lower ``scan_en`` while ``clk`` is low, after the last load shift, and at
+   least the lead given under Scan enable timing before the first capture
+   edge of ``clk`` and of ``ring_clk``.
 #. Switch ``clk`` to 1.0 GHz and ``ring_clk`` to no more than 200 MHz, and give
    the capture cycles your patterns need.
 #. Return both clocks to the 100 MHz shift clock, with ``clk`` low.
-#. Raise ``scan_en`` and unload, loading the next pattern at the same time.
+#. Raise ``scan_en`` as in the shift sequence and unload, loading the next
+   pattern at the same time.
 
 Test mode zeroes the key and IV/H read data and the context input, so a
 capture cannot load a live key from the macros or the port. ``scan_out`` is 0
@@ -236,6 +240,32 @@ whenever ``scan_en`` is low, so it stays 0 through the capture cycles and
 shows the chains' tails again when ``scan_en`` rises for the unload. Outside
 test mode and before the flag is set, ``scan_en`` has no effect and
 ``scan_out`` is 0.
+
+Scan enable timing
+~~~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches about 21,000 scan enable and clock gate test enable pins
+of both clocks' registers through a buffer tree, and the shift constraints
+time it to each of them, setup and hold. Counted at the block's ports, each
+change of ``scan_en`` must come at least the lead before the next rising edge
+of ``clk`` and ``ring_clk``, whether that edge shifts or captures, and at
+least the lag after the previous rising edge. A change while ``clk`` is low
+at 100 MHz meets the lag, and it meets the lead when it comes early enough in
+the low phase.
+
+======  =========  ========
+Corner  Lead (ns)  Lag (ns)
+======  =========  ========
+SS      2.68       0.45
+FF      1.85       0.26
+======  =========  ========
+
+These figures come from the shift constraints on the global-routed database
+after hold repair (``hold.odb``) of the layout built from commit
+``44da965``, and they change with each layout. The lead is set by the far
+end of the enable's buffer tree, and the lag by the short paths into
+``ring_clk``'s registers in ``u_csr_sync`` and ``u_ring_node``, whose hold
+that database misses in shift by up to 60.0 ps at SS.
 
 Memory BIST
 -----------

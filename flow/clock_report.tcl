@@ -135,3 +135,14 @@ foreach port [get_ports scan_out*] {
 if {$worst ne ""} {
     puts [format "Clocks: %s, scan_out hold %.1f ps at %s" $tag {*}$worst]
 }
+
+# The scan enable's paths into each clock, where the mode leaves scan_en free
+foreach clock {clk ring_clk} {
+    foreach {side check} {max setup min hold} {
+        set path [find_timing_paths -path_delay $side -from [get_ports scan_en] -to [get_clocks $clock]]
+        if {[llength $path] > 0} {
+            puts [format "Clocks: %s, scan_en %s into %s %.1f ps at %s" $tag $check $clock \
+                [get_property [lindex $path 0] slack] [get_full_name [get_property [lindex $path 0] endpoint]]]
+        }
+    }
+}

@@ -59,6 +59,37 @@ proc fix_hold_delay_cells {fixed} {
     return [llength $cells]
 }
 
+# Hold as the shift mode times it, on top of the functional constraints that
+# the stages read. In shift the tester drives clk and ring_clk from one scan
+# clock and scan_en is free (the specification's Clocks and modes). On 1
+# scan_en's case analysis and the hold false paths between the two clocks
+# are lifted, so that hold repair also sees the crossings and scan_en's paths
+# into both clocks' registers; on 0 they are set again. Left out of every
+# repair, scan_en into ring_clk's registers read -75.5 ps on the routed block
+# of run Second release pass, and -60.0 ps at SS on the hold stage's database
+# of the layout from commit 44da965.
+#
+# Setup through the qualified scan enable (net test_en) is dropped meanwhile.
+# At the functional 1 GHz, with scan_en's 400 ps input delay and the 1 ns
+# bound between the clocks, it read down to -24.5 ps on 35 of those 42
+# ring_clk scan enable pins, and hold repair leaves a miss alone where its
+# buffer would break setup. Shift times that setup at 10 ns.
+proc shift_hold_view {on} {
+    if {$on} {
+        unset_case_analysis [get_ports scan_en]
+        foreach {from to} {ring_clk clk clk ring_clk} {
+            unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+        }
+        set_false_path -setup -through [get_nets test_en]
+    } else {
+        unset_path_exceptions -setup -through [get_nets test_en]
+        foreach {from to} {ring_clk clk clk ring_clk} {
+            set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+        }
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
+
 # The clock pins of every macro, all on one net before the tree is built
 proc macro_clock_iterms {block} {
     set found {}

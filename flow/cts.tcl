@@ -97,15 +97,16 @@ report_worst_slack -min
 # Slew and capacitance first: the enables of the gate copies made above and
 # the nets that the chains' new order changed have not been repaired yet.
 # Then setup, then hold at both corners. Hold is repaired with the scan
-# enable free, so that the chains' shift paths are repaired as well as the
-# functional ones; the delay cells are allowed for hold alone.
+# enable free and the crossings between ring_clk and clk timed, as in shift,
+# so that the chains' shift paths and the scan enable's paths are repaired as
+# well as the functional ones; the delay cells are allowed for hold alone.
 repair_design
 repair_timing -setup -repair_tns 100
 set_dont_use $dont_use_cells
 allow_hold_delay_cells
-unset_case_analysis [get_ports scan_en]
+shift_hold_view 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports scan_en]
+shift_hold_view 0
 set_dont_use $dont_use_cells
 set_dont_use $hold_cells
 
@@ -129,4 +130,8 @@ report_worst_slack -min
 report_tns
 puts [format "Timing: cts, setup WNS %.1f ps, hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+shift_hold_view 1
+puts [format "Timing: cts, hold WNS %.1f ps with the scan enable free and the shift crossings timed" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+shift_hold_view 0
 write_db $build/cts.odb

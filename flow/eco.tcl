@@ -9,11 +9,9 @@ source flow/eco_rules.tcl
 
 extract_both_corners $build/eco_before.spef
 lassign [slack_summary "routed, before the ECO"] setup hold slew capacitance
-unset_case_analysis [get_ports scan_en]
-shift_crossings 1
+shift_hold_view 1
 set hold_free [sta::time_sta_ui [sta::worst_slack_cmd min]]
-shift_crossings 0
-set_case_analysis 0 [get_ports scan_en]
+shift_hold_view 0
 puts [format "Timing: routed, before the ECO, hold WNS %.1f ps with the scan enable free and the shift crossings timed" $hold_free]
 if {$setup >= 0 && $hold >= 0 && $hold_free >= 0 && $slew == 0 && $capacitance == 0} {
     puts "ECO: nothing to repair"
@@ -60,8 +58,7 @@ allow_hold_delay_cells
 # and core_error_reg into ring_rsp_error_reg, ring_clk arriving about 50 ps
 # after clk there), which the threshold voltage swaps after the route could
 # not mend.
-unset_case_analysis [get_ports scan_en]
-shift_crossings 1
+shift_hold_view 1
 # Should the repair reach its buffer cap (RSZ-0060), the buffers that it
 # inserted stay, and the stage goes on with the misses that are left
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2} message]} {
@@ -70,8 +67,7 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percen
     }
     puts "ECO: hold repair stopped at its buffer cap: $message"
 }
-shift_crossings 0
-set_case_analysis 0 [get_ports scan_en]
+shift_hold_view 0
 set_dont_use $hold_cells
 
 # Keep unchanged cells where they are while the new and resized ones are

@@ -13,11 +13,9 @@ lassign [slack_summary "routed, after the ECO"] setup hold slew capacitance
 # Hold with the scan enable free and the crossings between ring_clk and clk
 # timed as in shift
 proc hold_free {label} {
-    unset_case_analysis [get_ports scan_en]
-    shift_crossings 1
+    shift_hold_view 1
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    shift_crossings 0
-    set_case_analysis 0 [get_ports scan_en]
+    shift_hold_view 0
     puts [format "Timing: %s, hold WNS %.1f ps with the scan enable free and the shift crossings timed" $label $hold]
     return $hold
 }

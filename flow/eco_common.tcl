@@ -44,24 +44,3 @@ proc destroy_signal_wires {block} {
     }
     puts "ECO: wires of $destroyed signal nets destroyed, the global routes kept"
 }
-
-# Hold between ring_clk and clk, which the functional constraints leave
-# untimed and the shift mode's times, since the tester drives both clocks
-# there (the specification's Clocks and modes): on 1 the hold false paths
-# of the functional constraints are lifted, on 0 they are set again. The
-# scan enable stays untimed into ring_clk's registers, as in every mode,
-# where it is a constant (lifted with the rest, it read -75.5 ps at the
-# scan enable pins of u_ring_node, a path that no mode times)
-proc shift_crossings {on} {
-    if {$on} {
-        foreach {from to} {ring_clk clk clk ring_clk} {
-            unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
-        }
-        set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
-    } else {
-        unset_path_exceptions -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
-        foreach {from to} {ring_clk clk clk ring_clk} {
-            set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
-        }
-    }
-}

@@ -132,8 +132,7 @@ proc vt_repair_setup {rounds hold_guard} {
         if {[llength $insts] == 0} {
             return
         }
-        unset_case_analysis [get_ports scan_en]
-        shift_crossings 1
+        shift_hold_view 1
         set chosen {}
         foreach inst $insts {
             set next [vt_next [[$inst getMaster] getName] 1]
@@ -141,8 +140,7 @@ proc vt_repair_setup {rounds hold_guard} {
                 lappend chosen [list $inst $next]
             }
         }
-        shift_crossings 0
-        set_case_analysis 0 [get_ports scan_en]
+        shift_hold_view 0
         if {[llength $chosen] == 0} {
             puts "ECO: setup round $round, [llength $insts] cells on failing paths, none can go faster"
             return
@@ -158,8 +156,7 @@ proc vt_repair_setup {rounds hold_guard} {
 # timed as in shift: cells on the paths under the target go one flavour
 # slower where setup through them keeps the guard
 proc vt_repair_hold {rounds setup_guard target} {
-    unset_case_analysis [get_ports scan_en]
-    shift_crossings 1
+    shift_hold_view 1
     for {set round 1} {$round <= $rounds} {incr round} {
         set insts [vt_path_insts min $target]
         if {[llength $insts] == 0} {
@@ -181,8 +178,7 @@ proc vt_repair_hold {rounds setup_guard target} {
         }
         puts "ECO: hold round $round, [llength $chosen] of [llength $insts] cells on paths under $target ps one flavour slower, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps with the scan enable free and the shift crossings timed"
     }
-    shift_crossings 0
-    set_case_analysis 0 [get_ports scan_en]
+    shift_hold_view 0
 }
 
 # Pins over the slew limit, from the violator report
@@ -229,8 +225,7 @@ proc vt_repair_slew {rounds hold_guard} {
                 }
             }
         }
-        unset_case_analysis [get_ports scan_en]
-        shift_crossings 1
+        shift_hold_view 1
         set chosen {}
         dict for {name inst} $drivers {
             set master [[$inst getMaster] getName]
@@ -243,8 +238,7 @@ proc vt_repair_slew {rounds hold_guard} {
                     $round $name $master $guard]
             }
         }
-        shift_crossings 0
-        set_case_analysis 0 [get_ports scan_en]
+        shift_hold_view 0
         if {[llength $chosen] == 0} {
             puts "ECO: slew round $round, [llength $pins] pins over the limit, no driver can go faster"
             return

@@ -3,8 +3,9 @@
 source flow/session.tcl
 open_session $build/cts.odb
 
-# Buffer the qualified scan enable. Every mode holds scan_en constant by case
-# analysis, so no earlier repair sees its net of about 21,000 pins.
+# Buffer the qualified scan enable. The functional constraints, which the
+# stages read, hold scan_en at 0 by case analysis, so no earlier slew repair
+# sees its net of about 21,000 pins.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

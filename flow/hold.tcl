@@ -19,14 +19,15 @@ proc slack_summary {label} {
 estimate_parasitics -global_routing
 slack_summary "global route, before hold repair"
 
-# Hold with the scan enable free, as in the clock tree stage, so that the
-# chains' shift paths are repaired with the functional ones; the delay cells
+# Hold with the scan enable free and the crossings between ring_clk and clk
+# timed, as in the clock tree stage, so that the chains' shift paths and the
+# scan enable's paths are repaired with the functional ones; the delay cells
 # are allowed here alone
 global_route -start_incremental
 allow_hold_delay_cells
-unset_case_analysis [get_ports scan_en]
+shift_hold_view 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports scan_en]
+shift_hold_view 0
 set_dont_use $hold_cells
 
 # Pad the hold and input buffers as in the clock tree stage
@@ -40,4 +41,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 slack_summary "hold"
+shift_hold_view 1
+slack_summary "hold, with the scan enable free and the shift crossings timed"
+shift_hold_view 0
 write_db $build/hold.odb
