@@ -256,16 +256,16 @@ the low phase.
 ======  =========  ========
 Corner  Lead (ns)  Lag (ns)
 ======  =========  ========
-SS      2.68       0.45
-FF      1.85       0.26
+SS      2.62       0.43
+FF      1.82       0.26
 ======  =========  ========
 
-These figures come from the shift constraints on the global-routed database
-after hold repair (``hold.odb``) of the layout built from commit
-``44da965``, and they change with each layout. The lead is set by the far
-end of the enable's buffer tree, and the lag by the short paths into
-``ring_clk``'s registers in ``u_csr_sync`` and ``u_ring_node``, whose hold
-that database misses in shift by up to 60.0 ps at SS.
+These figures come from the shift constraints on the routed database
+(``route.odb``, extracted as the ECO stage extracts it) of the layout built
+from commit ``44da965``, and they change with each layout. The lead is set
+by the far end of the enable's buffer tree, and the lag by the short paths
+into ``ring_clk``'s registers in ``u_csr_sync`` and ``u_ring_node``, whose
+hold that database misses in shift by up to 86.6 ps at SS and 43.9 ps at FF.
 
 Memory BIST
 -----------

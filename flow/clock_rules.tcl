@@ -66,14 +66,15 @@ proc fix_hold_delay_cells {fixed} {
 # are lifted, so that hold repair also sees the crossings and scan_en's paths
 # into both clocks' registers; on 0 they are set again. Left out of every
 # repair, scan_en into ring_clk's registers read -75.5 ps on the routed block
-# of run Second release pass, and -60.0 ps at SS on the hold stage's database
-# of the layout from commit 44da965.
+# of run Second release pass, and -86.6 ps at SS on the routed block of the
+# layout from commit 44da965.
 #
 # Setup through the qualified scan enable (net test_en) is dropped meanwhile.
 # At the functional 1 GHz, with scan_en's 400 ps input delay and the 1 ns
-# bound between the clocks, it read down to -24.5 ps on 35 of those 42
-# ring_clk scan enable pins, and hold repair leaves a miss alone where its
-# buffer would break setup. Shift times that setup at 10 ns.
+# bound between the clocks, it read down to -24.5 ps on 35 of the 42 ring_clk
+# scan enable pins that missed hold at SS in the hold stage's database of that
+# layout, and hold repair leaves a miss alone where its buffer would break
+# setup. Shift times that setup at 10 ns.
 proc shift_hold_view {on} {
     if {$on} {
         unset_case_analysis [get_ports scan_en]
