@@ -448,7 +448,7 @@ crossing with a maximum delay and drop its hold check.
 Mode     Constraints                  Case analysis                           Clocks (ns)
 =======  ===========================  ======================================  ============
 func     ``constraints/func.sdc``     test mode 0, ``scan_en`` 0              1.0, 5.0, 20
-shift    ``constraints/shift.sdc``    test mode 1, ``scan_en`` 1              10, 10, 20
+shift    ``constraints/shift.sdc``    test mode 1                             10, 10, 20
 capture  ``constraints/capture.sdc``  test mode 1, ``scan_en`` 0              1.0, 5.0, 20
 bist     ``constraints/bist.sdc``     test mode 1, ``scan_en`` 0, BIST        1.0, 5.0, 20
                                       select 1
@@ -458,6 +458,13 @@ The clocks are listed in the order ``clk``, ``ring_clk``, ``tap_tck``.
 Every mode must close setup at SS and hold at SS and FF. The macros have a
 typical-corner Liberty view only, so their timing at SS and FF is derated and
 is an estimate.
+
+Shift leaves ``scan_en`` free, so its rise and fall are timed from the port,
+with 40% of the period outside the block, to every scan enable and clock
+gate test enable of both clocks' registers, setup and hold, against the next
+shift edge. The clock arrivals do not depend on the period, so the same paths
+set how long before the first capture edge ``scan_en`` must fall. The other
+modes hold it at the value that the tester drives in them.
 
 The clock tree must keep within these limits at SS and FF, counted over every
 register and macro clock pin of the clock:
@@ -595,7 +602,8 @@ clock pins, so that consecutive flops share a leaf wherever they can. A ``DLLx1`
 passes from one clock to another, and no chain ends on a synchronizer's first
 stage. Clock gates are ``tai_clock_gate`` instances whose test enable is the
 qualified ``scan_en``. In the RTL, ``scan_out[i]`` is ``scan_in[i]`` gated by
-the qualification, and the chain script inserts the flops between them.
+the qualified ``scan_en``, and the chain script inserts the flops between them,
+so a chain's last flop reaches its output only in shift.
 
 These flops are not on any chain, and the chain script refuses them by name:
 
