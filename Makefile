@@ -31,7 +31,7 @@ RUN := scripts/run_stage.sh
 
 .PHONY: synth floorplan pdn place repair stitch timing picture ci-flow check-tests ir-estimate FORCE
 .PHONY: cts clock-report grt hold route eco final gds final-checks final-sims signoff signoff-run views views-checked check-views layout-picture
-.PHONY: ci unit model cases netlist-sims
+.PHONY: ci unit model cases netlist-sims scan-en-timing
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -200,7 +200,7 @@ final-sims: $(BUILD_DIR)/final.odb
 # final-netlist simulations (about an hour, one after the other); the views
 # with their check; and the layout picture. Run one after the other, the
 # simulations added about an hour to the sign-off run's 3 h 23 min.
-signoff: signoff-run final-checks final-sims views-checked layout-picture
+signoff: signoff-run final-checks final-sims views-checked scan-en-timing layout-picture
 
 signoff-run: $(BUILD_DIR)/final.gds
 	@signoff run signoff/grossular_tai.toml -j $(NUM_THREADS) --record --out build/signoff/grossular_tai
@@ -239,6 +239,14 @@ check-views:
 	        $(RUN) check_views_$${corner}_$$part openroad -no_init -exit -threads 1 scripts/check_views.tcl & pids="$$pids $$!"; \
 	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS_DIR) --timing $(VIEW_CHECK_DIR) --database $(BUILD_DIR)/final.odb
+
+# The least time between a change of scan_en and the clocks' rising edges
+# at the ports (lead and lag), from the shift constraints on the final
+# layout and the views' extraction at each corner, for the test procedures
+scan-en-timing: views
+	@for corner in $(VIEW_CORNERS); do \
+	    VIEWS_DIR=$(VIEWS_DIR) CORNER=$$corner $(RUN) scan_en_$$corner $(OPENROAD) flow/scan_en_timing.tcl || exit 1; \
+	done
 
 # Placed timing of the at-speed modes at the slow corner
 timing: $(BUILD_DIR)/repair.odb
