@@ -258,16 +258,21 @@ the low phase.
 ======  =========  ========
 Corner  Lead (ns)  Lag (ns)
 ======  =========  ========
-SS      2.62       0.43
-FF      1.82       0.26
+SS      2.65       0.43
+FF      1.82       0.25
 ======  =========  ========
 
-These figures come from the shift constraints on the routed database
-(``route.odb``, extracted as the ECO stage extracts it) of the layout built
-from commit ``44da965``, and they change with each layout. The lead is set
-by the far end of the enable's buffer tree, and the lag by the short paths
-into ``ring_clk``'s registers in ``u_csr_sync`` and ``u_ring_node``, whose
-hold that database misses in shift by up to 86.6 ps at SS and 43.9 ps at FF.
+``make scan-en-timing`` gives these figures from the shift constraints on
+the final database and the views' extraction at each corner: the lead is the
+period less the latest allowed change after the edge, on the worst setup
+path, and the lag the earliest allowed change on the worst hold path. The
+figures above are those of the layout of run Crossing repair pass, built
+from the RTL before the last repairs, and they change with each layout. The
+lead is set by the far end of the enable's buffer tree (a clock gate's test
+enable in the cutter), and the lag by the short paths into ``ring_clk``'s
+registers in ``u_csr_sync``, whose hold that layout misses in shift by
+89.7 ps at SS and 43.2 ps at FF, since its hold repairs did not yet time
+``scan_en``.
 
 Memory BIST
 -----------
