@@ -227,8 +227,9 @@ Note the following about the arcs:
   west of the macro). Those outputs carry that wire inside the block.
   The floorplan of commit ``c396916`` keeps rows east of the macro, and on
   the repaired database of run Delay cell pass every output's buffer stands
-  within 3.0 um of its pin; views of a layout with that floorplan have not
-  been written yet.
+  within 3.0 um of its pin. The views of runs Load split pass and Crossing
+  repair pass, whose layouts have that floorplan, pass the views' check,
+  with every clock-to-output arc within 0.91 ps of the block's own timing.
 * The models list ``VDD`` and ``VSS`` as plain inputs without arcs. Connect
   them as the block's supplies.
 * The macros have a typical-corner Liberty view only, so the timing of paths
