@@ -196,9 +196,13 @@ Run                     What it checks
                         nodes, counter writes with wrap and a write while
                         the counter counts. TAP IDCODE, BYPASS and TEST_CTRL,
                         test-mode entry with the key-clear flag, BIST on
-                        good memories, ``scan_out`` following ``scan_in``
-                        for 8 cycles with ``scan_en`` high and held at 0 for
-                        8 with it low, a core reset with test mode held
+                        good memories, ``scan_out`` held at 0 for 8
+                        cycles with ``scan_en`` low, then with it high and
+                        ``scan_in`` held at all ones and then all zeros for
+                        3,000 cycles each, every output seen at 0 and at 1
+                        (the RTL's ``scan_out`` is ``scan_in``, the final
+                        netlist's the chains' tails), a core reset with test
+                        mode held
                         (``scan_out`` stays 0 with ``scan_en`` high during the
                         reset, and the key-clear flag is set again after it),
                         test-mode exit and a TAP reset in test mode, each

@@ -11,7 +11,7 @@
 #          scan_en to the next rising edge
 #   lag  = launch - hold slack, the least time from the previous rising
 #          edge to a change of scan_en
-# The worst endpoint of each clock sets each figure.
+# The worst register or clock gate pin of each clock sets each figure.
 
 source flow/platform.tcl
 set build $::env(BUILD_DIR)
@@ -44,12 +44,22 @@ foreach clock {clk ring_clk} {
     set period [get_property [get_clocks $clock] period]
     set row [list $clock]
     foreach {side check} {max setup min hold} {
+        # The worst path into a register or clock gate pin; a path through
+        # the scan output gate to a scan_out port is timed by the port
+        # budgets instead
         set paths [find_timing_paths -from [get_ports scan_en] -to [get_clocks $clock] \
-            -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-        if {[llength $paths] == 0} {
-            error "no $check path from scan_en into $clock: $sdc does not time scan_en"
+            -path_delay $side -group_path_count 100 -endpoint_path_count 1]
+        set path ""
+        foreach candidate $paths {
+            set name [get_full_name [get_property $candidate endpoint]]
+            if {[llength [get_ports -quiet $name]] == 0} {
+                set path $candidate
+                break
+            }
         }
-        set path [lindex $paths 0]
+        if {$path eq ""} {
+            error "no $check path from scan_en into a $clock register: $sdc does not time scan_en"
+        }
         set slack [get_property $path slack]
         set points [get_property $path points]
         set first [lindex $points 0]

@@ -190,6 +190,9 @@ module grossular_tai_tb;
   bit           check_ctx_blocked;
   bit           check_scan_out;
   bit           random_scan_en;
+  bit           hold_scan_in;
+  bit           ring_scan_shift;
+  logic [15:0]  held_scan_in;
   longint       packets_out;
   longint       beats_out;
   int           installs_accepted;
@@ -352,6 +355,9 @@ module grossular_tai_tb;
     check_ctx_blocked = 1'b0;
     check_scan_out = 1'b1;
     random_scan_en = 1'b0;
+    hold_scan_in = 1'b0;
+    held_scan_in = '0;
+    ring_scan_shift = 1'b0;
     packets_out = 0;
     beats_out = 0;
     installs_accepted = 0;
@@ -451,7 +457,7 @@ module grossular_tai_tb;
   always begin
     @(negedge clk);
     #0.1;
-    scan_in = 16'($urandom);
+    scan_in = hold_scan_in ? held_scan_in : 16'($urandom);
     if (random_scan_en) begin
       scan_en = 1'($urandom);
     end
@@ -980,8 +986,15 @@ module grossular_tai_tb;
       mismatch("ring_out_valid high in ring reset");
     end
 
+    // While the chains shift, and until the core reset after them clears the
+    // ring side, the ring node's flops hold scan data, which the final
+    // netlist shows on ring_out; nothing of the ring is judged then
+    if (ring_scan_shift) begin
+      ring_relax = 8;
+    end
+
     // Collect responses of this node
-    if (ring_out_valid && ring_out_data[57] && ring_out_data[63:58] == NODE_ID && !ring_previous_valid) begin
+    if (!ring_scan_shift && ring_out_valid && ring_out_data[57] && ring_out_data[63:58] == NODE_ID && !ring_previous_valid) begin
       ring_responses++;
       ring_last_response = ring_out_data;
     end
@@ -1216,22 +1229,51 @@ module grossular_tai_tb;
     $display("test mode left, BIST_STATUS %h at cycle %0d", status, cycle);
   endtask
 
-  // In test mode scan_out follows scan_in while scan_en is high (the RTL has no
-  // chains between them) and stays 0 while it is low
+  // In test mode scan_out is 0 while scan_en is low, and shows the chains'
+  // tails while it is high. The RTL and the synthesis netlist have no chains,
+  // so there scan_out is scan_in; on the final netlist each output is its
+  // chain's tail, which after a chain's length of shifts holds the bit held
+  // on scan_in, inverted or not with the length's parity. So with scan_en
+  // high and scan_in held at all ones, then at all zeros, for 3,000 clk
+  // cycles each (more than a chain's 1,246 clk and up to 62 ring_clk flops
+  // take), every output must show both 0 and 1, on every level of the design.
   task automatic check_scan_out_gate();
     int wrong;
+    logic [15:0] seen_one;
+    logic [15:0] seen_zero;
     wrong = 0;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 8; i++) begin
       @(negedge clk);
-      scan_en = i < 8;
+      scan_en = 1'b0;
       #(period_ns / 4.0);
-      if (scan_out !== (scan_en ? scan_in : 16'h0000)) begin
-        mismatch($sformatf("test mode, scan_en %b: scan_out %h with scan_in %h", scan_en, scan_out, scan_in));
+      if (scan_out !== 16'h0000) begin
+        mismatch($sformatf("test mode, scan_en 0: scan_out %h, expected 0", scan_out));
         wrong++;
       end
     end
+    seen_one = '0;
+    seen_zero = '0;
+    ring_scan_shift = 1'b1;
+    hold_scan_in = 1'b1;
+    for (int phase = 0; phase < 2; phase++) begin
+      held_scan_in = phase == 0 ? 16'hFFFF : 16'h0000;
+      for (int i = 0; i < 3000; i++) begin
+        @(negedge clk);
+        scan_en = 1'b1;
+        #(period_ns / 4.0);
+        seen_one = seen_one | scan_out;
+        seen_zero = seen_zero | ~scan_out;
+      end
+    end
+    hold_scan_in = 1'b0;
+    @(negedge clk);
     scan_en = 1'b0;
-    $display("scan_out gate: 8 cycles with scan_en high, 8 low, %0d wrong, at cycle %0d", wrong, cycle);
+    if (seen_one !== 16'hFFFF || seen_zero !== 16'hFFFF) begin
+      mismatch($sformatf("test mode, scan_en 1: scan_out bits seen at 1 %h and at 0 %h over 6,000 shifts, expected every bit at both",
+                         seen_one, seen_zero));
+      wrong++;
+    end
+    $display("scan_out gate: 8 cycles with scan_en low, 6,000 shifts with it high, %0d wrong, at cycle %0d", wrong, cycle);
   endtask
 
   // Reset the core with test mode held; scan stays shut until the key clear has run again
@@ -2539,6 +2581,7 @@ module grossular_tai_tb;
     end
     check_scan_out_gate();
     core_reset_in_test_mode();
+    ring_scan_shift = 1'b0;
     ctx_valid = 1'b0;
     leave_test_mode();
     ring_expect(REG_ID, REGISTER_ID, 32'hFFFF_FFFF);
