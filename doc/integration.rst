@@ -49,10 +49,10 @@ VSS     (75, 25), (175, 25), (275, 25), (25, 75), (125, 75), (225, 75),
 
 The static drop limit is 3% per rail at 1.25 times peak load, shared between
 the block, the chip's grid and the package, since their drops add. The block's own static drop at peak
-load (115.2 mW) is 1.51% on VDD (10.5 mV) and 1.25% on VSS (8.8 mV), from
-sign-off's drop analysis of the final layout of run Second release pass, fed
-at the bump sites above. At 1.25 times peak load that is 1.88% and 1.56% of
-the 3%, which leaves 1.12% on VDD and 1.44% on VSS for the chip's grid and
+load (116 mW) is 1.41% on VDD (9.9 mV) and 1.66% on VSS (11.7 mV), from
+sign-off's drop analysis of the final layout of run Repaired RTL pass, fed
+at the bump sites above. At 1.25 times peak load that is 1.76% and 2.08% of
+the 3%, which leaves 1.24% on VDD and 0.92% on VSS for the chip's grid and
 the package.
 
 Node ids and the ring
@@ -88,16 +88,14 @@ clock's register mean (*Grossular-TAI specification*, Clocks and modes).
 =============  ==================================  ==================================
 Clock port     SS: earliest to latest (mean), ps   FF: earliest to latest (mean), ps
 =============  ==================================  ==================================
-``clk``        342.6 to 411.7 (368.3)              210.0 to 264.0 (232.2)
-``ring_clk``   398.6 to 404.2 (401.7)              229.1 to 234.8 (232.3)
-``tap_tck``    97.7 to 105.9 (100.6)               60.0 to 66.0 (62.7)
+``clk``        341.1 to 398.5 (366.6)              210.6 to 254.4 (230.4)
+``ring_clk``   394.4 to 399.0 (396.5)              226.5 to 230.8 (228.6)
+``tap_tck``    100.0 to 119.5 (103.9)              60.6 to 70.3 (63.2)
 =============  ==================================  ==================================
 
-The ten SRAM clock pins of ``clk`` arrive 10.2 to 48.5 ps before the register
-mean at SS and 8.6 to 34.5 ps before it at FF. These figures come from the
-own clock tree check on the final layouts of runs Release pass and Second
-release pass, which read the same (the later run's swaps changed no clock
-cell).
+The ten SRAM clock pins of ``clk`` arrive 16.5 to 51.7 ps before the register
+mean at SS and 11.8 to 36.4 ps before it at FF. These figures come from the
+own clock tree check on the final layout of run Repaired RTL pass.
 
 Each reset may be asserted at any time, and its release is synchronized inside
 the block. The clock of each domain must run for the whole minimum length

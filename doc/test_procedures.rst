@@ -185,16 +185,16 @@ and add no shift cycle.
 Chains    Flops      ``ring_clk``     Lockup latch                    Output
                      flops
 ========  =========  ===============  ==============================  ========
-0 to 5    1,245      0                none                            inverted
-6 to 11   1,245      26 to 62,        one, ``clk`` to ``ring_clk``    inverted
+0 and 1   1,246      0                none                            inverted
+2 to 7    1,245      0                none                            inverted
+8 to 10   1,245      68 to 82,        one, ``clk`` to ``ring_clk``    inverted
                      at the tail
-12 to 14  1,245      0                none                            inverted
-15        1,244      0                none                            true
+11 to 15  1,245      0                none                            inverted
 ========  =========  ===============  ==============================  ========
 
-These chains are those of the final databases of runs Buffered ports pass,
-Release pass and Second release pass, whose stitch and tree stages gave the
-same lengths and lockup latches.
+These chains are those of the final database of run Repaired RTL pass, as its
+chain definitions among the hand-off views give them (the output column is
+their inversion, which counts the inverters on the links too).
 The chains are stitched by place and ordered again by clock leaf once the
 tree is built, so another placement or tree changes which chains cross to
 ``ring_clk``, may change the lengths by a few flops, and changes the order. Take the
@@ -212,7 +212,7 @@ register by hand.
 The flush test shifts the pattern 0011 into every chain, offset by one bit
 from one chain to the next so that swapped chains show, and compares from
 shift L onward. With the present lengths you expect the complement of the
-pattern on chains 0 to 14 and the pattern itself on chain 15.
+pattern on every chain.
 
 Shift
 ~~~~~
@@ -258,21 +258,19 @@ the low phase.
 ======  =========  ========
 Corner  Lead (ns)  Lag (ns)
 ======  =========  ========
-SS      2.65       0.43
-FF      1.82       0.25
+SS      2.81       0.30
+FF      1.94       0.18
 ======  =========  ========
 
 ``make scan-en-timing`` gives these figures from the shift constraints on
 the final database and the views' extraction at each corner: the lead is the
 period less the latest allowed change after the edge, on the worst setup
-path, and the lag the earliest allowed change on the worst hold path. The
-figures above are those of the layout of run Crossing repair pass, built
-from the RTL before the last repairs, and they change with each layout. The
-lead is set by the far end of the enable's buffer tree (a clock gate's test
-enable in the cutter), and the lag by the short paths into ``ring_clk``'s
-registers in ``u_csr_sync``, whose hold that layout misses in shift by
-89.7 ps at SS and 43.2 ps at FF, since its hold repairs did not yet time
-``scan_en``.
+path into a register or clock gate pin, and the lag the earliest allowed
+change on the worst hold path. The figures above are those of the layout of
+run Repaired RTL pass, and they change with each layout. The lead is set by
+the far end of the enable's buffer tree (``u_ingress``), and the lag by the
+short paths into ``ring_clk``'s registers in ``u_ring_node``, which meet
+hold there by 44 ps at SS and 25 ps at FF.
 
 Memory BIST
 -----------
@@ -384,9 +382,8 @@ Four-state reset   the three resets from power-up, alone and together, on
                    the RTL and the netlist
 =================  ==========================================================
 
-The counts below were printed by the simulations of the stitched netlist of
-the placement stage, and the final netlists of runs Buffered ports pass,
-Release pass and Second release pass gave the same counts. ``clk``
+The counts below were printed by the simulations of the final netlist of
+run Repaired RTL pass. ``clk``
 runs at 100 MHz in the scan shift simulation and at 1.0 GHz in the BIST
 simulation. The key clear simulation runs it at 1.0 GHz for traffic and
 capture and at 100 MHz otherwise.
@@ -398,9 +395,9 @@ Scan shift        TAP reset                            6            11
 Scan shift        IDCODE read (0x17A11001)             37           74
 Scan shift        BYPASS check                         24           48
 Scan shift        test-mode entry                      48           96        flag 7, scan 8
-Scan shift        shift, L + 96 = 1,341 cycles         671          1,341
-Scan shift        test-mode exit by TEST_CTRL          36           73        ports open 37
-Scan shift        whole run                            883          1,767
+Scan shift        shift, L + 96 = 1,342 cycles         671          1,342
+Scan shift        test-mode exit by TEST_CTRL          37           74        ports open 37
+Scan shift        whole run                            884          1,769
 BIST, good        TAP reset                            6            120
 BIST, good        entry with BIST select               48           960       flag 7
 BIST, good        start and 37 reads to done           1,128        22,560    done 21,767
@@ -410,12 +407,12 @@ BIST, fault       start and 24 reads to done           738          14,760    do
 BIST, fault       whole run                            831          16,630
 Key clear         TAP reset                            6            120
 Key clear         first entry                          48           96        flag 7, scan 8
-Key clear         unload                               622          1,245
-Key clear         exit by ``tap_trst_n``               21           41        ports open 37
+Key clear         unload                               623          1,246
+Key clear         exit by ``tap_trst_n``               19           38        ports open 37
 Key clear         second entry                         48           96        flag 7, scan 8
 Key clear         capture of 64 cycles                 3            65
-Key clear         unload                               623          1,245
-Key clear         whole run                            1,389        3,241
+Key clear         unload                               623          1,246
+Key clear         whole run                            1,388        3,240
 Four-state reset  whole run, RTL and netlist           59           1,179
 ================  ===================================  ===========  ========  ===============
 
