@@ -106,7 +106,9 @@ Sign-off
 --------
 
 The sign-off command (version 1.6d) ran at 8 jobs from the GDS onwards,
-beside the simulations and the views.
+beside the simulations and the views, for about 2 h 38 min. The whole
+``make -k -j4 signoff``, from the empty build folder to its end, took
+20,537 s (5 h 42 min).
 
 ==============  ========================================================
 Check           Result
@@ -115,12 +117,18 @@ passed          lock, size, structure, design, bench, coverage, equiv,
                 placement, grid, rtl (7 of 7), lvs, drc, mutants,
                 parasitics, corners, power, exceptions, clocks,
                 constrained, sdc, ir (worst drop 9.9 mV on VDD and
-                11.7 mV on VSS at 116 mW), macros
+                11.7 mV on VSS at 116 mW), macros, routing, goals (24
+                checks)
 crossings       14 of 17: three entries match no crossing, the shift
                 entry (lockup latches, ring node and ``scan_en``), the
                 ``scan_out`` entry and ``scan_qual``'s static entry, since
                 the check holds ``scan_en`` at 0 and ``scan_out`` is now
-                gated by it; commit ``b5d8bd1`` removes them
+                gated by it; commit ``b5d8bd1`` removes them, and
+                ``signoff run --only crossings`` with that configuration
+                then passed on this layout, 14 of 14
+verdict         SIGNOFF FAIL: gatesim, crossings, electrical; slack open
+                under the old pending row; figures recorded in
+                ``runs/signoff.csv``
 gatesim         23 of 24: ``ring_tap_bist`` fails on the final netlist
                 from every start, at the scan output check, which
                 expected ``scan_out`` to equal ``scan_in`` with

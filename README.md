@@ -10,20 +10,19 @@ The filled, routed layout of run [Repaired RTL pass](runs/repaired_rtl_pass.rst)
 
 **Release 1.0 is the layout of run [Second release pass](runs/second_release_pass.rst) (commit `85390c5`), and it is not signed off.** On it sign-off's RTL check fails (4,539 registers and 96 macro inputs of the final netlist not proved equal to the RTL, because synthesis recoded the state register `u_cutter.seg_mode`), and the views' check of the project's own fails on one arc (the clock-to-output of `out_tdata[166]` 10.3 ps early in the FF model, against 10 ps); every other check of the `signoff` command passed on it.
 
-**The newest layout, run [Repaired RTL pass](runs/repaired_rtl_pass.rst) (commit `f27cf4e`), is the first of the current RTL, and it is not signed off.** It holds the repairs after commit `44da965`: the ingress takes each input buffer entry's distance at full width (an install no longer waits without bound on a quiet port), the cutter keeps a malformed segment of a pending slot behind its slot's diverted segments, `tap_trst_n` resets the TAP asynchronously, leaving test mode resets the ring node and the ring side of the register crossing, ALERTS and RESETS count as the segment's last beat leaves on `out_`, and `scan_out` is gated by the qualified scan enable; each has a test that failed before it and passes now. Its shift constraints time `scan_en` to every scan enable and clock gate test enable pin, and the flow's hold repairs see those paths: `scan_en` meets setup and hold at SS and FF (`make scan-en-timing`: lead 2.81 ns and lag 0.30 ns at SS). One `make -k -j4 signoff` from an empty build folder built it: 3 h 4 min from synthesis to GDS (no load split was needed), the own checks, the views' check and every final-netlist simulation passed, and setup met at +1.5 ps at SS in every mode. Sign-off's checks that had ended at this commit:
+**The newest layout, run [Repaired RTL pass](runs/repaired_rtl_pass.rst) (commit `f27cf4e`), is the first of the current RTL, and it is not signed off.** It holds the repairs after commit `44da965`: the ingress takes each input buffer entry's distance at full width (an install no longer waits without bound on a quiet port), the cutter keeps a malformed segment of a pending slot behind its slot's diverted segments, `tap_trst_n` resets the TAP asynchronously, leaving test mode resets the ring node and the ring side of the register crossing, ALERTS and RESETS count as the segment's last beat leaves on `out_`, and `scan_out` is gated by the qualified scan enable; each has a test that failed before it and passes now. Its shift constraints time `scan_en` to every scan enable and clock gate test enable pin, and the flow's hold repairs see those paths: `scan_en` meets setup and hold at SS and FF (`make scan-en-timing`: lead 2.81 ns and lag 0.30 ns at SS). One `make -k -j4 signoff` from an empty build folder built and judged it in 5 h 42 min: 3 h 4 min from synthesis to GDS (no load split was needed), then sign-off, 2 h 38 min at 8 jobs; the own checks, the views' check and every final-netlist simulation passed, and setup met at +1.5 ps at SS in every mode. Sign-off ended SIGNOFF FAIL:
 
-- passed: lock, size, structure, design, bench, coverage, equiv, placement, grid, rtl, lvs, drc, mutants, parasitics, corners, power, exceptions, clocks, constrained, sdc, ir, macros;
+- passed (24 checks): lock, size, structure, design, bench, coverage, equiv, placement, grid, rtl, lvs, drc, mutants, parasitics, corners, power, exceptions, clocks, constrained, sdc, ir, macros, routing, goals;
 - slack: hold at FF misses by 4.4 ps in every mode on 10 endpoints of input paths (`ctx_slot[7]` into `u_context.slot_q[7]_reg` the worst), since sign-off's port reference at FF lies 17 ps before the register mean while the ECO stage's own view read +4.2 ps; a pending row;
 - electrical: `scan_en` and the 16 `scan_out` ports meet the scan output gate's AND3 cells with no buffer between (synthesis wires `scan_en` into the new gate, and those outputs got no output buffer); a pending row;
 - gatesim: the testbench's scan output check compared `scan_out` with `scan_in`, which holds only where there are no chains, and failed `ring_tap_bist` on the final netlist; commit `638de87` checks instead that every output is 0 with `scan_en` low and shows both values with it high (seen to fail on two bad inputs), and its run on this layout is below;
-- crossings: three entries (the shift entry, the `scan_out` entry, `scan_qual`'s static entry) match no crossing now that `scan_out` is gated by `scan_en`; commit `b5d8bd1` removes them, and its run on this layout is below.
+- crossings: three entries (the shift entry, the `scan_out` entry, `scan_qual`'s static entry) match no crossing now that `scan_out` is gated by `scan_en`; commit `b5d8bd1` removes them, and with it `signoff run --only crossings` passes on this layout (14 of 14).
 
 **The layouts before it hold the RTL of commit `44da965`.** Run [Crossing repair pass](runs/crossing_repair_pass.rst) is one `make -k -j4 signoff` of that commit from an empty build folder: setup +1.6 ps at SS and hold +2.8 ps at FF under that commit's constraints, 19 sign-off checks passed and eight unfinished when the session stopped. Run [Load split pass](runs/load_split_pass.rst) (commit `0cd0b4b`) ended SIGNOFF FAIL on slack alone.
 
 Open items, with their figures, stand in `signoff/pending`:
 
 - Hold at FF on input paths and the buffers at `scan_en` and `scan_out` on the layout of run Repaired RTL pass, both of which need a new layout; with them, SIGNOFF PASS and a release from it with `signoff run --release`.
-- One uninterrupted `make signoff` from a clean checkout within about six hours: run Repaired RTL pass reached the GDS in 3 h 4 min and sign-off started at 3 h 4 min; its end is recorded below once it is known.
 - Setup is met only with the ECO stage's threshold voltage swaps after the route (46 cells in run Repaired RTL pass, setup -8.3 ps before them), since the setup repairs before run without swaps, which crash OpenROAD once the HB delay cells are in the database.
 - Release 1.0's two misses (the RTL check and one arc of the views' check), which the newer layouts no longer have.
 
@@ -51,9 +50,9 @@ The figures below are sign-off's where the table says so, and the flow's own or 
 | Test sequences on the final netlist | each under 50,000 cycles | scan shift 1,769 `clk` cycles (884 `tap_tck`), BIST with good memories 24,430, BIST with a stuck bit 16,630 (names macro 5, address 200), key clear 3,240, four-state reset 1,179; all pass | [Repaired RTL pass](runs/repaired_rtl_pass.rst) (`f27cf4e`) |
 | Mutants | 26 of 30 and 14 of 20 caught | sign-off's mutants check passes in this run; 30 of 30 and 16 of 20 at `--only bench,coverage,mutants` with the bench of commit `18bdaaa` (15 of 20 at `f82c329`; `--seed 2`: 28 and 18, `--seed 3`: 30 and 18, both with the bench of commit `27dcf03`) | [Load split pass](runs/load_split_pass.rst) (`0cd0b4b`) |
 | Coverage | 90% of lines and branches | sign-off's coverage check passes in this run; 99.6% and 97.7% at `--only coverage` (`f82c329`) | [Load split pass](runs/load_split_pass.rst) (`0cd0b4b`) |
-| Whole `make signoff` | about six hours from a clean checkout | 11,034 s (3 h 4 min) from synthesis to GDS in one `make -k -j4 signoff` from an empty build folder (two detailed routes; no load split was needed), then sign-off at 8 jobs beside the simulations and views; sign-off had not ended 2 h 40 min after it started, at this commit | [Repaired RTL pass](runs/repaired_rtl_pass.rst) (`f27cf4e`) |
+| Whole `make signoff` | about six hours from a clean checkout | 11,034 s (3 h 4 min) from synthesis to GDS in one `make -k -j4 signoff` from an empty build folder (two detailed routes; no load split was needed), then sign-off, 2 h 38 min at 8 jobs beside the simulations and views: 20,537 s (5 h 42 min) in all, within the target, though the verdict is SIGNOFF FAIL | [Repaired RTL pass](runs/repaired_rtl_pass.rst) (`f27cf4e`) |
 
-What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size with the repairs listed above, a testbench whose twelve runs pass on the RTL (the tests of those repairs among them), constraints for the four modes with `scan_en` timed in shift, placed timing within the target, scan chain stitching and the chains' order by clock leaf, the frozen outline and the macro positions decided in the floorplan stage, a global route without overflow, detailed routes that the router ends with no violation, the hold buffers well under their limit, the clock tree's skew and insertion on the routed wires; on the layout of run Repaired RTL pass setup in every mode, `scan_en`'s timing, 22 of sign-off's checks (the RTL, LVS, DRC, static drop and clocks checks among them), the views' check, the own checks and the final-netlist simulations; the test procedures (*Grossular-TAI test procedures*), the integration notes (*Grossular-TAI integration notes*), `make views` from the final database, and release 1.0 from run Second release pass. What is open: hold at FF on input paths and the buffers at `scan_en` and `scan_out` on that layout, so no layout is signed off; a release from a signed-off layout with `signoff run --release`; the whole `make signoff` time; and the rest of `signoff/pending`. Release 1.0 keeps its two misses (the RTL check and one arc of the views' check), which the newer layouts no longer have.
+What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size with the repairs listed above, a testbench whose twelve runs pass on the RTL (the tests of those repairs among them), constraints for the four modes with `scan_en` timed in shift, placed timing within the target, scan chain stitching and the chains' order by clock leaf, the frozen outline and the macro positions decided in the floorplan stage, a global route without overflow, detailed routes that the router ends with no violation, the hold buffers well under their limit, the clock tree's skew and insertion on the routed wires; on the layout of run Repaired RTL pass setup in every mode, `scan_en`'s timing, 24 of sign-off's checks (the RTL, LVS, DRC, routing, static drop and clocks checks among them), one uninterrupted `make signoff` from a clean checkout in 5 h 42 min, the views' check, the own checks and the final-netlist simulations; the test procedures (*Grossular-TAI test procedures*), the integration notes (*Grossular-TAI integration notes*), `make views` from the final database, and release 1.0 from run Second release pass. What is open: hold at FF on input paths and the buffers at `scan_en` and `scan_out` on that layout, so no layout is signed off; a release from a signed-off layout with `signoff run --release`; and the rest of `signoff/pending`. Release 1.0 keeps its two misses (the RTL check and one arc of the views' check), which the newer layouts no longer have.
 
 The test procedures list four known limitations of the RTL, among them a BIST start that is lost unless BIST select is set first, and a one-bit path from key material to the scan chains through the BIST compare of the key and IV/H wrappers, which reveals whether a chosen key word is all zeros or all ones (*Grossular-TAI test procedures*, Known limitations).
 
