@@ -201,7 +201,10 @@ Run                     What it checks
                         ``scan_in`` held at all ones and then all zeros for
                         3,000 cycles each, every output seen at 0 and at 1
                         (the RTL's ``scan_out`` is ``scan_in``, the final
-                        netlist's the chains' tails), a core reset with test
+                        netlist's the chains' tails; the egress and the ring
+                        are not judged from the shift until the core reset
+                        after it, since the final netlist's shifted
+                        registers drive them), a core reset with test
                         mode held
                         (``scan_out`` stays 0 with ``scan_en`` high during the
                         reset, and the key-clear flag is set again after it),

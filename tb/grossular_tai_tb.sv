@@ -191,7 +191,7 @@ module grossular_tai_tb;
   bit           check_scan_out;
   bit           random_scan_en;
   bit           hold_scan_in;
-  bit           ring_scan_shift;
+  bit           chains_shifting;
   logic [15:0]  held_scan_in;
   longint       packets_out;
   longint       beats_out;
@@ -357,7 +357,7 @@ module grossular_tai_tb;
     random_scan_en = 1'b0;
     hold_scan_in = 1'b0;
     held_scan_in = '0;
-    ring_scan_shift = 1'b0;
+    chains_shifting = 1'b0;
     packets_out = 0;
     beats_out = 0;
     installs_accepted = 0;
@@ -778,6 +778,15 @@ module grossular_tai_tb;
       out_held = 1'b0;
       previous_packet_valid = 1'b0;
     end
+    // While the chains shift, and until the core reset after them, the final
+    // netlist's egress registers hold scan data, which shows on out_; the
+    // egress is not judged then, and no packet of it is counted
+    if (chains_shifting) begin
+      out_in_packet = 1'b0;
+      out_held = 1'b0;
+      previous_packet_valid = 1'b0;
+      return;
+    end
     if (expect_quiet && rst_n && out_tvalid) begin
       mismatch("egress valid after a core reset before any new ingress");
     end
@@ -988,13 +997,13 @@ module grossular_tai_tb;
 
     // While the chains shift, and until the core reset after them clears the
     // ring side, the ring node's flops hold scan data, which the final
-    // netlist shows on ring_out; nothing of the ring is judged then
-    if (ring_scan_shift) begin
+    // netlist shows on ring_out; the ring is not judged then
+    if (chains_shifting) begin
       ring_relax = 8;
     end
 
     // Collect responses of this node
-    if (!ring_scan_shift && ring_out_valid && ring_out_data[57] && ring_out_data[63:58] == NODE_ID && !ring_previous_valid) begin
+    if (!chains_shifting && ring_out_valid && ring_out_data[57] && ring_out_data[63:58] == NODE_ID && !ring_previous_valid) begin
       ring_responses++;
       ring_last_response = ring_out_data;
     end
@@ -1253,7 +1262,7 @@ module grossular_tai_tb;
     end
     seen_one = '0;
     seen_zero = '0;
-    ring_scan_shift = 1'b1;
+    chains_shifting = 1'b1;
     hold_scan_in = 1'b1;
     for (int phase = 0; phase < 2; phase++) begin
       held_scan_in = phase == 0 ? 16'hFFFF : 16'h0000;
@@ -2581,7 +2590,7 @@ module grossular_tai_tb;
     end
     check_scan_out_gate();
     core_reset_in_test_mode();
-    ring_scan_shift = 1'b0;
+    chains_shifting = 1'b0;
     ctx_valid = 1'b0;
     leave_test_mode();
     ring_expect(REG_ID, REGISTER_ID, 32'hFFFF_FFFF);
