@@ -178,8 +178,15 @@ must read 0 for 8 cycles; with it high and ``scan_in`` held at all ones,
 then all zeros, for 3,000 ``clk`` cycles each, every output must show both
 0 and 1, which holds on the RTL and the synthesis netlist (where the output
 is ``scan_in``) and on the final netlist (where it is the chain's tail after
-at most a chain's length of shifts). ``signoff run --only bench,gatesim``
-on this layout with that testbench is recorded in the README when it ends.
+at most a chain's length of shifts). On this layout
+``signoff run --only bench,gatesim`` with that testbench then failed
+``ring_tap_bist`` again on the final netlist, first at the ring monitor
+(a flit out of an idle cycle) and, once the ring was left unjudged during
+the shift, at the egress monitor (a bad ``out_tkeep``): 6,000 shifts move
+scan data through the ring node's and the egress's registers, which drive
+the ports. Commit ``81dfc43`` leaves the ring and the egress unjudged from
+the shift until the core reset after it, and with it the same run passed,
+bench 17 of 17 and gatesim 24 of 24.
 The check failed, as it must, on two bad inputs of the RTL: the gate on the
 qualifier alone (``scan_out`` 4e06 with ``scan_en`` low), and a gate held
 closed (no bit seen at 1 in 6,000 shifts).

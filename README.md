@@ -15,7 +15,7 @@ The filled, routed layout of run [Repaired RTL pass](runs/repaired_rtl_pass.rst)
 - passed (24 checks): lock, size, structure, design, bench, coverage, equiv, placement, grid, rtl, lvs, drc, mutants, parasitics, corners, power, exceptions, clocks, constrained, sdc, ir, macros, routing, goals;
 - slack: hold at FF misses by 4.4 ps in every mode on 10 endpoints of input paths (`ctx_slot[7]` into `u_context.slot_q[7]_reg` the worst), since sign-off's port reference at FF lies 17 ps before the register mean while the ECO stage's own view read +4.2 ps; a pending row;
 - electrical: `scan_en` and the 16 `scan_out` ports meet the scan output gate's AND3 cells with no buffer between (synthesis wires `scan_en` into the new gate, and those outputs got no output buffer); a pending row;
-- gatesim: the testbench's scan output check compared `scan_out` with `scan_in`, which holds only where there are no chains, and failed `ring_tap_bist` on the final netlist; commit `638de87` checks instead that every output is 0 with `scan_en` low and shows both values with it high (seen to fail on two bad inputs), and its run on this layout is below;
+- gatesim: the testbench's scan output check compared `scan_out` with `scan_in`, which holds only where there are no chains, and failed `ring_tap_bist` on the final netlist; commit `638de87` checks instead that every output is 0 with `scan_en` low and shows both values with it high (seen to fail on two bad inputs), and with commit `81dfc43`, which leaves the ring and the egress unjudged while the chains shift, `signoff run --only bench,gatesim` passes on this layout (24 of 24);
 - crossings: three entries (the shift entry, the `scan_out` entry, `scan_qual`'s static entry) match no crossing now that `scan_out` is gated by `scan_en`; commit `b5d8bd1` removes them, and with it `signoff run --only crossings` passes on this layout (14 of 14).
 
 **The layouts before it hold the RTL of commit `44da965`.** Run [Crossing repair pass](runs/crossing_repair_pass.rst) is one `make -k -j4 signoff` of that commit from an empty build folder: setup +1.6 ps at SS and hold +2.8 ps at FF under that commit's constraints, 19 sign-off checks passed and eight unfinished when the session stopped. Run [Load split pass](runs/load_split_pass.rst) (commit `0cd0b4b`) ended SIGNOFF FAIL on slack alone.
