@@ -59,6 +59,141 @@ proc fix_hold_delay_cells {fixed} {
     return [llength $cells]
 }
 
+# Port references for hold. The SDC's at_mean_arrival references each port
+# delay to one register clock pin, the one whose arrival lies nearest the
+# registers' mean in the session that reads it. Sign-off reads the SDC in a
+# session of its own for each mode and corner, and its pick is not the
+# flow's: on the final layout of run Repaired RTL pass it took a register
+# that the fast corner clocks 17 ps before the registers' mean, and hold
+# missed by 4.4 ps at FF on 10 input paths where the ECO stage, which times
+# the ports from its own pick, read +4.2 ps. Since the pin cannot be known
+# before sign-off, the hold view references every input delay to the
+# register clock pin of the port's clock that arrives first, and every
+# output delay to the one that arrives last: no pin that sign-off can take
+# makes the ports' hold harder. read_tree_sdc records the SDC's port delays
+# as it reads them; port_hold_view 1 issues them again with those
+# references, and 0 with the SDC's own.
+namespace eval ::port_reference {
+    variable calls {}
+    variable recording 0
+    variable bounds {}
+}
+
+proc ::port_reference::record {kind command op} {
+    variable calls
+    variable recording
+    if {!$recording} {
+        return
+    }
+    set args [lrange $command 1 end]
+    if {[llength $args] != 10} {
+        error "port delay call with [llength $args] arguments, expected 10: $command"
+    }
+    if {[lindex $args 4] ne "NULL"} {
+        lappend calls [list $kind $args]
+    }
+}
+
+# Read an SDC after the tree is built, recording its referenced port delays
+proc read_tree_sdc {path} {
+    source /opt/signoff/sdc.tcl
+    if {![info exists ::port_reference::traced]} {
+        trace add execution ::clock_arrival::set_delay enter {::port_reference::record input}
+        trace add execution ::sta::set_output_delay_cmd enter {::port_reference::record output}
+        set ::port_reference::traced 1
+    }
+    set ::port_reference::calls {}
+    set ::port_reference::bounds {}
+    set ::port_reference::recording 1
+    read_sdc $path
+    set ::port_reference::recording 0
+    set inputs 0
+    set outputs 0
+    foreach call $::port_reference::calls {
+        if {[lindex $call 0] eq "input"} { incr inputs } else { incr outputs }
+    }
+    if {$inputs == 0 || $outputs == 0} {
+        error "read_tree_sdc: $path set $inputs referenced input delays and $outputs output delays; expected both after the tree"
+    }
+    puts "Ports: $inputs input and $outputs output delay settings with a reference pin recorded"
+}
+
+# The register clock pins of a clock that arrive first and last at every
+# loaded corner, each chosen to be the nearest to that end at its worst
+# corner, among the pins that at_mean_arrival ranks (rising, not inverted)
+proc ::port_reference::extremes {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $pins]} {
+        error "port references: clock $clock has no propagated arrivals"
+    }
+    set times {}
+    dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $rising $name]} {
+            dict set times $pin [dict get $rising $name]
+        }
+    }
+    set low {}
+    set high {}
+    dict for {pin corners} $times {
+        dict for {corner time} $corners {
+            if {![dict exists $low $corner] || $time < [dict get $low $corner]} { dict set low $corner $time }
+            if {![dict exists $high $corner] || $time > [dict get $high $corner]} { dict set high $corner $time }
+        }
+    }
+    set first ""
+    set last ""
+    dict for {pin corners} $times {
+        set early 0
+        set late 0
+        dict for {corner time} $corners {
+            set early [expr {max($early, $time - [dict get $low $corner])}]
+            set late [expr {max($late, [dict get $high $corner] - $time)}]
+        }
+        if {$first eq "" || $early < [lindex $first 0]} { set first [list $early $pin] }
+        if {$last eq "" || $late < [lindex $last 0]} { set last [list $late $pin] }
+    }
+    set report {}
+    foreach {label choice} [list first $first last $last] {
+        set pin [lindex $choice 1]
+        set at {}
+        dict for {corner time} [dict get $times $pin] {
+            lappend at [format "%s %.1f ps (mean %.1f)" $corner \
+                [sta::time_sta_ui $time] [sta::time_sta_ui [dict get $means $corner]]]
+        }
+        lappend report "$label [sta::get_full_name $pin] [join $at {, }]"
+    }
+    puts "Ports: $name references for hold: [join $report {; }]"
+    return [list [lindex $first 1] [lindex $last 1]]
+}
+
+proc port_hold_view {on} {
+    upvar #0 ::port_reference::calls calls ::port_reference::bounds bounds
+    if {![llength $calls]} {
+        error "port_hold_view: no port delays recorded; read the SDC with read_tree_sdc"
+    }
+    if {$on && ![dict size $bounds]} {
+        foreach call $calls {
+            set clock [lindex $call 1 2]
+            if {![dict exists $bounds $clock]} {
+                dict set bounds $clock [::port_reference::extremes [sta::get_name $clock]]
+            }
+        }
+    }
+    foreach call $calls {
+        lassign $call kind args
+        if {$on} {
+            lassign [dict get $bounds [lindex $args 2]] first last
+            lset args 4 [expr {$kind eq "input" ? $first : $last}]
+        }
+        if {$kind eq "input"} {
+            ::clock_arrival::set_delay {*}$args
+        } else {
+            ::sta::set_output_delay_cmd {*}$args
+        }
+    }
+}
+
 # Hold as the shift mode times it, on top of the functional constraints that
 # the stages read. In shift the tester drives clk and ring_clk from one scan
 # clock and scan_en is free (the specification's Clocks and modes). On 1
@@ -75,7 +210,10 @@ proc fix_hold_delay_cells {fixed} {
 # scan enable pins that missed hold at SS in the hold stage's database of that
 # layout, and hold repair leaves a miss alone where its buffer would break
 # setup. Shift times that setup at 10 ns.
+#
+# The view also moves the port delays to the bounding references below.
 proc shift_hold_view {on} {
+    port_hold_view $on
     if {$on} {
         unset_case_analysis [get_ports scan_en]
         foreach {from to} {ring_clk clk clk ring_clk} {

@@ -62,7 +62,7 @@ foreach iterm $macro_clock_pins {
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_tree_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "Clock: [buffer_slow_gate_clocks $block]"
@@ -131,7 +131,7 @@ report_tns
 puts [format "Timing: cts, setup WNS %.1f ps, hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 shift_hold_view 1
-puts [format "Timing: cts, hold WNS %.1f ps with the scan enable free and the shift crossings timed" \
+puts [format "Timing: cts, hold WNS %.1f ps in the hold view (scan enable free, shift crossings timed, ports from the first and last registers)" \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 shift_hold_view 0
 write_db $build/cts.odb

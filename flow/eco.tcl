@@ -12,7 +12,7 @@ lassign [slack_summary "routed, before the ECO"] setup hold slew capacitance
 shift_hold_view 1
 set hold_free [sta::time_sta_ui [sta::worst_slack_cmd min]]
 shift_hold_view 0
-puts [format "Timing: routed, before the ECO, hold WNS %.1f ps with the scan enable free and the shift crossings timed" $hold_free]
+puts [format "Timing: routed, before the ECO, hold WNS %.1f ps in the hold view (scan enable free, shift crossings timed, ports from the first and last registers)" $hold_free]
 if {$setup >= 0 && $hold >= 0 && $hold_free >= 0 && $slew == 0 && $capacitance == 0} {
     puts "ECO: nothing to repair"
     write_db $build/eco_groute.odb

@@ -16,7 +16,7 @@ proc hold_free {label} {
     shift_hold_view 1
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     shift_hold_view 0
-    puts [format "Timing: %s, hold WNS %.1f ps with the scan enable free and the shift crossings timed" $label $hold]
+    puts [format "Timing: %s, hold WNS %.1f ps in the hold view (scan enable free, shift crossings timed, ports from the first and last registers)" $label $hold]
     return $hold
 }
 set hold_free [hold_free "routed, after the ECO"]

@@ -176,7 +176,7 @@ proc vt_repair_hold {rounds setup_guard target} {
         foreach pair $chosen {
             vt_swap {*}$pair
         }
-        puts "ECO: hold round $round, [llength $chosen] of [llength $insts] cells on paths under $target ps one flavour slower, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps with the scan enable free and the shift crossings timed"
+        puts "ECO: hold round $round, [llength $chosen] of [llength $insts] cells on paths under $target ps one flavour slower, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps in the hold view (scan enable free, shift crossings timed, ports from the first and last registers)"
     }
     shift_hold_view 0
 }

@@ -42,6 +42,6 @@ report_worst_slack -min
 report_tns
 slack_summary "hold"
 shift_hold_view 1
-slack_summary "hold, with the scan enable free and the shift crossings timed"
+slack_summary "hold, in the hold view (scan enable free, shift crossings timed, ports from the first and last registers)"
 shift_hold_view 0
 write_db $build/hold.odb

@@ -13,7 +13,7 @@ proc open_session {odb} {
     read_views {slow fast}
     read_db $odb
     set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
+    read_tree_sdc constraints/func.sdc
     set_propagated_clock [all_clocks]
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use_cells
