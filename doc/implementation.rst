@@ -28,8 +28,9 @@ place        ``place.odb``          timing- and routability-driven global placem
                                     at a target density of 0.50
 stitch       ``stitch.odb``         16 chains by placement, lockup latches, chain
                                     file ``chains.txt``
-repair       ``repair.odb``         a buffer at each input and output pin,
-                                    electrical and setup repair at SS and FF
+repair       ``repair.odb``         a buffer at each input and output pin but
+                                    the clocks', electrical and setup repair at
+                                    SS and FF
 cts          ``cts.odb``            clock tree, gates sized, chains ordered by
                                     leaf (``chains.txt`` again), setup repair,
                                     hold repair
@@ -257,7 +258,24 @@ repair runs with ``scan_en`` free and with the crossings between ``ring_clk``
 and ``clk`` timed, as the shift mode times them, so that the scan shift paths
 and the paths of ``scan_en`` into both clocks' registers are repaired
 together with the functional ones, and it may use the HB delay cells, which
-are kept out of every other step. OpenROAD's hold repair takes its buffer
+are kept out of every other step.
+
+The constraints reference every port delay to one register clock pin, the
+one that ``at_mean_arrival`` finds nearest the registers' mean arrival in the
+session that reads them. Sign-off reads them in a session of its own for each
+mode and corner, and the pin that it takes there is not the flow's: on the
+final layout of run Repaired RTL pass it took a register that FF clocks
+17 ps before the registers' mean, and hold missed by 4.4 ps at FF on input
+paths that the ECO stage, timing the ports from its own pin, had read at
++4.2 ps. Since that pin cannot be known in the flow, every hold repair and
+every hold figure of the clock tree, hold and ECO stages, and the threshold
+voltage swaps, time the ports from the bounding registers instead:
+``read_tree_sdc`` records the port delays as the constraints set them, and
+the hold view (``shift_hold_view`` in ``flow/clock_rules.tcl``) sets them
+again with every input delay referenced to the register clock pin of its
+clock that arrives first, and every output delay to the one that arrives
+last, at SS and FF; no pin that sign-off can take makes the ports' hold
+harder. The stage logs name the two pins of each clock (``Ports:`` lines). OpenROAD's hold repair takes its buffer
 from a pruned list that keeps only the least leaky threshold voltage, and the
 HB cells exist only in LVT, so up to run Two-site padding pass it never used
 them: all of that run's 6,144 hold buffers were BUFx2 RVT, about 15 ps a cell
@@ -282,6 +300,14 @@ The global route stage first buffers the qualified scan enable. The
 functional constraints, which the stages read, hold ``scan_en`` at 0 by case
 analysis, so no earlier slew repair sees its net of about 21,000 scan enable
 pins, and the stage repairs it with ``scan_en`` free.
+
+The repair stage puts a buffer at each port's pin with ``buffer_ports``,
+which leaves out a port whose net the constraints hold constant: ``scan_en``
+and the 16 ``scan_out`` ports, which the scan output gate drives from the
+qualified scan enable. The stage therefore gives every port that still meets
+anything but one buffer (the clocks aside, which meet their tree's root
+buffer) a BUFx4f by ``insert_buffer`` at its pin, and stops if a port is left
+without one.
 
 Signals are routed on M2 to M7, with clocks on M4 to M7. Power is on M1 and M2
 (rails), M5 (straps) and M8 and M9 (the mesh). Global routing
