@@ -258,24 +258,7 @@ repair runs with ``scan_en`` free and with the crossings between ``ring_clk``
 and ``clk`` timed, as the shift mode times them, so that the scan shift paths
 and the paths of ``scan_en`` into both clocks' registers are repaired
 together with the functional ones, and it may use the HB delay cells, which
-are kept out of every other step.
-
-The constraints reference every port delay to one register clock pin, the
-one that ``at_mean_arrival`` finds nearest the registers' mean arrival in the
-session that reads them. Sign-off reads them in a session of its own for each
-mode and corner, and the pin that it takes there is not the flow's: on the
-final layout of run Repaired RTL pass it took a register that FF clocks
-17 ps before the registers' mean, and hold missed by 4.4 ps at FF on input
-paths that the ECO stage, timing the ports from its own pin, had read at
-+4.2 ps. Since that pin cannot be known in the flow, every hold repair and
-every hold figure of the clock tree, hold and ECO stages, and the threshold
-voltage swaps, time the ports from the bounding registers instead:
-``read_tree_sdc`` records the port delays as the constraints set them, and
-the hold view (``shift_hold_view`` in ``flow/clock_rules.tcl``) sets them
-again with every input delay referenced to the register clock pin of its
-clock that arrives first, and every output delay to the one that arrives
-last, at SS and FF; no pin that sign-off can take makes the ports' hold
-harder. The stage logs name the two pins of each clock (``Ports:`` lines). OpenROAD's hold repair takes its buffer
+are kept out of every other step. OpenROAD's hold repair takes its buffer
 from a pruned list that keeps only the least leaky threshold voltage, and the
 HB cells exist only in LVT, so up to run Two-site padding pass it never used
 them: all of that run's 6,144 hold buffers were BUFx2 RVT, about 15 ps a cell
@@ -285,6 +268,22 @@ repair, its last repair (``allow_hold_delay_cells`` in
 most hold delay per area. On the placement of run Two-site padding pass the
 clock tree stage then inserted 2,852 hold buffers, all HB4xp67, against
 5,416 BUFx2 before.
+
+The constraints reference every port delay to one register clock pin, the one
+that ``at_mean_arrival`` finds nearest the registers' mean arrival in the
+session that reads them. Sign-off reads them in a session of its own for each
+mode and corner, and the pin that it takes there need not be the flow's: it
+can lie anywhere in the spread of the registers' arrivals (the run record
+*Repaired RTL pass*, Sign-off). Since that pin cannot be known in the flow,
+every hold repair and every hold figure of the clock tree, hold and ECO
+stages, and the threshold voltage swaps, time the ports from the bounding
+registers instead: ``read_tree_sdc`` records the port delays as the
+constraints set them, and the hold view (``shift_hold_view`` in
+``flow/clock_rules.tcl``) sets them again with every input delay referenced to
+the register clock pin of its clock that arrives first, and every output delay
+to the one that arrives last, at SS and FF; no pin that sign-off can take
+makes the ports' hold harder. The stage logs name the two pins of each clock
+(``Ports:`` lines).
 
 ``make clock-report`` reads ``cts.odb`` in func at SS, FF and TT and in shift
 at SS and FF, and prints the arrivals of each clock's registers and SRAMs, the

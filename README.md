@@ -18,11 +18,14 @@ The filled, routed layout of run [Repaired RTL pass](runs/repaired_rtl_pass.rst)
 - gatesim: the testbench's scan output check compared `scan_out` with `scan_in`, which holds only where there are no chains, and failed `ring_tap_bist` on the final netlist; commit `638de87` checks instead that every output is 0 with `scan_en` low and shows both values with it high (seen to fail on two bad inputs), and with commit `81dfc43`, which leaves the ring and the egress unjudged while the chains shift, `signoff run --only bench,gatesim` passes on this layout (24 of 24);
 - crossings: three entries (the shift entry, the `scan_out` entry, `scan_qual`'s static entry) match no crossing now that `scan_out` is gated by `scan_en`; commit `b5d8bd1` removes them, and with it `signoff run --only crossings` passes on this layout (14 of 14).
 
+**A new layout of the same RTL, run [Port reference pass](runs/port_reference_pass.rst) (commit `689a814`), had not reached sign-off when this README was written.** Its flow mends the causes of the slack and electrical misses above. The repair stage now buffers every port but the clocks: `buffer_ports` leaves out a port whose net the constraints hold constant, and the stage gives each such port a buffer by `insert_buffer` at its pin (on this run's repair stage exactly `scan_en` and the 16 `scan_out` ports). Every hold repair and hold figure of the flow now times each input from the register clock pin of its clock that arrives first, and each output against the one that arrives last, at SS and FF, since the pin that sign-off references the ports to cannot be known in the flow. On this run's machine every stage took 1.6 to 2.2 times as long as in run Repaired RTL pass (the first detailed route 1 h 57 min), and when this README was written the run had passed the ECO stage's repair (hold +8.0 ps in the new hold view, setup -27.6 ps at `vrd_alert[5]` into `u_verdict.main_desc_q[5]_reg`, before the threshold voltage swaps) and was routing it. Its sign-off verdict is not known; the two rows stay in `signoff/pending` until a layout passes them.
+
 **The layouts before it hold the RTL of commit `44da965`.** Run [Crossing repair pass](runs/crossing_repair_pass.rst) is one `make -k -j4 signoff` of that commit from an empty build folder: setup +1.6 ps at SS and hold +2.8 ps at FF under that commit's constraints, 19 sign-off checks passed and eight unfinished when the session stopped. Run [Load split pass](runs/load_split_pass.rst) (commit `0cd0b4b`) ended SIGNOFF FAIL on slack alone.
 
 Open items, with their figures, stand in `signoff/pending`:
 
-- Hold at FF on input paths and the buffers at `scan_en` and `scan_out` on the layout of run Repaired RTL pass, both of which need a new layout; with them, SIGNOFF PASS and a release from it with `signoff run --release`.
+- Hold at FF on input paths and the buffers at `scan_en` and `scan_out` on the layout of run Repaired RTL pass. The flow of commit `689a814` mends both causes; its layout, run Port reference pass, is to be finished and judged by sign-off in every mode at SS and FF; with both checks passed, SIGNOFF PASS and a release from it with `signoff run --release`.
+- The worst setup path of run Port reference pass before its threshold voltage swaps is an input path (`vrd_alert[5]`), where the hold repairs' delay cells, which the setup repairs hold fixed, take the time; whether sign-off's own port reference at SS leaves it met is not known yet.
 - Setup is met only with the ECO stage's threshold voltage swaps after the route (46 cells in run Repaired RTL pass, setup -8.3 ps before them), since the setup repairs before run without swaps, which crash OpenROAD once the HB delay cells are in the database.
 - Release 1.0's two misses (the RTL check and one arc of the views' check), which the newer layouts no longer have.
 
@@ -52,7 +55,7 @@ The figures below are sign-off's where the table says so, and the flow's own or 
 | Coverage | 90% of lines and branches | sign-off's coverage check passes in this run; 99.6% and 97.7% at `--only coverage` (`f82c329`) | [Load split pass](runs/load_split_pass.rst) (`0cd0b4b`) |
 | Whole `make signoff` | about six hours from a clean checkout | 11,034 s (3 h 4 min) from synthesis to GDS in one `make -k -j4 signoff` from an empty build folder (two detailed routes; no load split was needed), then sign-off, 2 h 38 min at 8 jobs beside the simulations and views: 20,537 s (5 h 42 min) in all, within the target, though the verdict is SIGNOFF FAIL | [Repaired RTL pass](runs/repaired_rtl_pass.rst) (`f27cf4e`) |
 
-What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size with the repairs listed above, a testbench whose twelve runs pass on the RTL (the tests of those repairs among them), constraints for the four modes with `scan_en` timed in shift, placed timing within the target, scan chain stitching and the chains' order by clock leaf, the frozen outline and the macro positions decided in the floorplan stage, a global route without overflow, detailed routes that the router ends with no violation, the hold buffers well under their limit, the clock tree's skew and insertion on the routed wires; on the layout of run Repaired RTL pass setup in every mode, `scan_en`'s timing, 24 of sign-off's checks (the RTL, LVS, DRC, routing, static drop and clocks checks among them), one uninterrupted `make signoff` from a clean checkout in 5 h 42 min, the views' check, the own checks and the final-netlist simulations; the test procedures (*Grossular-TAI test procedures*), the integration notes (*Grossular-TAI integration notes*), `make views` from the final database, and release 1.0 from run Second release pass. What is open: hold at FF on input paths and the buffers at `scan_en` and `scan_out` on that layout, so no layout is signed off; a release from a signed-off layout with `signoff run --release`; and the rest of `signoff/pending`. Release 1.0 keeps its two misses (the RTL check and one arc of the views' check), which the newer layouts no longer have.
+What is closed: the specification and its review table, the two protocol models, the reference model, the full RTL at its full size with the repairs listed above, a testbench whose twelve runs pass on the RTL (the tests of those repairs among them), constraints for the four modes with `scan_en` timed in shift, placed timing within the target, scan chain stitching and the chains' order by clock leaf, the frozen outline and the macro positions decided in the floorplan stage, a global route without overflow, detailed routes that the router ends with no violation, the hold buffers well under their limit, the clock tree's skew and insertion on the routed wires; on the layout of run Repaired RTL pass setup in every mode, `scan_en`'s timing, 24 of sign-off's checks (the RTL, LVS, DRC, routing, static drop and clocks checks among them), one uninterrupted `make signoff` from a clean checkout in 5 h 42 min, the views' check, the own checks and the final-netlist simulations; the test procedures (*Grossular-TAI test procedures*), the integration notes (*Grossular-TAI integration notes*), `make views` from the final database, and release 1.0 from run Second release pass. What is open: hold at FF on input paths and the buffers at `scan_en` and `scan_out` on that layout, whose causes the flow of commit `689a814` mends, and the layout of that flow (run Port reference pass), which had not reached sign-off, so no layout is signed off; a release from a signed-off layout with `signoff run --release`; and the rest of `signoff/pending`. Release 1.0 keeps its two misses (the RTL check and one arc of the views' check), which the newer layouts no longer have.
 
 The test procedures list four known limitations of the RTL, among them a BIST start that is lost unless BIST select is set first, and a one-bit path from key material to the scan chains through the BIST compare of the key and IV/H wrappers, which reveals whether a chosen key word is all zeros or all ones (*Grossular-TAI test procedures*, Known limitations).
 
