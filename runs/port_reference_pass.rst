@@ -41,7 +41,7 @@ hold              364         340 hold buffers; setup -36.6 ps, hold
                               +5.0 ps, and +5.0 ps in the hold view
 route             7,031       no violation after the last iteration (38,910
                               after the first), 43.4 GB at its peak
-eco               about 1,900 before: setup -43.8 ps, hold -7.5 ps, 449 pins
+eco               1,792       before: setup -43.8 ps, hold -7.5 ps, 449 pins
                               over slew, hold -38.7 ps in the hold view;
                               setup repair to -27.6 ps, hold repair (25
                               buffers) to +8.0 ps in the hold view; 2,138
