@@ -46,10 +46,18 @@ eco               1,792       before: setup -43.8 ps, hold -7.5 ps, 449 pins
                               setup repair to -27.6 ps, hold repair (25
                               buffers) to +8.0 ps in the hold view; 2,138
                               cells new or changed, 3,762 nets rerouted
+eco_route         6,784       no violation after the last iteration (39,915
+                              after the first), 44.3 GB at its peak
+eco_split_plan    254         setup -43.9 ps, hold +1.2 ps, 9 pins over the
+                              slew limit on 3 nets, each planned for a load
+                              split
 ================  ==========  ================================================
 
-The ECO stage's route, the load split plan, the threshold voltage swaps,
-the fill, the GDS and sign-off had not run when this record was written.
+When this record was last written the load split and its detailed route
+(about 1 h 50 min on this machine) were running; the threshold voltage
+swaps, the fill, the GDS and sign-off had not run. The split plan's figures
+are on the ECO route's extracted wires with the SDC's own port references;
+setup there is 16 ps worse than the ECO stage's repair had left it.
 
 Port buffers
 ------------

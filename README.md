@@ -18,7 +18,7 @@ The filled, routed layout of run [Repaired RTL pass](runs/repaired_rtl_pass.rst)
 - gatesim: the testbench's scan output check compared `scan_out` with `scan_in`, which holds only where there are no chains, and failed `ring_tap_bist` on the final netlist; commit `638de87` checks instead that every output is 0 with `scan_en` low and shows both values with it high (seen to fail on two bad inputs), and with commit `81dfc43`, which leaves the ring and the egress unjudged while the chains shift, `signoff run --only bench,gatesim` passes on this layout (24 of 24);
 - crossings: three entries (the shift entry, the `scan_out` entry, `scan_qual`'s static entry) match no crossing now that `scan_out` is gated by `scan_en`; commit `b5d8bd1` removes them, and with it `signoff run --only crossings` passes on this layout (14 of 14).
 
-**A new layout of the same RTL, run [Port reference pass](runs/port_reference_pass.rst) (commit `689a814`), had not reached sign-off when this README was written.** Its flow mends the causes of the slack and electrical misses above. The repair stage now buffers every port but the clocks: `buffer_ports` leaves out a port whose net the constraints hold constant, and the stage gives each such port a buffer by `insert_buffer` at its pin (on this run's repair stage exactly `scan_en` and the 16 `scan_out` ports). Every hold repair and hold figure of the flow now times each input from the register clock pin of its clock that arrives first, and each output against the one that arrives last, at SS and FF, since the pin that sign-off references the ports to cannot be known in the flow. On this run's machine every stage took 1.6 to 2.2 times as long as in run Repaired RTL pass (the first detailed route 1 h 57 min), and when this README was written the run had passed the ECO stage's repair (hold +8.0 ps in the new hold view, setup -27.6 ps at `vrd_alert[5]` into `u_verdict.main_desc_q[5]_reg`, before the threshold voltage swaps) and was routing it. Its sign-off verdict is not known; the two rows stay in `signoff/pending` until a layout passes them.
+**A new layout of the same RTL, run [Port reference pass](runs/port_reference_pass.rst) (commit `689a814`), had not reached sign-off when this README was written.** Its flow mends the causes of the slack and electrical misses above. The repair stage now buffers every port but the clocks: `buffer_ports` leaves out a port whose net the constraints hold constant, and the stage gives each such port a buffer by `insert_buffer` at its pin (on this run's repair stage exactly `scan_en` and the 16 `scan_out` ports). Every hold repair and hold figure of the flow now times each input from the register clock pin of its clock that arrives first, and each output against the one that arrives last, at SS and FF, since the pin that sign-off references the ports to cannot be known in the flow. On this run's machine every stage took 1.6 to 2.2 times as long as in run Repaired RTL pass (the first detailed route 1 h 57 min), and when this README was last written the ECO stage's repair (hold +8.0 ps in the new hold view) and its route (no violation) had run; after that route the split plan read setup -43.9 ps, hold +1.2 ps and 9 pins over the slew limit on 3 nets, before the threshold voltage swaps, and the load split's route was running. Its sign-off verdict is not known; the two rows stay in `signoff/pending` until a layout passes them.
 
 **The layouts before it hold the RTL of commit `44da965`.** Run [Crossing repair pass](runs/crossing_repair_pass.rst) is one `make -k -j4 signoff` of that commit from an empty build folder: setup +1.6 ps at SS and hold +2.8 ps at FF under that commit's constraints, 19 sign-off checks passed and eight unfinished when the session stopped. Run [Load split pass](runs/load_split_pass.rst) (commit `0cd0b4b`) ended SIGNOFF FAIL on slack alone.
 
