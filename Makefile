@@ -30,7 +30,7 @@ KEY := scripts/stage_key.sh
 RUN := scripts/run_stage.sh
 
 .PHONY: synth floorplan pdn place repair stitch timing picture ci-flow check-tests ir-estimate FORCE
-.PHONY: cts clock-report grt hold route eco final gds final-checks final-sims signoff signoff-run views views-checked check-views layout-picture
+.PHONY: cts clock-report grt hold route eco eco_delay final gds final-checks final-sims signoff signoff-run views views-checked check-views layout-picture
 .PHONY: ci unit model cases netlist-sims scan-en-timing
 
 synth: $(BUILD_DIR)/synth.v
@@ -103,6 +103,7 @@ grt: $(BUILD_DIR)/grt.odb
 hold: $(BUILD_DIR)/hold.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+eco_delay: $(BUILD_DIR)/eco_delay.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -155,10 +156,20 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.key
 	@$(RUN) eco_check $(OPENROAD) flow/eco_check.tcl
 	@$(RUN) eco_swaps $(OPENROAD) flow/eco_swaps.tcl
 
+# Delay cells of the hold repairs on paths that still miss setup after the
+# ECO stage's swaps go a flavour faster where hold allows, into a copy of
+# the ECO stage's database
+$(BUILD_DIR)/eco_delay.key: $(BUILD_DIR)/eco.odb FORCE
+	@$(KEY) $@ flow/eco_delay_plan.tcl flow/eco_delay_write.tcl flow/eco_vt.tcl flow/eco_rules.tcl flow/eco_common.tcl flow/session.tcl flow/clock_rules.tcl flow/platform.tcl $(FLOW_SDC) $<
+
+$(BUILD_DIR)/eco_delay.odb: $(BUILD_DIR)/eco_delay.key
+	@$(RUN) eco_delay_plan $(OPENROAD) flow/eco_delay_plan.tcl
+	@$(RUN) eco_delay_write $(OPENROAD) flow/eco_delay_write.tcl
+
 # The ECO stage comes between the route and the final stage; SKIP_ECO=1
 # fills and streams the routed database as it is
 SKIP_ECO ?= 0
-FINAL_FROM := $(if $(filter 1,$(SKIP_ECO)),route,eco)
+FINAL_FROM := $(if $(filter 1,$(SKIP_ECO)),route,eco_delay)
 
 $(BUILD_DIR)/final.key: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
 	@$(KEY) $@ flow/final.tcl flow/platform.tcl $<
