@@ -38,6 +38,8 @@ grt          ``grt.odb``            global route, setup repair against its paras
 hold         ``hold.odb``           hold repair against the global routes' parasitics
 route        ``route.odb``          detailed route on M2 to M7
 eco          ``eco.odb``            timing ECO on the extracted routed block
+eco_delay    ``eco_delay.odb``      delay cells on paths that miss setup one
+                                    flavour faster where hold allows
 final        ``final.odb``          fill, final DEF and netlist
 gds          ``final.gds``          stream-out with the cells' layouts
 ===========  =====================  =================================================
@@ -442,6 +444,20 @@ widen wire ends around vias),
 and in that run the database written from the extraction session streamed
 to a GDS that sign-off's DRC and LVS checks failed (below).
 
+A last step (``flow/eco_delay_plan.tcl``) takes the delay cells that the
+hold repairs put in (HB*), which the swaps above leave alone. On the swapped
+block, with the fifth session's extracted wires, each delay cell on a path
+that still misses setup at SS goes one flavour faster where hold through
+it, in the hold view, keeps 10 ps; the step prints the slacks and the hold
+view's misses before and after. Such a path is an input path whose hold
+repair was made against the first-arriving register while its setup is
+timed from a later one. On the swapped block of run Port reference pass it
+swapped the three HB4 cells of ``vrd_alert[5]`` into
+``u_verdict.main_desc_q[5]_reg`` to SLVT and took setup from -25.4 ps to
++0.7 ps, hold unchanged. Its swaps go into a copy of the database,
+``eco_delay.odb``, in a session that reads no parasitics
+(``flow/eco_delay_write.tcl``), and the final stage reads that copy.
+
 Each of these choices replaced one that failed on this block:
 
 * Routing only the changed nets inside the routed block outgrew the machine
@@ -460,8 +476,9 @@ Each of these choices replaced one that failed on this block:
   stopped on GRT-0703 in the first ECO attempt of run Buffered ports pass.
 
 With nothing to repair the stage passes the routed database on unchanged.
-``make final`` takes the ECO stage's database; ``SKIP_ECO=1`` fills and
-streams the routed database without it.
+``make final`` takes the delay cell step's copy of the ECO stage's
+database; ``SKIP_ECO=1`` fills and streams the routed database without
+either.
 
 Hand-off views
 --------------

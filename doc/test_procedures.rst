@@ -181,18 +181,18 @@ drives the next scan input from its QN output, so each flop inverts the data
 once and a chain of L flops inverts L times. The lockup latches do not invert
 and add no shift cycle.
 
-========  =========  ===============  ==============================  ========
+========  =========  ===============  ==============================  ============
 Chains    Flops      ``ring_clk``     Lockup latch                    Output
                      flops
-========  =========  ===============  ==============================  ========
-0 and 1   1,246      0                none                            inverted
-2 to 7    1,245      0                none                            inverted
-8 to 10   1,245      68 to 82,        one, ``clk`` to ``ring_clk``    inverted
+========  =========  ===============  ==============================  ============
+0 and 1   1,246      0                none                            not inverted
+2 to 6    1,245      0                none                            inverted
+7 to 10   1,245      26 to 84,        one, ``clk`` to ``ring_clk``    inverted
                      at the tail
 11 to 15  1,245      0                none                            inverted
-========  =========  ===============  ==============================  ========
+========  =========  ===============  ==============================  ============
 
-These chains are those of the final database of run Repaired RTL pass, as its
+These chains are those of the final database of run Port reference pass, as its
 chain definitions among the hand-off views give them (the output column is
 their inversion, which counts the inverters on the links too).
 The chains are stitched by place and ordered again by clock leaf once the
@@ -258,8 +258,8 @@ the low phase.
 ======  =========  ========
 Corner  Lead (ns)  Lag (ns)
 ======  =========  ========
-SS      2.81       0.30
-FF      1.94       0.18
+SS      2.62       0.17
+FF      1.77       0.11
 ======  =========  ========
 
 ``make scan-en-timing`` gives these figures from the shift constraints on
@@ -267,10 +267,10 @@ the final database and the views' extraction at each corner: the lead is the
 period less the latest allowed change after the edge, on the worst setup
 path into a register or clock gate pin, and the lag the earliest allowed
 change on the worst hold path. The figures above are those of the layout of
-run Repaired RTL pass, and they change with each layout. The lead is set by
-the far end of the enable's buffer tree (``u_ingress``), and the lag by the
-short paths into ``ring_clk``'s registers in ``u_ring_node``, which meet
-hold there by 44 ps at SS and 25 ps at FF.
+run Port reference pass (run Delay flavour pass gives the same), and they change with each layout. The lead is set by
+the far end of the enable's buffer tree (a clock gate in ``u_ingress``), and
+the lag by the short paths into ``ring_clk``'s registers in
+``u_ring_node``, which meet hold there by 155 ps at SS and 119 ps at FF.
 
 Memory BIST
 -----------

@@ -32,10 +32,11 @@ Run                            Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DR
 `Load split pass`_             eco     +2.3      0           -41.5  0         0        17,256
 `Crossing repair pass`_        eco     +1.6      0           +2.8   0         0        17,257
 `Repaired RTL pass`_           eco     +1.5      0           -4.4   0         0        17,481
-`Port reference pass`_         eco     -43.9     n/a         +1.2   0         0        n/a
+`Port reference pass`_         eco     -9.6      -9.6        +3.9   0         0        17,509
+`Delay flavour pass`_          eco     +0.7      0           +3.9   0         0        17,509
 =============================  ======  ========  ==========  =====  ========  =======  ==========
 
-For run Load split pass the figures are sign-off's on the final layout: setup at SS, and hold in shift mode at SS (+4.8 ps at FF in the other modes). For run Crossing repair pass they are the slack reports of sign-off's timing on the final layout, worst over the modes (setup at SS, hold at FF); that sign-off did not finish. For run Repaired RTL pass they are sign-off's: setup at SS and hold at FF, both worst over the modes. For run Port reference pass they are the load split plan's on the ECO route's extracted wires (setup at SS, hold at both corners with the SDC's own port references), the last figures of that run when it was recorded, before its load split and threshold voltage swaps; DRC is the ECO route's count. Hold is the worst hold slack in ps, and DRC the router's count or the reason it has none. The hold stage's incremental route prints no overflow figure, so run Third routed pass has none (its global route before the hold stage had no overflow). The global route of run Mesh grid pass was stopped as not converging; its first pass overflowed 21,624.
+For run Load split pass the figures are sign-off's on the final layout: setup at SS, and hold in shift mode at SS (+4.8 ps at FF in the other modes). For run Crossing repair pass they are the slack reports of sign-off's timing on the final layout, worst over the modes (setup at SS, hold at FF); that sign-off did not finish. For run Repaired RTL pass they are sign-off's: setup at SS and hold at FF, both worst over the modes. For run Port reference pass they are sign-off's: setup at SS and hold at FF, both worst over the modes (setup TNS in func). For run Delay flavour pass they are the flow's, after its delay cell step on the extracted wires of the ECO check (setup at SS, hold at both corners with the SDC's own port references); sign-off had not judged it when recorded. Hold is the worst hold slack in ps, and DRC the router's count or the reason it has none. The hold stage's incremental route prints no overflow figure, so run Third routed pass has none (its global route before the hold stage had no overflow). The global route of run Mesh grid pass was stopped as not converging; its first pass overflowed 21,624.
 
 .. _First placement: first_placement.rst
 .. _Second placement: second_placement.rst
@@ -66,3 +67,4 @@ For run Load split pass the figures are sign-off's on the final layout: setup at
 .. _Crossing repair pass: crossing_repair_pass.rst
 .. _Repaired RTL pass: repaired_rtl_pass.rst
 .. _Port reference pass: port_reference_pass.rst
+.. _Delay flavour pass: delay_flavour_pass.rst
