@@ -40,10 +40,28 @@ reference pass but one: SLVT 1,926 of 108,633 instances (1.8%). ``make
 check-views`` passed: largest clock-to-output difference -0.92 ps at SS and
 -0.88 ps at FF (``ring_out_data[22]``). ``make scan-en-timing``: lead
 2.62 ns and lag 0.17 ns at SS, 1.77 ns and 0.11 ns at FF, as on run Port
-reference pass. The final-netlist simulations were not run on this layout.
+reference pass. The final-netlist simulations ran after them (below).
 
 Sign-off
 --------
 
-``signoff run --only slack,electrical`` was running when this record was
-written; no full sign-off has run on this layout.
+``signoff run --only slack,electrical`` (version 1.6d, 8 jobs, 4,880 s)
+ran on this layout in a checkout of commit ``375a298``, whose pending file
+still held the slack and port_buffers rows. Its verdict line is SIGNOFF
+FAIL, and the only failed items are those two rows themselves: sign-off
+reports "nothing fails under the pending row" for each and asks for its
+removal. Every other item passed: electrical 25 of 25, and slack 96 of 97,
+setup met in every mode at SS (+0.7 ps in func, capture and BIST,
+``u_tcp_tracker.s3_valid_reg`` into ``u_cutter.flags4[0]_reg``; the
+``vrd_alert[5]`` path no longer the worst) and hold at SS (+7.3 ps), TT
+(+10.3 ps) and FF (+3.9 ps), shift included. Both rows are removed from
+the pending file. The other sign-off checks have not run on this layout;
+a full ``signoff run`` is needed before the layout can be signed off.
+
+Simulations
+-----------
+
+``make final-sims`` on this layout's final netlist passed every
+simulation: scan shift, BIST with good memories and with a stuck bit, key
+clear, four-state reset on the RTL and on the netlist, and the test-mode
+exit simulation of the RTL.

@@ -121,8 +121,8 @@ Sign-off
 
 The sign-off command (version 1.6d) ran at 8 jobs from the GDS onwards,
 beside the simulations and the views, from 13:50 UTC. When this record was
-last written it had been running for 3 h 25 min and had judged these
-checks; exceptions, clocks, constrained, sdc, ir, routing and goals had not
+last written it had been running for 4 h 50 min and had judged these
+checks; exceptions, clocks, constrained, sdc, routing and goals had not
 reported, so its verdict line is not known.
 
 ==============  ========================================================
@@ -132,7 +132,7 @@ passed          lock, size, structure, design, bench (17 of 17),
                 coverage, grid, equiv, lvs, rtl (7 of 7), crossings
                 (14 of 14), gatesim (24 of 24), drc, mutants (the four
                 control survivors 91, 97, 108 and 110), placement,
-                power, parasitics, corners, macros
+                power, parasitics, corners, macros, ir
 electrical      25 of 25: every port has its buffer
 slack           93 of 96: setup at SS misses by 9.6 ps in func, capture
                 and BIST, one endpoint in each (``vrd_alert[5]`` into

@@ -36,7 +36,7 @@ Run                            Stage   WNS (ps)  TNS (ps)    Hold   Overflow  DR
 `Delay flavour pass`_          eco     +0.7      0           +3.9   0         0        17,509
 =============================  ======  ========  ==========  =====  ========  =======  ==========
 
-For run Load split pass the figures are sign-off's on the final layout: setup at SS, and hold in shift mode at SS (+4.8 ps at FF in the other modes). For run Crossing repair pass they are the slack reports of sign-off's timing on the final layout, worst over the modes (setup at SS, hold at FF); that sign-off did not finish. For run Repaired RTL pass they are sign-off's: setup at SS and hold at FF, both worst over the modes. For run Port reference pass they are sign-off's: setup at SS and hold at FF, both worst over the modes (setup TNS in func). For run Delay flavour pass they are the flow's, after its delay cell step on the extracted wires of the ECO check (setup at SS, hold at both corners with the SDC's own port references); sign-off had not judged it when recorded. Hold is the worst hold slack in ps, and DRC the router's count or the reason it has none. The hold stage's incremental route prints no overflow figure, so run Third routed pass has none (its global route before the hold stage had no overflow). The global route of run Mesh grid pass was stopped as not converging; its first pass overflowed 21,624.
+For run Load split pass the figures are sign-off's on the final layout: setup at SS, and hold in shift mode at SS (+4.8 ps at FF in the other modes). For run Crossing repair pass they are the slack reports of sign-off's timing on the final layout, worst over the modes (setup at SS, hold at FF); that sign-off did not finish. For run Repaired RTL pass they are sign-off's: setup at SS and hold at FF, both worst over the modes. For run Port reference pass they are sign-off's: setup at SS and hold at FF, both worst over the modes (setup TNS in func). For run Delay flavour pass they are sign-off's slack check (run with electrical alone): setup at SS and hold at FF, worst over the modes. Hold is the worst hold slack in ps, and DRC the router's count or the reason it has none. The hold stage's incremental route prints no overflow figure, so run Third routed pass has none (its global route before the hold stage had no overflow). The global route of run Mesh grid pass was stopped as not converging; its first pass overflowed 21,624.
 
 .. _First placement: first_placement.rst
 .. _Second placement: second_placement.rst
